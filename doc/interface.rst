@@ -1,0 +1,215 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and protocols of Clew-DMS
+.. ============================================================================
+
+=========================
+Clew-DMS interface
+=========================
+
+1. Ports
+========
+
+All ports are synchronous to the rising edge of ``clk`` except ``rst_n``,
+which is asserted asynchronously. Every output is driven by a register. The
+ports are listed below by interface.
+
+1.1 Raw stream
+--------------
+
+==================  =====  =====  ===============================================
+port                dir    bits   function
+==================  =====  =====  ===============================================
+``in_valid``        in     1      beat offered
+``in_ready``        out    1      beat accepted at this edge when ``in_valid`` is 1
+``in_sof``          in     1      first beat of a frame
+``in_eol``          in     1      last beat of a line
+``in_eof``          in     1      last beat of a frame, with ``in_eol``
+``in_cfg``          in     1      the beat is a configuration word
+``in_pixel0``       in     12     pixel of the even column, or register address
+``in_pixel1``       in     12     pixel of the odd column, or register value
+``in_error``        out    1      one-clock pulse for a malformed beat
+==================  =====  =====  ===============================================
+
+1.2 RGB stream
+--------------
+
+==================  =====  =====  ===============================================
+port                dir    bits   function
+==================  =====  =====  ===============================================
+``out_valid``       out    1      beat offered
+``out_ready``       in     1      beat taken at this edge when ``out_valid`` is 1
+``out_sof``         out    1      first beat of an output frame
+``out_eol``         out    1      last beat of an output line
+``out_eof``         out    1      last beat of an output frame, with ``out_eol``
+``out_red0``        out    12     red of the even column
+``out_green0``      out    12     green of the even column
+``out_blue0``       out    12     blue of the even column
+``out_red1``        out    12     red of the odd column
+``out_green1``      out    12     green of the odd column
+``out_blue1``       out    12     blue of the odd column
+==================  =====  =====  ===============================================
+
+1.3 Memory test
+---------------
+
+==================  =====  =====  ===============================================
+port                dir    bits   function
+==================  =====  =====  ===============================================
+``bist_en``         in     1      hands every SRAM to the memory test controller
+``bist_men``        in     8      memory enable, one bit for each SRAM
+``bist_wen``        in     1      write enable
+``bist_ren``        in     1      read enable
+``bist_addr``       in     9      word address
+``bist_wdata``      in     64     write data
+``bist_bm``         in     64     write bit mask
+``bist_sel``        in     3      SRAM whose read data returns on ``bist_rdata``
+``bist_rdata``      out    64     read data
+==================  =====  =====  ===============================================
+
+The SRAMs are numbered as follows for ``bist_men`` and ``bist_sel``.
+
+======  ========  ======  ========
+number  SRAM      number  SRAM
+======  ========  ======  ========
+0       raw0      4       green0
+1       raw1      5       green1
+2       raw2      6       cdiff0
+3       raw3      7       cdiff1
+======  ========  ======  ========
+
+1.4 Clock, reset and test
+-------------------------
+
+==================  =====  =====  ===============================================
+port                dir    bits   function
+==================  =====  =====  ===============================================
+``clk``             in     1      core clock, 120 MHz, 25 MHz in scan shift
+``rst_n``           in     1      reset, active low
+``test_mode``       in     1      scan test: clock gates open, reset direct, SRAMs off
+``scan_en``         in     1      scan shift enable
+``scan_in``         in     16     scan chain inputs
+``scan_out``        out    16     scan chain outputs
+==================  =====  =====  ===============================================
+
+``test_mode`` and ``scan_en`` are held at 0 in functional operation.
+``scan_out`` is held at 0 until scan chains are inserted.
+
+2. Configuration registers
+==========================
+
+A configuration word is a beat with ``in_cfg`` set. ``in_pixel0`` carries the
+register address and ``in_pixel1`` the value. An accepted word is written to a
+shadow register, and every shadow register is copied to the active set when a
+frame starts (``in_sof``). The registers are listed below.
+
+=======  =================  =====  ========  ===========================================
+address  register           bits   reset     legal values
+=======  =================  =====  ========  ===========================================
+0x000    ``PHASE``          2      0         0 to 3 (section 2.2 of the specification)
+0x001    ``WIDTH``          12     1920      128 to 2,048, a multiple of 4
+0x002    ``DIR_THRESHOLD``  12     64        any
+0x003    ``FC_THRESHOLD``   12     32        any
+=======  =================  =====  ========  ===========================================
+
+The value bits above a register's width are ignored for ``PHASE``. A word with
+any other address, or a ``WIDTH`` outside its legal values, pulses
+``in_error`` and changes no register.
+
+3. Stream protocol
+==================
+
+3.1 Transfers
+-------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both 1 (on the RGB stream, ``out_valid`` and ``out_ready``).
+``in_ready`` does not depend on ``in_valid`` in the same cycle, and
+``out_valid`` does not depend on ``out_ready``. Once the block raises
+``out_valid`` it holds the beat unchanged until it is taken. The source may
+change or withdraw a beat that was not taken.
+
+3.2 Frames
+----------
+
+A frame is a sequence of pixel beats. Its first beat carries ``in_sof``. Each
+line has ``WIDTH / 2`` beats, the last of which carries ``in_eol``. The last
+beat of the last line carries ``in_eof`` and ``in_eol``. A frame has at least
+four lines and no upper limit. Beats may be spaced by any number of idle
+cycles, inside and between lines.
+
+Output row ``r`` is produced while input row ``r + 3`` streams. After the
+beat with ``in_eof`` the block produces three flush lines internally, then
+empties its pipeline. ``in_ready`` stays low from the cycle after the
+``in_eof`` beat is accepted until every pipeline stage and the output FIFO are
+empty, so the next frame's configuration never meets the previous frame's
+last beats.
+
+3.3 Latency and throughput
+--------------------------
+
+With ``out_ready`` held at 1, a pixel leaves at most four line times plus 32
+clocks after it enters, where a line time is the largest interval between the
+first beats of two consecutive lines of the frame. With beats offered in every
+cycle and ``out_ready`` at 1, one beat is accepted in every cycle from
+``in_sof`` to ``in_eof`` (two pixels per clock).
+
+4. Malformed input
+==================
+
+A malformed beat pulses ``in_error`` for one clock, two clocks after the edge
+at which the beat was accepted, and aborts the frame in flight. Each case and
+its outcome are listed below.
+
+==========================================  ==============================================
+case                                        outcome
+==========================================  ==============================================
+``in_eol`` on a beat other than beat        frame aborted
+``WIDTH/2 - 1`` of a line, or missing on
+that beat
+``in_sof`` inside a frame                   frame aborted, the beat is discarded
+configuration word inside a frame           frame aborted, the word is accepted
+``in_eof`` before the fourth line           frame aborted, nothing was output
+==========================================  ==============================================
+
+An abort ends the frame at once. Beats already in the output FIFO are
+delivered, and beats inside the pipeline are discarded, so the aborted
+frame's output ends without ``out_eof``. Until the next ``in_sof`` the block
+discards pixel beats and accepts configuration words. A pixel beat outside a
+frame that does not carry ``in_sof`` is discarded without ``in_error``.
+
+5. Reset
+========
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. It must stay low for at least 2 cycles of ``clk``. Reset clears
+every register, sets the configuration registers to their reset values and
+ends any frame and memory test in progress. ``in_ready`` and ``out_valid`` are
+0 while the internal reset is active and for at least one cycle after it
+ends, so no transfer is accepted while the logic behind a port is in reset.
+In ``test_mode`` the internal reset follows ``rst_n`` directly.
+
+6. Memory test
+==============
+
+While ``bist_en`` is 1 every SRAM belongs to the memory test controller. The
+pipeline stops, ``in_ready`` is 0 and the frame in flight is aborted as in
+section 4, without ``in_error``. Beats in the output FIFO are still
+delivered.
+
+Every memory test input is registered at the north edge and passes two more
+register stages to the SRAM pins. A request applied in cycle ``n`` therefore
+reaches the SRAM pins in cycle ``n + 3``. The SRAM datasheet forbids an access
+in the cycle before and the cycle after ``A_BIST_EN`` changes, so
+``A_BIST_MEN`` is held at 0 in the first and last cycle in which
+``A_BIST_EN`` is 1, and every functional ``A_MEN`` is held at 0 from the cycle
+after ``bist_en`` is captured until the cycle after ``A_BIST_EN`` falls. The
+first test access that reaches an SRAM is one applied in the second cycle
+after ``bist_en`` rises (cycle ``n + 1`` when ``bist_en`` is first 1 in cycle
+``n``), and the last is one applied two cycles before ``bist_en`` falls.
+
+A read applied in cycle ``n`` returns its word on ``bist_rdata`` in cycle
+``n + 6``, from the SRAM that ``bist_sel`` named in cycle ``n``.
+``bist_rdata`` is 0 outside memory test. After ``bist_en`` falls, ``in_ready``
+rises again no earlier than 5 cycles later, and the next frame starts with
+``in_sof``.
