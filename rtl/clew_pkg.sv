@@ -8,13 +8,13 @@ package clew_pkg;
   // Stage counts, in advances from unit input to unit output
   localparam int LAT_LINE_BUFFER    = 3;
   localparam int LAT_WINDOW         = 2;
-  localparam int LAT_GRADIENT       = 3;
+  localparam int LAT_GRADIENT       = 2;
   localparam int LAT_DIRECTION      = 2;
   localparam int LAT_GREEN_ESTIMATE = 4;
   localparam int LAT_PLANE_BUFFER   = 3;
   localparam int LAT_VERTICAL_PASS  = 2;
   localparam int LAT_REFINE_PASS    = 3;
-  localparam int LAT_FALSE_COLOR    = 4;
+  localparam int LAT_FALSE_COLOR    = 3;
 
   // Decision codes
   localparam logic [1:0] DIR_BLEND = 2'd0;
