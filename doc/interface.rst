@@ -95,6 +95,49 @@ port                dir    bits   function
 ``test_mode`` and ``scan_en`` are held at 0 in functional operation.
 ``scan_out`` is held at 0 until scan chains are inserted.
 
+1.5 Pin order
+-------------
+
+Both pixel streams and the clock, reset and test ports leave the south edge
+in one row, in the order below from west to east, with bit 0 of each bus
+first. The RGB stream follows the bit order of the color pipeline, and the
+raw stream is ordered in the same way. The pitch and position of the row are
+given in the specification (Clew-DMS demosaic engine, section 7.4).
+
+==========  ========================================================================================
+positions   ports, west to east
+==========  ========================================================================================
+0 to 6      ``in_valid``, ``in_ready``, ``in_sof``, ``in_eol``, ``in_eof``, ``in_cfg``, ``in_error``
+7 to 18     ``in_pixel0[0]`` to ``in_pixel0[11]``
+19 to 30    ``in_pixel1[0]`` to ``in_pixel1[11]``
+31 to 34    ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+35 to 50    ``scan_in[0]`` to ``scan_in[15]``
+51 to 66    ``scan_out[0]`` to ``scan_out[15]``
+67 to 71    ``out_valid``, ``out_ready``, ``out_sof``, ``out_eol``, ``out_eof``
+72 to 83    ``out_red0[0]`` to ``out_red0[11]``
+84 to 95    ``out_green0[0]`` to ``out_green0[11]``
+96 to 107   ``out_blue0[0]`` to ``out_blue0[11]``
+108 to 119  ``out_red1[0]`` to ``out_red1[11]``
+120 to 131  ``out_green1[0]`` to ``out_green1[11]``
+132 to 143  ``out_blue1[0]`` to ``out_blue1[11]``
+==========  ========================================================================================
+
+The memory test ports leave the north edge in the order below, from west to
+east.
+
+==========  =======================================
+positions   ports, west to east
+==========  =======================================
+0           ``bist_en``
+1 to 8      ``bist_men[0]`` to ``bist_men[7]``
+9 to 10     ``bist_wen``, ``bist_ren``
+11 to 13    ``bist_sel[0]`` to ``bist_sel[2]``
+14 to 22    ``bist_addr[0]`` to ``bist_addr[8]``
+23 to 86    ``bist_wdata[0]`` to ``bist_wdata[63]``
+87 to 150   ``bist_bm[0]`` to ``bist_bm[63]``
+151 to 214  ``bist_rdata[0]`` to ``bist_rdata[63]``
+==========  =======================================
+
 2. Configuration registers
 ==========================
 
@@ -149,10 +192,12 @@ last beats.
 --------------------------
 
 With ``out_ready`` held at 1, a pixel leaves at most four line times plus 32
-clocks after it enters, where a line time is the largest interval between the
-first beats of two consecutive lines of the frame. With beats offered in every
-cycle and ``out_ready`` at 1, one beat is accepted in every cycle from
-``in_sof`` to ``in_eof`` (two pixels per clock).
+clocks after it enters. A line time is the largest interval between beats in
+the same position of two consecutive lines of the frame (beat ``k`` of one
+line and beat ``k`` of the next). For lines that share one beat pattern, as a
+sensor delivers them, it is the interval between their first beats. With beats
+offered in every cycle and ``out_ready`` at 1, one beat is accepted in every
+cycle from ``in_sof`` to ``in_eof`` (two pixels per clock).
 
 4. Malformed input
 ==================
@@ -201,15 +246,82 @@ Every memory test input is registered at the north edge and passes two more
 register stages to the SRAM pins. A request applied in cycle ``n`` therefore
 reaches the SRAM pins in cycle ``n + 3``. The SRAM datasheet forbids an access
 in the cycle before and the cycle after ``A_BIST_EN`` changes, so
-``A_BIST_MEN`` is held at 0 in the first and last cycle in which
-``A_BIST_EN`` is 1, and every functional ``A_MEN`` is held at 0 from the cycle
-after ``bist_en`` is captured until the cycle after ``A_BIST_EN`` falls. The
-first test access that reaches an SRAM is one applied in the second cycle
-after ``bist_en`` rises (cycle ``n + 1`` when ``bist_en`` is first 1 in cycle
-``n``), and the last is one applied two cycles before ``bist_en`` falls.
+``A_BIST_MEN`` is held at 0 in the first and last cycle in which ``A_BIST_EN``
+is 1, and every functional ``A_MEN`` is held at 0 from the cycle after
+``bist_en`` is captured up to and including the first cycle in which
+``A_BIST_EN`` is 0 again. The first test access that reaches an SRAM is one
+applied in the second cycle after ``bist_en`` rises (cycle ``n + 1`` when
+``bist_en`` is first 1 in cycle ``n``), and the last is one applied two cycles
+before ``bist_en`` falls.
 
 A read applied in cycle ``n`` returns its word on ``bist_rdata`` in cycle
 ``n + 6``, from the SRAM that ``bist_sel`` named in cycle ``n``.
 ``bist_rdata`` is 0 outside memory test. After ``bist_en`` falls, ``in_ready``
 rises again no earlier than 5 cycles later, and the next frame starts with
 ``in_sof``.
+
+7. Where requests meet
+======================
+
+Requests can meet on an SRAM word, on the configuration registers, on the
+stream ports and on the output FIFO. The outcome of each meeting is listed
+below. Where the order is free, both requests take effect and neither sees
+the other.
+
+================  ======================================  ========================================================
+resource          requests that meet                      outcome
+================  ======================================  ========================================================
+SRAM word         functional read and write of one        The read comes first and returns the old word, the
+                  column pair                             row being replaced. The write lands after it.
+raw SRAMs         direction write-back and data write     They go to different SRAMs, the one that holds the
+                  in one write slot                       center row and the one that holds the oldest row, so
+                                                          the order is free. No SRAM takes two accesses in one
+                                                          slot.
+raw SRAM word     direction write-back and the read of    The write-back lands first.
+                  the same word as the row above
+every SRAM        memory test and functional access       Memory test wins. The functional enables are held off
+                                                          as section 6 states, the pipeline stops and the frame
+                                                          in flight is aborted without ``in_error``.
+pipeline          memory test and the flush or drain      The frame counts as in flight and is aborted. Beats
+                  of a frame                              already in the output FIFO are delivered, and its
+                                                          output ends without ``out_eof``.
+``in_ready``      memory test and a configuration word    ``in_ready`` is 0 and the word waits. The
+                                                          configuration registers keep their values.
+SRAMs             several ``bist_men`` bits in one        Each enabled SRAM performs the same access.
+                  request                                 ``bist_rdata`` returns the SRAM that ``bist_sel`` names.
+shadow registers  configuration word inside a frame       ``in_error`` pulses, the frame is aborted and the word
+                                                          is written to the shadow registers. It takes effect at
+                                                          the next ``in_sof``.
+``in_ready``      configuration word and the drain        ``in_ready`` is 0 and the word waits until the drain
+                                                          ends.
+active registers  configuration word and the ``in_sof``   The word takes effect in the frame that this ``in_sof``
+                  right after it                          starts.
+shadow register   two configuration words to one          The later word wins.
+                  register between frames
+beat decode       ``in_cfg`` with ``in_sof``, ``in_eol``  The beat is a configuration word, and its other flags
+                  or ``in_eof``                           are ignored.
+output FIFO       abort and beats in the FIFO             The beats are delivered, and the aborted frame's
+                                                          output ends without ``out_eof``.
+SRAMs             abort and pending SRAM writes           The pending writes are dropped.
+output FIFO       write and read in one cycle             The order is free, and both take effect.
+whole block       reset and any other request             Reset wins. It ends the frame, drain or memory test in
+                                                          progress, empties the pipeline and the output FIFO
+                                                          without delivering their beats, and sets the
+                                                          configuration registers to their reset values. No
+                                                          transfer takes place while the internal reset is
+                                                          active or in the cycle after it ends (section 5).
+every SRAM        ``bist_en`` held at 1 through a reset   Memory test starts again after the reset as if
+                                                          ``bist_en`` had just risen, with the first access that
+                                                          section 6 permits.
+frame             ``in_eol`` misplaced or missing         The frame is aborted (section 4).
+frame             ``in_sof`` inside a frame               The frame is aborted and the beat is discarded. The
+                                                          frame that it would have started is discarded up to
+                                                          the next ``in_sof``.
+frame             ``in_eof`` before the fourth line       The frame is aborted, and it has output nothing.
+frame             pixel beat outside a frame without      The beat is discarded without ``in_error``.
+                  ``in_sof``
+configuration     word with an unknown address or an      ``in_error`` pulses and no register changes (section 2).
+                  illegal ``WIDTH``                       Inside a frame the frame is also aborted.
+``in_error``      one beat malformed in more than one     ``in_error`` pulses once for the beat.
+                  way
+================  ======================================  ========================================================

@@ -32,7 +32,7 @@ is stated. The following operators are used throughout.
 notation           meaning
 =================  ===========================================================
 ``rnd(x, n)``      ``(x + 2**(n-1)) >> n`` with an arithmetic shift, which
-                   rounds half up; ``rnd(x, 0)`` is ``x``
+                   rounds half up, and ``rnd(x, 0)`` is ``x``
 ``sat12(x)``       ``x`` limited to 0 to 4095
 ``|x|``            absolute value
 ``med3(a, b, c)``  the middle value of three
@@ -209,7 +209,7 @@ the result stays within the range of its inputs and needs no saturation.
 The false-color threshold ``TF`` is a 12-bit register. Every estimated
 difference ``X`` is compared with the median of itself and its horizontal
 neighbors, ``M = med3(X(c-1), X, X(c+1))``. When ``|X - M| > TF`` the value
-becomes ``M``; otherwise it is kept. Known values pass unchanged. The output
+becomes ``M``, and otherwise it is kept. Known values pass unchanged. The output
 pixel is then reconstructed.
 
 ::
@@ -226,12 +226,13 @@ At a red site ``R`` equals the raw sample, and at a blue site ``B`` does.
 ---------------------
 
 The datapath is a lock-step pipeline. One registered signal, the advance,
-moves every stage together, and it is raised only when a beat enters the
-pipeline (an input beat, or a beat of a flush line) and the output FIFO has
-room for it. Every stage carries a valid bit, kept in ``pipeline_control``.
-A stage loads when the pipeline advances and either its input or its own
-content is valid, so that the last beats of a frame are pushed out by empty
-advances. ``pipeline_control`` computes this load condition one cycle ahead
+moves every stage together. It is raised when a beat enters the pipeline (an
+input beat, or a beat of a flush line) and, at the end of a frame, while a
+stage still holds a valid beat, in both cases only when the output FIFO has
+room. Every stage carries a valid bit, kept in ``pipeline_control``. A stage
+loads when the pipeline advances and either its input or its own content is
+valid, so the last beats of a frame are pushed out by the empty advances of
+the drain. ``pipeline_control`` computes this load condition one cycle ahead
 for each stage and registers it as ``stage_en[s]``, which opens the stage's
 fine clock gate. Within a frame every advance carries a valid beat, so the
 pipeline is full between the first output row and the flush.
@@ -267,15 +268,487 @@ unit                    stages  carries out
 ``stream_input``        (1)     skid buffer, flag checks, configuration decode
 ``line_buffer``         3       raw SRAMs, column slice of rows ``r-2`` to ``r+2``
 ``window``              2       5x6 window, column mirroring
-``gradient``            3       ``GH`` and ``GV`` of both pixels
+``gradient``            2       ``GH`` and ``GV`` of both pixels
 ``direction``           2       classes, then the vote loop
 ``green_estimate``      4       ``G`` and ``K`` of both pixels
 ``plane_buffer``        3       plane SRAMs, plane rows ``r-1`` to ``r+1``
 ``vertical_pass``       2       first estimates of ``DR`` and ``DB``
 ``refine_pass``         3 each  one refinement pass
-``false_color``         4       median, reconstruction, output flags
+``false_color``         3       median, reconstruction, output flags
 ``stream_output``       (FIFO)  four-beat output FIFO and output registers
 ======================  ======  ==================================================
 
-The pipeline depth from the line buffer input to the FIFO write is
-``23 + 3 * REFINE_PASSES`` advances.
+The depth ``D`` of the pipeline, from the line buffer input to the FIFO
+write, is ``21 + 3 * REFINE_PASSES`` advances, which is 24, 27 or 30 for one,
+two or three passes.
+
+3.3 Latency and drain
+---------------------
+
+Output beat ``k`` of row ``r`` is written into the output FIFO by the advance
+that takes in the beat ``D`` positions after input beat ``k`` of row
+``r + 3``. Output row ``r`` is therefore produced while input row ``r + 3``
+streams, and its last ``D`` beats leave as the first beats of row ``r + 4``
+enter. Apart from the advances, a beat spends a few clocks in the input skid
+buffer and in the output FIFO. These clocks are written ``c`` below, and with
+``out_ready`` at 1 they do not depend on the beat spacing.
+
+The latency bound of the interface (Clew-DMS interface, section 3.3) follows
+from the order of the beats, with ``L`` the line time defined there. The beat
+that completes output beat ``k`` of row ``r`` comes ``W/2 - D`` positions
+before beat ``k`` of row ``r + 4``. A beat takes at least one clock, so the
+completing beat enters at least ``W/2 - D`` clocks before beat ``k`` of row
+``r + 4``, which in turn enters at most ``4L`` after beat ``k`` of row ``r``.
+The latency is therefore at most ``4L - (W/2 - D) + c``. For ``W`` of at
+least 128 and at most three passes, ``W/2 - D`` is at least 34, so the bound
+of four line times plus 32 clocks holds for any beat spacing and any
+blanking as long as ``c`` stays below 66 clocks. The flush beats follow
+``in_eof`` within a few clocks and then enter one per clock, as do the empty
+advances of the drain, so the last rows of a frame meet the bound with more
+to spare. If ``D`` exceeded ``W/2``, the completing beat would come after
+beat ``k`` of row ``r + 4`` and the latency would grow with the beat
+interval. The minimum width of 128 rules this out.
+
+After the beat with ``in_eof`` the block issues ``3 * W/2`` flush beats and
+then ``D`` empty advances, one per clock while the output FIFO has room. With
+``out_ready`` at 1, ``in_ready`` is therefore low for about
+``3 * W/2 + D + c`` clocks after ``in_eof``. This is the shortest vertical
+blanking that lets the next frame start without waiting.
+
+4. Memories
+===========
+
+4.1 Contents
+------------
+
+The line buffer and the plane buffer keep one line in each SRAM, as 512
+words of four pixels. Word ``m`` holds columns ``4m`` to ``4m + 3``, which
+arrive as beats ``2m`` and ``2m + 1``. While input row ``y`` streams, the
+SRAMs hold the rows listed below.
+
+==============  ==============================================  ===============================
+SRAMs           rows held                                       row written
+==============  ==============================================  ===============================
+raw0 to raw3    raw rows ``y-1`` to ``y-4``, with decisions     row ``y`` into raw(``y mod 4``)
+green0, green1  ``G`` and ``D`` of plane rows ``y-3``, ``y-4``  plane row ``y-2`` into
+                                                                green(``(y-2) mod 2``)
+cdiff0, cdiff1  ``K`` of plane rows ``y-3``, ``y-4``            plane row ``y-2`` into
+                                                                cdiff(``(y-2) mod 2``)
+==============  ==============================================  ===============================
+
+The newest row of each buffer is used as it arrives. The line buffer takes
+raw row ``y`` from the input beats, and the plane buffer takes plane row
+``y - 2`` from ``green_estimate``.
+
+4.2 Word layout
+---------------
+
+The fields of pixel ``p`` (0 to 3, column ``4m + p``) sit in the word as
+follows. Bits that are not listed are written as 0.
+
+=====  ========================  ============================================
+SRAM   bits                      field
+=====  ========================  ============================================
+raw    ``16p+11`` to ``16p``     raw value ``P``
+raw    ``16p+13`` to ``16p+12``  decision ``D``, blend (0) until written back
+green  ``16p+11`` to ``16p``     green value ``G``
+green  ``16p+13`` to ``16p+12``  decision ``D``
+cdiff  ``16p+12`` to ``16p``     known difference ``K``, two's complement
+=====  ========================  ============================================
+
+4.3 Access slots
+----------------
+
+Each SRAM has one read slot and one write slot for every column pair, and the
+read slot comes first. The slots are counted in advances at the buffer, so a
+stall delays them without reordering them. The read slot belongs to beat
+``2m`` and the write slot to beat ``2m + 1`` as seen at the buffer's input.
+
+In the read slot of word ``m`` the line buffer reads word ``m`` from all four
+raw SRAMs. In the write slot it writes word ``m`` of row ``y``, packed from
+beats ``2m`` and ``2m + 1``, into raw(``y mod 4``). That SRAM held row
+``y - 4``, which the read slot has just delivered, so the read sees the old
+word and the write then replaces it. The plane buffer follows the same
+pattern on the beats at its own input. It reads word ``m`` of plane rows
+``y - 3`` and ``y - 4`` and then writes plane row ``y - 2`` over row
+``y - 4``. Its addresses therefore lag those of the line buffer by the depth
+of the first half of the datapath.
+
+The capture register of each SRAM loads the SRAM output in the cycle after a
+read and holds it otherwise. A stall between a read and the use of its word
+therefore loses nothing.
+
+4.4 Direction write-back
+------------------------
+
+The decisions of center row ``y - 2`` leave ``direction`` nine advances after
+their beat entered the line buffer, which is the sum of the stage counts of
+``line_buffer``, ``window``, ``gradient`` and ``direction``. The line buffer
+collects the decisions of beats ``2m`` and ``2m + 1`` and writes them in the
+next write slot into raw(``(y - 2) mod 4``), the SRAM that holds the center
+row, with the bit mask set on the decision bits alone. The write-back address
+therefore lags the read address by about five words. This SRAM takes no data write in the same line,
+so the two writes of a write slot always go to different SRAMs.
+
+The decisions are read back one line later, as the row above, when row
+``y - 1`` is the center. Word ``m`` is read again ``W/2`` beats after its
+first read, while its write-back followed that first read by the lag above.
+The lag is far below ``W/2`` beats, so the write-back lands first. This holds
+also for the last words of a line, whose decisions are written while the
+first beats of the next line enter. Write-backs of prime rows and of flush row
+3 are dropped, as are the write-backs still pending when a frame is aborted.
+
+4.5 Mirroring and frame boundaries
+----------------------------------
+
+Rows outside the frame are replaced by their mirrors (section 2.3), which are
+always rows of the same frame. The rows that make up the slice of each center
+row are listed below.
+
+================  ==============  ===========================================
+center row ``r``  input row       slice rows ``r-2`` to ``r+2`` taken from
+================  ==============  ===========================================
+0                 2               2, 1, 0, 1, 2
+1                 3               1, 0, 1, 2, 3
+2 to ``H-3``      4 to ``H-1``    ``r-2`` to ``r+2``
+``H-2``           flush 1         ``H-4``, ``H-3``, ``H-2``, ``H-1``, ``H-2``
+``H-1``           flush 2         ``H-3``, ``H-2``, ``H-1``, ``H-2``, ``H-3``
+================  ==============  ===========================================
+
+In an input row, row ``y`` of the slice comes from the input beat and the
+other rows from the SRAMs. The flush rows carry no pixels, so their slices come
+from the SRAMs alone. No raw word is written during the flush, which keeps
+rows ``H-4`` to ``H-1`` stored until the frame has drained. Flush row 3
+(center row ``H``) passes through the first half of the datapath only to keep
+the pipeline in step, and its results are discarded.
+
+The plane buffer mirrors plane rows in the same way. For output row 0 (input
+row 3) plane row -1 is the arriving plane row 1, and for output row ``H-1``
+(flush row 3) plane row ``H`` is the stored plane row ``H-2``. Plane rows are
+written for center rows 0 to ``H-1`` only, so prime rows and flush row 3
+write nothing.
+
+No row of an earlier frame is read. A frame begins with two prime rows, which
+are written and not read, and the mirroring maps each row outside the frame
+onto a row that the frame has already written. Center row 0 does not read the
+decisions of the row above (section 2.5), and each later row reads decisions
+that were written back during the line before. A frame has at least four
+lines (Clew-DMS interface, section 4), so the flush rows mirror stored rows
+only. After an abort the pending writes are dropped and the next frame starts
+again with prime rows. Whatever reset, memory test or an earlier frame left
+in the SRAMs therefore never reaches an output.
+
+5. Clocks, reset and test
+=========================
+
+5.1 Clock gating
+----------------
+
+The block has one clock, ``clk``. The SRAM clock pins ``A_CLK`` take it
+without a gate, tapped early (section 6). The input skid buffer, the
+configuration registers, the reset synchronizer, the ``bist_en`` capture
+register and the control registers that wake the pipeline are clocked
+directly as well. Every other register sits behind one of the gates listed
+below, and at least 90% of the flops must be gated. Each gate is a ``clock_gate`` (sg13g2_slgcp_1), and each enable comes
+straight from a register.
+
+=====================  ===========================================  =============================================
+gate                   clocks                                       open in a cycle in which
+=====================  ===========================================  =============================================
+``u_front_gate``       front region, ``line_buffer`` to             a register of the region loads (an advance,
+                       ``green_estimate``                           an SRAM access, or the clear of an abort)
+``u_back_gate``        back region, ``plane_buffer`` to             a register of the region loads
+                       ``false_color``
+stage gates            one stage register group, on its region      ``stage_en[s]`` of section 3.1 is set
+                       clock
+FIFO write gate        output FIFO storage and write pointer        a valid beat leaves ``false_color`` on an
+                                                                    advance
+output read gate       FIFO read pointer and output registers       the FIFO holds or receives a beat, or
+                                                                    ``out_valid`` is 1
+capture gates          capture register of one SRAM                 its SRAM pins saw a read in the cycle before
+``u_bist_clock_gate``  ``A_BIST_CLK`` of the eight SRAMs            memory test runs (``bist_clock_enable``)
+memory-test gate       registers of ``bist_port`` behind the        memory test runs, until ``bist_rdata`` is
+                       ``bist_en`` capture                          back at 0
+=====================  ===========================================  =============================================
+
+The fine gates hang off the region clocks, so a stage enable can only open
+its gate while the coarse gate is open. The conditions of the output read
+gate are registered. The gate opens on ``out_valid`` as well as on a stored
+beat because a lone beat that waits in the output registers must still be
+able to clear ``out_valid`` when it is taken, although the FIFO behind it is
+empty. The FIFO has its own read-side gate so that it drains while the
+pipeline is stopped.
+
+Operand isolation keeps unused logic still. The inputs of the green blend are
+held at green sites, the ``bist_rdata`` select is held outside memory test,
+and any unit whose result a stage does not use keeps its operands. Every
+isolation control comes from a register, and no combinational path runs from
+``in_valid`` or ``out_ready`` into the pipeline. ``pipeline_control`` keeps
+one copy of the advance register for each unit.
+
+5.2 Reset
+---------
+
+``rst_n`` clears every register asynchronously through ``reset_sync``, whose
+two flops release the internal reset on the second rising edge of ``clk``
+after ``rst_n`` rises. The minimum length of Clew-DMS interface, section 5,
+gives the internal reset at least one full clock cycle with every enable at
+0. In that cycle each clock-gate latch, which has no reset of its own, takes
+its cleared enable, and each SRAM samples ``A_MEN`` and ``A_BIST_MEN`` at 0.
+No gated register sees a clock edge at the release, and the handshake outputs
+leave reset at 0.
+
+The SRAMs are not reset. A reset that arrives during an SRAM access can
+corrupt the addressed word, because the access pins then change inside the
+SRAM hold window. This is harmless, since no frame reads a word that it has
+not written first (section 4.5). A memory test in progress ends, and the
+memory test controller must start it again.
+
+5.3 Test mode and scan
+----------------------
+
+In ``test_mode`` the clock gates are held open through their test input,
+``reset_sync`` passes ``rst_n`` straight to the internal reset, and the SRAM
+wrappers hold ``A_MEN`` and ``A_BIST_MEN`` at 0, so scan shift and capture
+never touch an SRAM. In the ``shift`` mode ``clk`` runs at 25 MHz with
+``test_mode`` and ``scan_en`` at 1.
+
+Every flop is an sg13g2_sdfrbpq_1. Scan insertion stitches them into 16
+chains of at most 400 flops, from ``scan_in[i]`` to ``scan_out[i]``, ordered
+by placement so that each chain stays within one part of the core. The RTL
+declares the scan ports and ties ``scan_out`` to 0 until insertion.
+
+6. Timing budgets
+=================
+
+The budgets apply at the slow corner (1.08 V, 125 C) with a 5% derate. The
+period of 8.333 ns less the setup uncertainty of 0.25 ns leaves 8.08 ns for a
+path within one cycle, and the port delays are taken from that. A clock
+insertion delay of about 1.2 ns to the registers is assumed, which counts
+against paths that leave the block. For paths that enter it the insertion
+delay adds to the limit, and the table keeps it as margin in hand. The
+estimates come from the kit's timing tables, and the placed and routed timing
+recorded for each run replaces them.
+
+===================================  =============  ======================================  ==========
+path                                 limit, ns      estimate, ns                            margin, ns
+===================================  =============  ======================================  ==========
+SRAM read                            8.08           7.20 (``A_DOUT`` 6.48, 6.80 derated,    0.9
+                                                    capture setup 0.30, wire 0.10)
+SRAM read, SRAM clock early          8.08           6.70 (as above, ``A_CLK`` 0.5 early)    1.4
+SRAM input hold                      0.60 at least  0.45 (clock to output, wire)            0.15 short
+raw input, pin to register           4.78           1.0 (input buffer, write-side           3.8
+                                                    select, setup)
+raw stream outputs, clock to pin     4.78           1.9 (insertion, clock to output, wire)  2.9
+RGB outputs, clock to pin            4.33           1.9                                     2.4
+``out_ready`` to the FIFO read side  4.33           1.6 (buffer tree to about 80 enables,   2.7
+                                                    select, setup)
+BIST inputs, pin to register         3.88           0.6                                     3.3
+``bist_rdata``, clock to pin         3.88           1.9                                     2.0
+BIST staging leg, about 0.8 mm       8.08           1.5                                     6.6
+BIST read-back, about 1.6 mm         8.08           2.5 (capture register, select,          5.6
+                                                    north edge register)
+advance and gate enables             8.08           3.5 (tree to at most 400 loads, gate    4.6
+                                                    setup, the gate's early clock)
+direction vote loop                  8.08           1.5 (clock to output, two selects,      6.6
+                                                    setup)
+===================================  =============  ======================================  ==========
+
+The SRAM read sets the clock. Its capture register sits within 50 um of the
+``A_DOUT`` pins, with no logic between, and even so the read leaves under a
+nanosecond. The SRAM clock pins are therefore tapped about 0.5 ns ahead of
+the register tree. That moves the launch of the read earlier. It also means
+that the registers driving the SRAM inputs launch 0.5 ns after the SRAM
+clock, which takes the same amount off the SRAM hold of 1.05 ns (with 0.05 ns
+of hold uncertainty added). The remaining hold is met by about one delay cell
+on each data, mask and address pin. The SRAM inputs have a negative setup
+time, so the early clock costs them nothing that matters.
+
+The port paths end or start at registers next to their pins, which keeps
+their wires short. ``out_ready`` reaches only the read side of the output
+FIFO, and its buffer tree is the only fanout on a port path. The memory-test
+requests cross the core in two register stages after the north edge, so each
+leg covers about half the distance to the farthest SRAM pin. The longest
+memory-test leg is the read-back, which brings the selected capture register
+to the north edge in one cycle.
+
+The advance and the gate enables fan out from registers, one copy for each
+unit, under the kit's fanout limit of 8. A clock gate sits near the root of
+its part of the clock tree, so its enable must arrive before the clock
+reaches the registers below it. The vote loop holds only two cascaded selects
+and the decision register, because the strong and weak classes of both
+pixels are registered one stage earlier.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The core is a rectangle of 1.4:1 with its long side south, sized for a
+starting utilization of 52%, where utilization counts the macros and the
+standard cells over the core area. The size follows from the areas below.
+
+=============================================  ===========
+item                                           area, mm2
+=============================================  ===========
+eight SRAMs, 150,102 um2 each                  1.20
+placed standard cells, at about 19 um2 a cell  0.67
+total                                          1.87
+core at 52%                                    3.60
+=============================================  ===========
+
+A core of 2,250 by 1,605 um (3.61 mm2) has this area and aspect ratio, and
+gives 51.8% with the estimate of section 8. The outline is fixed at RTL freeze
+from the area measured at the first placement.
+
+7.2 SRAM placement
+------------------
+
+Each SRAM is 784.48 by 191.34 um and has all its pins on one long edge, on
+Metal2. The eight SRAMs stand in two columns of four, one against the west
+core edge and one against the east, reaching up to the north core edge. Each
+column holds two channels of 120 um, which open onto the spine, the 681 um
+of core between the columns. In a channel two SRAMs face each other, the lower
+one mirrored (FS) and the upper one upright (N), so that both pin rows line
+the channel. The middle two SRAMs of a column stand back to back, 10.08 um
+apart. The SRAMs are only mirrored, never turned by 90 degrees. Their
+positions are listed below, with the lower edge measured from the south core
+edge before it is snapped to the row grid.
+
+===========  ============  ===========  ===========  ================
+west column  east column   orientation  lower edge   channel
+===========  ============  ===========  ===========  ================
+``u_raw0``   ``u_green0``  FS           589.56 um    lower, pins up
+``u_raw1``   ``u_green1``  N            900.90 um    lower, pins down
+``u_raw2``   ``u_cdiff0``  FS           1,102.32 um  upper, pins up
+``u_raw3``   ``u_cdiff1``  N            1,413.66 um  upper, pins down
+===========  ============  ===========  ===========  ================
+
+The west column spans x = 0 to 784.48 um and the east column x = 1,465.52 to
+2,250 um. A column is 1,015.44 um high, and the south band below it, which
+runs the full width of the core, is about 590 um high. Rows are cut 10 um
+short of each SRAM so that its pins keep room for access.
+
+The capture, pack and address registers and the memory-test pin registers of
+each SRAM sit in its channel, under its pins. Data flows from the raw input
+pins in the south, up through the spine into the west channels, through the
+window, gradient and green logic in the spine, across to the east channels,
+and back down to the RGB pins. The SRAMs block Metal1 to Metal4, so signals
+cross them only on Metal5, and all north-south traffic runs in the spine.
+
+7.3 Channel routing
+-------------------
+
+The nets that cross the mouth of one raw channel, between its two SRAMs and
+the spine, are counted below. The plane channels come to about the same
+number.
+
+==============================================================  ======
+nets                                                            count
+==============================================================  ======
+capture register outputs, 64 for each SRAM                      128
+pixel write data, two pixels                                    24
+decision write-back, two pixels                                 4
+word addresses, one for each SRAM                               18
+functional enables and mask selects                             8
+memory-test data, mask, address, read and write enables         139
+memory-test enables, two for each SRAM                          4
+total                                                           325
+==============================================================  ======
+
+The channel runs east to west, so these nets use the horizontal layers. With
+Metal1 left to the cell rails and pins, Metal3 and Metal5 give 285 tracks each
+at their pitch of 0.42 um across 120 um, 570 in all. The nets take about 57%
+of them, which leaves room for the clock and reset trees and for detours
+around the registers under the pins. Metal2 and Metal4 run north-south to
+reach the SRAM pins.
+
+7.4 Pins
+--------
+
+Both pixel streams and the clock, reset and test ports are on the south edge,
+in the order of Clew-DMS interface, section 1.5. The memory-test ports are on
+the north edge, over the spine only, since the SRAM columns reach the north
+core edge. The east and west edges carry no pins. All pins are on Metal2.
+
+The north edge sets the pin pitch. Its 215 memory-test pins must fit the
+681 um of the spine, which allows 3.17 um a pin. Rounded down to a whole
+number of Metal2 tracks (0.48 um), this gives six tracks, a pitch of 2.88 um,
+and a row 616 um long, centered on the core, that leaves about 32 um to each
+column. The south edge has room to spare and uses ten tracks, a pitch of
+4.80 um. Its pins stand in three groups 48 um apart. The clock, reset and
+test group is centered on the core, with the raw stream to its west and the
+RGB stream to its east, so the 144 pins span about 782 um.
+
+7.5 Power grid
+--------------
+
+The power grid uses three layers, listed below. TopMetal2 belongs to the
+chip and carries nothing of the block.
+
+=========  ==========  ===================================================
+layer      direction   role
+=========  ==========  ===================================================
+Metal1     horizontal  cell rails along every row
+Metal5     horizontal  straps over each SRAM, crossing its Metal4 pins
+                       ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+TopMetal1  vertical    straps at about 75 um pitch over the whole core,
+                       which are also the block's power pins
+=========  ==========  ===================================================
+
+The TopMetal1 straps connect to the Metal1 rails through via stacks wherever
+standard-cell rows lie below them, and to the Metal5 straps over the SRAMs.
+``VDDARRAY!`` joins ``VDD``. The static IR drop must stay within 3% on each
+rail.
+
+8. Size
+=======
+
+The logic of each unit is estimated below, with the cells that placement
+adds on a line of their own. The figures are planning estimates. The measured count of each unit comes from
+the first placement run, as recorded in runs/.
+
+==============================================  =========
+unit                                            cells
+==============================================  =========
+``stream_input``                                900
+``config_regs``                                 300
+``line_buffer``                                 3,500
+``window``                                      2,000
+``gradient``                                    4,000
+``direction``                                   600
+``green_estimate``                              3,500
+``plane_buffer``                                3,000
+``vertical_pass``                               2,000
+``refine_pass``, 3,500 for each pass            7,000
+``false_color``                                 2,500
+``stream_output``                               700
+``pipeline_control``                            800
+``bist_port``                                   1,300
+physical cells added by placement               3,500
+==============================================  =========
+
+The physical cells are the fanout trees that keep the clock, ``scan_en`` and
+the flop resets under the kit's fanout limit, and the delay cells on the SRAM
+inputs (section 6).
+
+The target of about 31,000 cells counts the placed design. A pass adds or
+removes one ``refine_pass`` and three advances of depth, and it never changes
+the throughput. The estimated counts for each number of passes are listed
+below.
+
+=================  ======  ======
+``REFINE_PASSES``  logic   placed
+=================  ======  ======
+1                  28,600  32,100
+2                  32,100  35,600
+3                  35,600  39,100
+=================  ======  ======
+
+``REFINE_PASSES`` is set to the value whose placed count comes nearest
+31,000, using the measured counts of the first placement for the chosen value
+and its neighbor. On these estimates alone that would be one
+pass. The default stays at the planned two until the placed count decides.
+The flop count of the first synthesis must also fit the scan chains of
+section 5.3.

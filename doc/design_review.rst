@@ -1,0 +1,131 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the Clew-DMS plan and their fixes
+.. ============================================================================
+
+=======================
+Clew-DMS design review
+=======================
+
+1. Method
+=========
+
+The plan of Clew-DMS, which is its specification with the floorplan and
+clocking, was checked by reading it against the requirements. Concrete cases were worked through it step by step, in three
+passes: ordinary operation, then limits, errors and mode changes, then the
+area, timing, power and routing budgets. The budgets were recomputed, and only
+faults that a failing case could show were kept. The plan was corrected for
+R1 to R8. A second reading of the corrected plan found S1 to S3, and L1 was
+found when the latency was derived for the specification (Clew-DMS demosaic
+engine, section 3.3).
+
+2. Findings
+===========
+
+Each fault is listed below with its failing case, its severity, the fix now
+in the specification and interface, and the bench run or run record that
+must show the fix. Bench runs are named by their ``+test`` argument. Their
+results are recorded by the runs themselves and in runs/, and are not stated
+here.
+
+==  ========================================  ========  ========================================  ====================================
+id  failing case                              severity  fix, or reason for none                   covered by
+==  ========================================  ========  ========================================  ====================================
+R1  ``out_ready`` is taken into a register    high      ``out_ready`` drives only the read side   ``+test=workload``
+    before it reaches the output registers.             of the output FIFO (pop, read pointer     (``pixels_per_clock`` at least 1.999
+    In the cycle in which it falls, the beat            and output register load) within its      with ``out_ready`` at 1) and
+    on the port is sent twice, or else the              port budget. The outputs stay             ``+test=backpressure``
+    stream can run at only one beat in two              registered.                               (``out_ready`` toggled every cycle
+    clocks.                                                                                       and in random bursts, each beat
+                                                                                                  delivered once)
+R2  At W = 1,920 with back-to-back frames,    high      ``in_ready`` stays low after ``in_eof``   ``+test=frames`` (back-to-back
+    the next ``in_sof`` can be taken about              until every stage and the output FIFO     frames at the shortest gap, with
+    15 beats before the last beat of the                are empty, and configuration words are    phase, width and thresholds changed
+    previous frame has left (3 x 960 + 16               accepted only then.                       between them, bit-exact against the
+    cycles against 3 x 960 + 31). With one                                                        model)
+    active register set loaded at
+    ``in_sof``, the last pixels of the old
+    frame then use the new phase and
+    thresholds.
+R3  The pipeline advances only on input       medium    The minimum width is raised to 128        ``+test=minwidth`` (W = 128, one
+    beats. With W = 64, three passes and one            pixels, which keeps the depth under half  beat every 20 clocks, with the
+    beat every 20 clocks, a pixel waits 130             a line at any beat spacing.               latency check that every run
+    beats, which is 2,600 clocks against a                                                        carries)
+    bound of 4 x 640 + 32 = 2,592.
+R4  The output FIFO is clocked only through   high      The FIFO read side and the output         ``+test=paced`` and
+    the coarse gate, which closes when the              registers get a gate of their own,        ``+test=backpressure``
+    pipeline stops. In the paced 1080p30 run            opened by the registered condition that   (``out_ready`` low for 6 to 40
+    its last beat is sent again in every                the FIFO holds a beat (widened by S1).    cycles at full load), on RTL and on
+    blanking cycle, and under back-pressure             The fine gates open on the valid of the   the final netlist, with beat counts
+    the block deadlocks.                                data entering their stage.                checked
+R5  At full rate ``A_BIST_EN`` rises one      medium    Functional ``A_MEN`` is forced low from   ``+test=bist`` (memory test entered
+    cycle after ``bist_en`` is captured,                the captured ``bist_en``, and             and left under full-rate traffic,
+    while functional ``A_MEN`` values                   ``A_BIST_EN`` and the other memory-test   with an assertion that no SRAM
+    launched before the capture are still               inputs pass two more matched register     enable is high in the cycle before
+    high. The SRAM datasheet forbids an                 stages. The fixed memory-test latency is  or after its ``A_BIST_EN`` changes)
+    access in the cycle before and after                stated in Clew-DMS interface, section 6.
+    ``A_BIST_EN`` changes.
+R6  A frame of one line, carrying both        medium    ``in_eof`` before the fourth line pulses  ``+test=malformed`` (frames of one,
+    ``in_sof`` and ``in_eof``, makes the                ``in_error`` and drops the frame. No      two and three lines, after reset and
+    flush mirror rows that were never                   output row starts before the fourth       after a good frame) and the
+    written, so contents left by power-up or            line, so nothing of the frame has been    four-state reset simulation with
+    by an earlier frame reach the outputs.              sent.                                     random SRAM contents
+R7  With back-to-back lines, pixel 0 at       medium    Column 0 takes no left vote. A            ``+test=column0`` (a line whose last
+    column 0 votes against the last decision            registered line-start control selects     decision differs from the class at
+    of the previous line, or at the first               this, and the model states the same       column 0 of the next line, bit-exact
+    line of a frame against the previous                rule.                                     against the model)
+    frame.
+R8  The unit estimates add to 32,100 cells,   medium    The sum is corrected, and the estimate    The run records in runs/ of the
+    not the 31,600 first stated. The target             gains a line for physical cells.          first synthesis and the first
+    of 31,000 cells is counted as placed,               ``REFINE_PASSES`` is chosen on the        placement, with the counts for the
+    and placement adds about 3,500 cells                placed count. The first outline is sized  chosen and a neighboring
+    (fanout trees for the clock, ``scan_en``            for 0.67 mm2 of cells, about 2,250 by     ``REFINE_PASSES`` and the choice
+    and the resets, and hold cells on the               1,605 um.                                 made
+    SRAM inputs), so two passes come to
+    about 35,600. An outline sized for 0.62
+    mm2 of cells starts at 53.4% utilization
+    instead of 52%.
+S1  The output read gate opens only while     high      The read-side gate opens while the FIFO   ``+test=backpressure``, with a lone
+    the FIFO holds a beat. When a lone beat             holds a beat or ``out_valid`` is set,     beat stalled at the output and then
+    moves from the FIFO into the output                 both conditions registered.               taken
+    registers, the FIFO is empty and the
+    gate closes, so ``out_valid`` cannot
+    fall when the beat is taken and the same
+    beat is delivered again in every cycle.
+S2  The matched memory-test stages carry a    medium    ``A_BIST_MEN`` is masked in the first     ``+test=bist``, with an assertion on
+    request applied with the rise or the                and last cycles in which ``A_BIST_EN``    the SRAM pins
+    fall of ``bist_en`` into the first or               is 1, and functional ``A_MEN`` stays low
+    last cycle of ``A_BIST_EN``, and the                through the first cycle after
+    functional ``A_MEN`` can return in the              ``A_BIST_EN`` falls. The first and last
+    cycle right after ``A_BIST_EN`` falls.              permitted test accesses are specified in
+    Both are accesses that the SRAM                     Clew-DMS interface, section 6.
+    datasheet forbids.
+S3  After a frame is aborted, for example by  high      Any abort ends the frame. Until the next  ``+test=malformed``, with a width
+    a line whose ``in_eol`` disagrees with              ``in_sof``, pixel beats are discarded     change after the abort
+    ``WIDTH``, the configuration word that              and configuration words are accepted,
+    would correct ``WIDTH`` still counts as             including the word whose arrival
+    a word inside a frame. It is rejected               revealed the abort.
+    every time, and the block cannot recover
+    without a reset.
+L1  The latency bound used a line time        medium    The line time is measured between beats   The latency check of every run, with
+    measured between the first beats of                 in the same position of consecutive       the line time measured as now
+    consecutive lines. When the early beats             lines (Clew-DMS interface, section 3.3).  defined, and a ``+test=minwidth``
+    of a line are held back longer than                 It equals the first-beat interval for     case with one line whose early beats
+    those of the line four rows above, the              lines with one beat pattern, and the      are held back
+    last pixels of that earlier line wait               bound then holds at any spacing
+    for them, and the latency exceeds the               (Clew-DMS demosaic engine, section 3.3).
+    bound by up to one line time.
+==  ========================================  ========  ========================================  ====================================
+
+3. Checked and found holding
+============================
+
+The same reading recomputed the following and found them holding: the SRAM
+packing and the read-before-write order, the lag of the direction
+write-back, the top and bottom mirroring at four lines, the channel track
+count, the pin counts on the south and north edges, the SRAM read path with
+its early clock tap, the enable fanout and the vote loop (Clew-DMS demosaic
+engine, sections 4, 6 and 7). It also estimated the power ratios at about 5%
+of full load when idle and 35 to 40% at 1080p30, with about 95% of the flops
+gated, and the IR drop through TopMetal1 straps at a pitch of 75 um. These
+figures are estimates from the plan and the kit's data, not results of runs.
