@@ -1,0 +1,99 @@
+# ============================================================================
+# Makefile
+# Clew-DMS implementation flow
+# ============================================================================
+
+DESIGN          := clew_dms
+BUILD_DIR       := build/$(DESIGN)
+FLOW_DIR        := flow
+NUM_THREADS     ?= 4
+CLOCK_PERIOD_NS ?= 8.333
+REFINE_PASSES   ?=
+RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+export DESIGN BUILD_DIR FLOW_DIR NUM_THREADS CLOCK_PERIOD_NS REFINE_PASSES RTL_FILES
+export OMP_NUM_THREADS := $(NUM_THREADS)
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad -no_init -threads $(NUM_THREADS)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+CONSTRAINTS      := $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_ready.v
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl \
+                    $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(CONSTRAINTS)
+PLACE_INPUTS     := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(CONSTRAINTS)
+
+# A stage runs again only when the hash of its inputs' content and of the
+# settings that reach it differs from the one stored by its last good run.
+# $(1) stage, $(2) inputs, $(3) output, $(4) settings, $(5) command
+define stage
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@for input in $(2); do test -f $$input || { echo "$(1): missing input $$input"; exit 1; }; done
+	@hash=$$( { cat $(2); echo '$(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(BUILD_DIR)/$(1).hash 2>/dev/null)" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(BUILD_DIR)/$(1).hash; \
+	    echo "$(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
+	    $(5) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
+	    echo $$hash > $(BUILD_DIR)/$(1).hash; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place image check-floorplan check-flow check-faults clean
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json files or RTL_FILES)"; exit 1; }
+	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD_DIR)/1_synth.v,$(CLOCK_PERIOD_NS) $(REFINE_PASSES),$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/2_floorplan.odb,,$(OPENROAD) -exit $(FLOW_DIR)/floorplan.tcl)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(BUILD_DIR)/3_place.odb,,$(OPENROAD) -exit $(FLOW_DIR)/place.tcl)
+
+image: place
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd layout=$(BUILD_DIR)/3_place.def -rd image=$(BUILD_DIR)/3_place.png
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+check-floorplan:
+	$(OPENROAD) -exit scripts/check_floorplan.tcl
+
+check-flow:
+	MODE=func $(OPENROAD) -exit scripts/check_flow.tcl
+	MODE=shift $(OPENROAD) -exit scripts/check_flow.tcl
+
+# Each check must fail on a copy that breaks what it guards.
+FAULT_DIR := $(BUILD_DIR)/faults
+expect_fail = { $(1) > $(FAULT_DIR)/$(2).log 2>&1 && { echo "$(2): the check passed a faulty copy"; exit 1; }; \
+                grep -m 3 '^FAIL' $(FAULT_DIR)/$(2).log | sed 's/^/$(2): /'; }
+
+check-faults:
+	@mkdir -p $(FAULT_DIR)
+	@for fault in macro_turned pin_side macro_overlap supply_open; do \
+	    FAULT=$$fault PLACED_DB=$(BUILD_DIR)/3_place.odb FAULT_DB=$(FAULT_DIR)/$$fault.odb \
+	        $(OPENROAD) -exit scripts/plant_fault.tcl > $(FAULT_DIR)/$$fault.plant.log 2>&1 || exit 1; \
+	done
+	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/macro_turned.odb $(OPENROAD) -exit scripts/check_floorplan.tcl,macro_turned)
+	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/pin_side.odb $(OPENROAD) -exit scripts/check_floorplan.tcl,pin_side)
+	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/macro_overlap.odb $(OPENROAD) -exit scripts/check_flow.tcl,macro_overlap)
+	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/supply_open.odb $(OPENROAD) -exit scripts/check_flow.tcl,supply_open)
+	@sed 's/get_ports out_ready/get_ports out_ready_n/' constraints/interfaces.sdc > $(FAULT_DIR)/unmatched.sdc
+	@$(call expect_fail,SDC_FILES="constraints/func.sdc $(FAULT_DIR)/unmatched.sdc" $(OPENROAD) -exit scripts/check_flow.tcl,unmatched)
+	@grep -v 'rgb_outputs$$' constraints/interfaces.sdc > $(FAULT_DIR)/unconstrained.sdc
+	@$(call expect_fail,SDC_FILES="constraints/func.sdc $(FAULT_DIR)/unconstrained.sdc" $(OPENROAD) -exit scripts/check_flow.tcl,unconstrained)
+	@echo "check-faults: every planted fault was caught"
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,64 @@
+# ============================================================================
+# place.tcl
+# Timing-driven global placement, repair and legalization
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build/2_floorplan.odb
+read_constraints
+set_layer_parasitics
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Cells kept out of repair
+# ----------------------------------------------------------------------------
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Metal2 is the cells' own pin layer and fills first. The placer reads these
+# reductions too, so they steer it away from spreading into the channels.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set density 0.60
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+write_db $build/3_1_global_place.odb
+
+# ----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# Buffering and repair skip nets held by case analysis, and the scan enable
+# and test mode reach every register: both are freed for these two steps.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+global_connect
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Database and reports
+# ----------------------------------------------------------------------------
+
+report_stage place
+report_design_area
+write_db $build/3_place.odb
+write_def $build/3_place.def

@@ -1,0 +1,118 @@
+# ============================================================================
+# setup.tcl
+# Kit views, corners and shared steps of the flow
+# ============================================================================
+
+set design   $::env(DESIGN)
+set build    $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set_thread_count $::env(NUM_THREADS)
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+    global platform sram
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/$sram.lef
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which stops
+# the resizer (RSZ-0169). The flow reads a copy under build/ with the 0.064 pF
+# that the delay tables reach, and the SDC holds those pins to the same limit.
+proc sram_view {corner} {
+    global platform sram build
+    set handle [open $platform/lib/${sram}_$corner.lib r]
+    set text [read $handle]
+    close $handle
+    if {[regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text] == 0} {
+        error "setup: $sram $corner view no longer has the A_DOUT limit that the flow mends"
+    }
+    file mkdir $build/kit
+    set handle [open $build/kit/${sram}_$corner.lib w]
+    puts -nonewline $handle $text
+    close $handle
+    return $build/kit/${sram}_$corner.lib
+}
+
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
+define_corners slow typ fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow [sram_view slow_1p08V_125C]
+read_liberty -corner typ  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -corner typ  [sram_view typ_1p20V_25C]
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast [sram_view fast_1p32V_m55C]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The same files, in the same order, as the sign-off modes read.
+proc read_constraints {{mode func}} {
+    read_sdc constraints/$mode.sdc
+    read_sdc constraints/interfaces.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics estimate and routing layers
+# ----------------------------------------------------------------------------
+
+proc set_layer_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# ----------------------------------------------------------------------------
+# Stage report
+# ----------------------------------------------------------------------------
+
+proc report_stage {stage} {
+    global build
+    set block [ord::get_db_block]
+    set cells 0
+    set cell_area 0.0
+    set buffers 0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            incr buffers
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+    set handle [open $build/reports/${stage}_summary.txt w]
+    puts $handle [format "%-28s %s" stage $stage]
+    puts $handle [format "%-28s %d" cells $cells]
+    puts $handle [format "%-28s %d" buffers $buffers]
+    puts $handle [format "%-28s %.0f" cell_area_um2 $cell_area]
+    puts $handle [format "%-28s %.0f" macro_area_um2 $macro_area]
+    puts $handle [format "%-28s %.0f" core_area_um2 $core_area]
+    puts $handle [format "%-28s %.1f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    puts $handle [format "%-28s %.3f" setup_wns_ns [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts $handle [format "%-28s %.3f" setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    close $handle
+    puts [exec cat $build/reports/${stage}_summary.txt]
+    report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+        -format full_clock_expanded > $build/reports/${stage}_setup_paths.txt
+    report_checks -path_delay max -scenes slow -group_path_count 200 -format end \
+        > $build/reports/${stage}_setup_ends.txt
+}

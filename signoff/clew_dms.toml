@@ -1,0 +1,71 @@
+# ============================================================================
+# clew_dms.toml
+# Sign-off configuration of the Clew-DMS macro
+# ============================================================================
+
+include = "signoff/clew_dms.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/clew_dms/1_synth.v"
+odb   = "build/clew_dms/final.odb"
+gds   = "build/clew_dms/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/interfaces.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc", "constraints/interfaces.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The stream and memory test ports keep their functional budgets in shift
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name      = ["bist_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+# Scan chain ports in shift, 40% of the 40 ns period each way
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "synthesis"
+reason = "registers are mapped to scan flops at synthesis and stitched into chains after placement"
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty states a max_capacitance of 6.4e-14 pF on A_DOUT, which no input meets; the SDC holds the pins to the 0.064 pF that its tables reach"
