@@ -202,9 +202,9 @@ cycle from ``in_sof`` to ``in_eof`` (two pixels per clock).
 4. Malformed input
 ==================
 
-A malformed beat pulses ``in_error`` for one clock, two clocks after the edge
-at which the beat was accepted, and aborts the frame in flight. Each case and
-its outcome are listed below.
+A malformed beat pulses ``in_error`` and aborts the frame in flight. When the
+beat is accepted at edge ``n``, ``in_error`` is set at edge ``n + 2`` and is 1
+for the one cycle that follows. Each case and its outcome are listed below.
 
 ==========================================  ==============================================
 case                                        outcome
@@ -215,13 +215,16 @@ that beat
 ``in_sof`` inside a frame                   frame aborted, the beat is discarded
 configuration word inside a frame           frame aborted, the word is accepted
 ``in_eof`` before the fourth line           frame aborted, nothing was output
+``in_eof`` without ``in_eol``               frame aborted
 ==========================================  ==============================================
 
 An abort ends the frame at once. Beats already in the output FIFO are
 delivered, and beats inside the pipeline are discarded, so the aborted
 frame's output ends without ``out_eof``. Until the next ``in_sof`` the block
 discards pixel beats and accepts configuration words. A pixel beat outside a
-frame that does not carry ``in_sof`` is discarded without ``in_error``.
+frame that does not carry ``in_sof`` is discarded without ``in_error``. After
+any accepted pixel beat that carries ``in_eof``, malformed or not, ``in_ready``
+is 0 until the pipeline and the output FIFO are empty.
 
 5. Reset
 ========
@@ -238,18 +241,23 @@ In ``test_mode`` the internal reset follows ``rst_n`` directly.
 ==============
 
 While ``bist_en`` is 1 every SRAM belongs to the memory test controller. The
-pipeline stops, ``in_ready`` is 0 and the frame in flight is aborted as in
-section 4, without ``in_error``. Beats in the output FIFO are still
-delivered.
+pipeline stops and the frame in flight is aborted as in section 4, without
+``in_error``. Beats in the output FIFO are still delivered. ``in_ready`` is a
+register behind the staged ``bist_en``, so it falls in the third cycle after
+``bist_en`` rises and is 0 from then on. A pixel beat accepted in those
+cycles is discarded, and a configuration word is written to the shadow
+registers.
 
 Every memory test input is registered at the north edge and passes two more
 register stages to the SRAM pins. A request applied in cycle ``n`` therefore
 reaches the SRAM pins in cycle ``n + 3``. The SRAM datasheet forbids an access
 in the cycle before and the cycle after ``A_BIST_EN`` changes, so
 ``A_BIST_MEN`` is held at 0 in the first and last cycle in which ``A_BIST_EN``
-is 1, and every functional ``A_MEN`` is held at 0 from the cycle after
-``bist_en`` is captured up to and including the first cycle in which
-``A_BIST_EN`` is 0 again. The first test access that reaches an SRAM is one
+is 1, and every functional ``A_MEN`` is held at 0 up to and including the
+first cycle in which ``A_BIST_EN`` is 0 again. With ``bist_en`` first 1 in
+cycle ``n`` and first 0 again in cycle ``f``, ``A_BIST_EN`` is 1 in cycles
+``n + 3`` to ``f + 2`` and the functional enables are held off in cycles
+``n + 2`` to ``f + 3``. The first test access that reaches an SRAM is one
 applied in the second cycle after ``bist_en`` rises (cycle ``n + 1`` when
 ``bist_en`` is first 1 in cycle ``n``), and the last is one applied two cycles
 before ``bist_en`` falls.
@@ -285,8 +293,8 @@ every SRAM        memory test and functional access       Memory test wins. The 
 pipeline          memory test and the flush or drain      The frame counts as in flight and is aborted. Beats
                   of a frame                              already in the output FIFO are delivered, and its
                                                           output ends without ``out_eof``.
-``in_ready``      memory test and a configuration word    ``in_ready`` is 0 and the word waits. The
-                                                          configuration registers keep their values.
+``in_ready``      memory test and a configuration word    Once ``in_ready`` is 0 (section 6) the word waits.
+                                                          The configuration registers keep their values.
 SRAMs             several ``bist_men`` bits in one        Each enabled SRAM performs the same access.
                   request                                 ``bist_rdata`` returns the SRAM that ``bist_sel`` names.
 shadow registers  configuration word inside a frame       ``in_error`` pulses, the frame is aborted and the word

@@ -6,7 +6,7 @@
 module clew_dms
   import clew_pkg::*;
 #(
-  parameter int REFINE_PASSES = 2
+  parameter int REFINE_PASSES = 1
 )
 (
   input  logic        clk,
