@@ -1,0 +1,23 @@
+.. ============================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ============================================================================
+
+=====================
+Clew-DMS runs
+=====================
+
+Each row is a run that decided something. Slack figures are at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, and
+hold at the fast corner. Clocks are ideal before the clock tree. Area is the
+standard-cell area without the SRAMs (1,200,819 um2 for the eight macros).
+The record of each run is in the file named in the last column.
+
+=====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
+run    RTL              passes  stage        cells   WNS ns   TNS ns  hold   overflow  DRC    area um2    record
+=====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
+r001a  b73630c^ (2)     1       placement    33,290  +0.937   0.000   n/r    n/r       n/r    572,523     r001_refine_passes.rst
+r001b  b73630c^ (2)     2       placement    37,577  +0.917   0.000   n/r    n/r       n/r    633,449     r001_refine_passes.rst
+=====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
+
+``n/r`` marks a figure that the stage does not report yet.
