@@ -705,50 +705,52 @@ rail.
 8. Size
 =======
 
-The logic of each unit is estimated below, with the cells that placement
-adds on a line of their own. The figures are planning estimates. The measured count of each unit comes from
-the first placement run, as recorded in runs/.
+The logic of each unit is listed below, with the planning estimate beside the
+count that synthesis gave at ``REFINE_PASSES`` = 1 (run r001 in runs/, each
+unit counted before the netlist is flattened, ABC buffers included). The SRAM
+wrappers hold the 64 capture registers of each macro.
 
-==============================================  =========
-unit                                            cells
-==============================================  =========
-``stream_input``                                900
-``config_regs``                                 300
-``line_buffer``                                 3,500
-``window``                                      2,000
-``gradient``                                    4,000
-``direction``                                   600
-``green_estimate``                              3,500
-``plane_buffer``                                3,000
-``vertical_pass``                               2,000
-``refine_pass``, 3,500 for each pass            7,000
-``false_color``                                 2,500
-``stream_output``                               700
-``pipeline_control``                            800
-``bist_port``                                   1,300
-physical cells added by placement               3,500
-==============================================  =========
+==============================================  ========  ==========
+unit                                            estimate  synthesis
+==============================================  ========  ==========
+``stream_input``                                900       845
+``config_regs``                                 300       270
+``line_buffer``                                 3,500     3,583
+``window``                                      2,000     694
+``gradient``                                    4,000     4,265
+``direction``                                   600       1,026
+``green_estimate``                              3,500     2,346
+``plane_buffer``                                3,000     2,261
+``vertical_pass``                               2,000     2,907
+``refine_pass``, for each pass                  3,500     4,268
+``false_color``                                 2,500     3,130
+``stream_output``                               700       1,840
+``pipeline_control``                            800       674
+``bist_port``                                   1,300     1,574
+``sram_512x64``, eight wrappers                 0         592
+``clock_gate`` and ``reset_sync``               0         49
+total at one pass                               28,600    30,324
+==============================================  ========  ==========
 
-The physical cells are the fanout trees that keep the clock, ``scan_en`` and
-the flop resets under the kit's fanout limit, and the delay cells on the SRAM
-inputs (section 6).
+The window keeps only the 18 samples that the gradient sums read, and the
+direction unit carries the green estimate's operands through its two stages,
+which moves cells between those two units and ``green_estimate``. The output
+FIFO holds five beats of 75 bits in flops, which the estimate left out.
 
-The target of about 31,000 cells counts the placed design. A pass adds or
-removes one ``refine_pass`` and three advances of depth, and it never changes
-the throughput. The estimated counts for each number of passes are listed
+Placement adds the fanout trees that keep the clock, ``scan_en`` and the flop
+resets under the kit's fanout limit, and the delay cells on the SRAM inputs
+(section 6). The target of about 31,000 cells counts the placed design. A pass
+adds or removes one ``refine_pass`` and three advances of depth, and it never
+changes the throughput. The placed counts measured in run r001 are listed
 below.
 
-=================  ======  ======
-``REFINE_PASSES``  logic   placed
-=================  ======  ======
-1                  28,600  32,100
-2                  32,100  35,600
-3                  35,600  39,100
-=================  ======  ======
+=================  =========  ==========
+``REFINE_PASSES``  synthesis  placement
+=================  =========  ==========
+1                  30,205     33,290
+2                  34,436     37,577
+=================  =========  ==========
 
-``REFINE_PASSES`` is set to the value whose placed count comes nearest
-31,000, using the measured counts of the first placement for the chosen value
-and its neighbor. On these estimates alone that would be one
-pass. The default stays at the planned two until the placed count decides.
-The flop count of the first synthesis must also fit the scan chains of
-section 5.3.
+``REFINE_PASSES`` is set to 1, whose placed count comes nearest 31,000. Each
+pass costs about 4,300 placed cells. At one pass the design holds 5,123 flops,
+which fit the 16 scan chains of section 5.3 at 321 flops each.
