@@ -26,6 +26,12 @@ SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_ready.v
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl \
                     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(CONSTRAINTS)
 PLACE_INPUTS     := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(CONSTRAINTS)
+SCAN_INPUTS      := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(CONSTRAINTS)
+CTS_INPUTS       := $(BUILD_DIR)/3_scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(CONSTRAINTS)
+GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/global_route.tcl $(CONSTRAINTS)
+ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(CONSTRAINTS)
+FINAL_INPUTS     := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINTS)
+GDS_INPUTS       := $(BUILD_DIR)/final.def $(FLOW_DIR)/stream_gds.py
 
 # A stage runs again only when the hash of its inputs' content and of the
 # settings that reach it differs from the one stored by its last good run.
@@ -48,7 +54,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place image check-floorplan check-flow check-faults clean
+.PHONY: synth floorplan place scan cts grt route final gds image check-floorplan check-flow check-faults clean
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json files or RTL_FILES)"; exit 1; }
@@ -59,6 +65,27 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD_DIR)/3_place.odb,,$(OPENROAD) -exit $(FLOW_DIR)/place.tcl)
+
+# Detailed routing runs on eight threads, every other stage on NUM_THREADS.
+ROUTE_THREADS ?= 8
+
+scan: place
+	$(call stage,scan,$(SCAN_INPUTS),$(BUILD_DIR)/3_scan.odb,,$(OPENROAD) -exit $(FLOW_DIR)/scan.tcl)
+
+cts: scan
+	$(call stage,cts,$(CTS_INPUTS),$(BUILD_DIR)/4_cts.odb,,$(OPENROAD) -exit $(FLOW_DIR)/cts.tcl)
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),$(BUILD_DIR)/5_1_grt.odb,,$(OPENROAD) -exit $(FLOW_DIR)/global_route.tcl)
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),$(BUILD_DIR)/5_2_route.odb,,NUM_THREADS=$(ROUTE_THREADS) OMP_NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/route.tcl)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(BUILD_DIR)/final.odb,,$(OPENROAD) -exit $(FLOW_DIR)/final.tcl)
+
+gds: final
+	$(call stage,gds,$(GDS_INPUTS),$(BUILD_DIR)/final.gds,,klayout -zz -r $(FLOW_DIR)/stream_gds.py -rd layout=$(BUILD_DIR)/final.def -rd gds=$(BUILD_DIR)/final.gds)
 
 image: place
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd layout=$(BUILD_DIR)/3_place.def -rd image=$(BUILD_DIR)/3_place.png
@@ -94,6 +121,24 @@ check-faults:
 	@grep -v 'rgb_outputs$$' constraints/interfaces.sdc > $(FAULT_DIR)/unconstrained.sdc
 	@$(call expect_fail,SDC_FILES="constraints/func.sdc $(FAULT_DIR)/unconstrained.sdc" $(OPENROAD) -exit scripts/check_flow.tcl,unconstrained)
 	@echo "check-faults: every planted fault was caught"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: test early signoff
+
+# The README's test command: bench, coverage and mutants on the RTL
+test:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test
+
+# Constraints and taps on the placed database, in every mode and corner
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/early
 
 clean:
 	rm -rf $(BUILD_DIR)
