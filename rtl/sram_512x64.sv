@@ -87,4 +87,12 @@ module sram_512x64 (
       rdata <= macro_dout;
   end
 
+  // --------------------------------------------------------------------------
+  // Memory test hand-over
+  // --------------------------------------------------------------------------
+
+  // No access next to an A_BIST_EN change
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((bist_en != $past(bist_en)) && (macro_men | macro_bist_men | $past(macro_men | macro_bist_men))));
+
 endmodule

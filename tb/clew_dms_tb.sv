@@ -1457,6 +1457,32 @@ module clew_dms_tb;
     run_session();
   endtask
 
+  // Marked words in raw2, raw3 and the plane SRAMs, which a frame leaves
+  // alone in its prime rows. The mark sets every decision field to 3, a code
+  // that no decision takes, so a stray write-back shows too.
+  localparam int          PRIME_WORDS = 32;
+  localparam logic [63:0] DIR_MARK    = 64'h3000_3000_3000_3000;
+
+  task automatic session_mark();
+    op_clear();
+    op_idle(1);
+    for (int s = 2; s < 8; s++)
+      for (int a = 0; a < PRIME_WORDS; a++)
+        op_add(1'b1, 1'b0, 8'(1 << s), a, pattern(s, a, 5) | DIR_MARK, {64{1'b1}}, 0);
+    op_idle(1);
+    run_session();
+  endtask
+
+  task automatic session_mark_check();
+    op_clear();
+    op_idle(1);
+    for (int s = 2; s < 8; s++)
+      for (int a = 0; a < PRIME_WORDS; a++)
+        op_add(1'b0, 1'b1, 8'(1 << s), a, 64'd0, 64'd0, s);
+    op_idle(8);
+    run_session();
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1619,8 +1645,14 @@ module clew_dms_tb;
     int beats_per_line;
     int enter_one;
     int enter_two;
+    int enter_three;
+    int p;
+    int first;
     a = case_frame("minwidth", 0);
     b = case_frame("frames", 2);
+    p = case_frame("frames", 0);
+    if (frame_lines[p] != 5)
+      fail("frames case frame 0 is not five lines");
     beats_per_line = int'(frame_config[a].width) / 2;
     start_run(4, 1'b0);
     add_config(a, 1'b0, 1'b0);
@@ -1635,6 +1667,34 @@ module clew_dms_tb;
         session_one();
         wait_accepted(enter_two);
         session_two();
+      end
+    join
+    settle(200);
+
+    // Prime rows aborted by memory test write nothing but raw0 and raw1. A
+    // five-line frame goes first so that a write-back left over at the next
+    // frame start would reach raw2, which the check reads.
+    first = stim_count;
+    add_good_frame(p, 0, 0, 0);
+    play(first, stim_count);
+    settle(100);
+
+    // Frames have overwritten what the model knew
+    for (int s = 0; s < 8; s++)
+      for (int w = 0; w < 512; w++)
+        sram_known[s][w] = 1'b0;
+    session_mark();
+
+    first = stim_count;
+    add_config(a, 1'b0, 1'b0);
+    enter_three = stim_count + beats_per_line + 40;
+    add_frame(a, 0, 0, 0, ABORT_TRUNCATE, 1, 44, 40, 12'd0);
+    add_good_frame(a, 0, 0, 0);
+    fork
+      play(first, stim_count);
+      begin
+        wait_accepted(enter_three);
+        session_mark_check();
       end
     join
     settle(200);
