@@ -344,13 +344,18 @@ raw row ``y`` from the input beats, and the plane buffer takes plane row
 ---------------
 
 The fields of pixel ``p`` (0 to 3, column ``4m + p``) sit in the word as
-follows. Bits that are not listed are written as 0.
+listed below. A plane word is written whole, with 0 in the bits that are not
+listed. A raw word is written in two parts by bit mask. The data write sets
+the raw values, the write-back sets the decisions, and the unlisted bits keep
+what the SRAM held. The decision field of a raw word therefore holds a
+stale value until its write-back, which always lands before the row is read
+as the row above (section 4.4).
 
 =====  ========================  ============================================
 SRAM   bits                      field
 =====  ========================  ============================================
 raw    ``16p+11`` to ``16p``     raw value ``P``
-raw    ``16p+13`` to ``16p+12``  decision ``D``, blend (0) until written back
+raw    ``16p+13`` to ``16p+12``  decision ``D``
 green  ``16p+11`` to ``16p``     green value ``G``
 green  ``16p+13`` to ``16p+12``  decision ``D``
 cdiff  ``16p+12`` to ``16p``     known difference ``K``, two's complement
@@ -517,6 +522,42 @@ Every flop is an sg13g2_sdfrbpq_1. Scan insertion stitches them into 16
 chains of at most 400 flops, from ``scan_in[i]`` to ``scan_out[i]``, ordered
 by placement so that each chain stays within one part of the core. The RTL
 declares the scan ports and ties ``scan_out`` to 0 until insertion.
+
+5.4 Clock tree
+--------------
+
+The tree starts at the ``clk`` pin and follows the two gating levels of
+section 5.1. The coarse gates ``u_front_gate`` and ``u_back_gate``, the gates
+that hang directly on ``clk`` and the ungated registers are the sinks of the
+root tree. Each gate output gets a tree of its own, so the fine stage gates are
+sinks of their region's tree and their registers are sinks one level below.
+The kit limits every cell to a fanout of 8, clock buffers included, so the
+tree is built with the settings below.
+
+=========================  ===========================================
+setting                    value
+=========================  ===========================================
+leaf cluster               at most 8 sinks within 60 um
+buffer distance            100 um on the trunks
+buffers                    sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16
+root buffer                sg13g2_buf_16
+=========================  ===========================================
+
+The ``A_CLK`` pins of the SRAMs are kept off the register tree. The two SRAMs
+of a channel face each other with ``A_CLK`` at the same place, and one buffer
+between them drives both pins. A chain of sg13g2_buf_16 repeaters, one every
+250 um, runs from the ``clk`` pin up the spine and along the channel to that
+buffer. Buffers are added at the head of each chain until ``A_CLK`` leads the
+mean register arrival by 0.50 ns, within 0.08 ns, at the slow corner
+(section 6). ``A_BIST_CLK`` of the eight SRAMs is driven from
+``u_bist_clock_gate``, which is a sink of the root tree, through a tree of its
+own.
+
+Once the tree is built the constraints are read again with propagated clocks,
+so the port budgets count from the mean register arrival. Setup is then
+repaired at the slow corner and hold at the fast and slow corners, with a hold
+margin of 0.10 ns. ``scan_en`` is left free during repair so that the shift
+paths along the chains get hold repair too.
 
 6. Timing budgets
 =================
