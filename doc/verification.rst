@@ -41,7 +41,8 @@ backpressure      ``out_ready`` toggling, in random bursts, low for 6 to 40
                   cycles, and a lone beat stalled with the FIFO empty behind it
 frames            back-to-back frames with every register changed between them,
                   widths 128, 256, 1,920 and 2,048
-minwidth          width 128 with one beat every 20 clocks
+minwidth          width 128 with one beat every 20 clocks, then a frame in
+                  bursts whose row 4 holds back all but its first beat
 bist              memory test entered and left under traffic, patterns in all
                   eight SRAMs, a frame aborted in a prime row
 malformed         every malformed case, frames of one to three lines

@@ -19,6 +19,7 @@ module clew_dms_tb;
   localparam int MAX_FRAMES     = 512;
   localparam int MAX_RUN_FRAMES = 512;
   localparam int MAX_OPS        = 512;
+  localparam int MAX_LINE_BEATS = 1024;
 
   localparam logic [31:0] FILL_WORD = 32'hFFFF_FFFF;
   localparam logic [79:0] FILL_BEAT = {80{1'b1}};
@@ -239,11 +240,15 @@ module clew_dms_tb;
   int          run_frame_lines     [MAX_RUN_FRAMES];
   int          run_frame_expect_end[MAX_RUN_FRAMES];
   longint      run_frame_first_in  [MAX_RUN_FRAMES];
-  longint      run_frame_last_line [MAX_RUN_FRAMES];
   longint      run_frame_line_time [MAX_RUN_FRAMES];
   longint      run_frame_worst     [MAX_RUN_FRAMES];
   int          latency_checked     = 0;
   int          latency_skipped     = 0;
+
+  // Last acceptance of each beat position, with its frame and line
+  longint      position_cycle [MAX_LINE_BEATS];
+  int          position_frame [MAX_LINE_BEATS];
+  int          position_line  [MAX_LINE_BEATS];
 
   // Builder view of the shadow registers
   registers_t  build_shadow;
@@ -734,7 +739,6 @@ module clew_dms_tb;
     run_frame_width[rf]     = width;
     run_frame_lines[rf]     = lines;
     run_frame_first_in[rf]  = -1;
-    run_frame_last_line[rf] = -1;
     run_frame_line_time[rf] = 0;
     run_frame_worst[rf]     = 0;
     first_stim = stim_count;
@@ -842,7 +846,6 @@ module clew_dms_tb;
       run_frame_width[rf]     = width;
       run_frame_lines[rf]     = frame_lines[f];
       run_frame_first_in[rf]  = -1;
-      run_frame_last_line[rf] = -1;
       run_frame_line_time[rf] = 0;
       run_frame_worst[rf]     = 0;
       run_frame_expect_end[rf] = frame_out_first[f] + out_offset + count;
@@ -1187,15 +1190,20 @@ module clew_dms_tb;
       tracked_errors++;
     end
 
-    // Line times and throughput of the frame
+    // Line time: beat k of one line to beat k of the next
     rf = stim_frame[drive_index];
-    if (rf >= 0 && (kind == BEAT_PIXEL || kind == BEAT_FRAME_END) && beat == 0) begin
-      if (line == 0)
+    if (rf >= 0 && (kind == BEAT_PIXEL || kind == BEAT_FRAME_END)) begin
+      if (line == 0 && beat == 0)
         run_frame_first_in[rf] = cycle;
-      if (run_frame_last_line[rf] >= 0 && cycle - run_frame_last_line[rf] > run_frame_line_time[rf])
-        run_frame_line_time[rf] = cycle - run_frame_last_line[rf];
-      run_frame_last_line[rf] = cycle;
+      if (position_frame[beat] == rf && position_line[beat] == line - 1
+          && cycle - position_cycle[beat] > run_frame_line_time[rf])
+        run_frame_line_time[rf] = cycle - position_cycle[beat];
+      position_cycle[beat] = cycle;
+      position_frame[beat] = rf;
+      position_line[beat]  = line;
     end
+
+    // Throughput of the first frame
     if (rf == 0 && !word[31]) begin
       if (word[30] && rate_sof_cycle < 0)
         rate_sof_cycle = cycle;
@@ -1628,12 +1636,30 @@ module clew_dms_tb;
     settle(200);
   endtask
 
-  // Minimum width, one beat every 20 clocks
+  // Minimum width, one beat every 20 clocks, then the same line period in bursts
   task automatic run_minwidth();
     int f;
+    int beats;
+    int blank;
+    int first;
     f = case_frame("minwidth", 0);
+    if (frame_lines[f] < 6)
+      fail("minwidth case has fewer than six lines");
+    beats = int'(frame_config[f].width) / 2;
+    blank = 20 * beats - beats;
     start_run(4, 1'b0);
     add_good_frame(f, 19, 19, 19);
+
+    // Row 4 takes its first beat on time and the rest at the end of its line
+    // period, so the last beats of row 0 wait far longer than the first-beat
+    // interval of the frame suggests.
+    add_config(f, 1'b0, 1'b0);
+    first = stim_count;
+    add_frame(f, 0, blank, 0, ABORT_NONE, 0, 0, 0, 12'd0);
+    stim_gap[first + 4 * beats + 1] = blank;
+    stim_gap[first + 5 * beats] = 0;
+    $display("minwidth: frame 1 in bursts of %0d beats every %0d clocks, row 4 held %0d clocks after its first beat",
+             beats, beats + blank, blank);
     play_all();
     settle(200);
   endtask
@@ -1937,6 +1963,11 @@ module clew_dms_tb;
       read_due_valid[i] = 1'b0;
       read_due_data[i]  = '0;
       read_due_cycle[i] = 0;
+    end
+    for (int k = 0; k < MAX_LINE_BEATS; k++) begin
+      position_cycle[k] = -1;
+      position_frame[k] = -1;
+      position_line[k]  = -1;
     end
     tracker_reset(tracker);
     build_reset();
