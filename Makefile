@@ -4,6 +4,8 @@
 # ============================================================================
 
 DESIGN          := clew_dms
+FLOW_HOME       ?= /opt/orfs/flow
+PDK_ROOT        ?= /opt/pdk
 BUILD_DIR       := build/$(DESIGN)
 FLOW_DIR        := flow
 NUM_THREADS     ?= 4
@@ -11,7 +13,7 @@ CLOCK_PERIOD_NS ?= 8.333
 REFINE_PASSES   ?=
 RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-export DESIGN BUILD_DIR FLOW_DIR NUM_THREADS CLOCK_PERIOD_NS REFINE_PASSES RTL_FILES
+export FLOW_HOME PDK_ROOT DESIGN BUILD_DIR FLOW_DIR NUM_THREADS CLOCK_PERIOD_NS REFINE_PASSES RTL_FILES
 export OMP_NUM_THREADS := $(NUM_THREADS)
 
 YOSYS    ?= yosys
@@ -27,7 +29,7 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/flo
                     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(CONSTRAINTS)
 PLACE_INPUTS     := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(CONSTRAINTS)
 SCAN_INPUTS      := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(CONSTRAINTS)
-CTS_INPUTS       := $(BUILD_DIR)/3_scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(CONSTRAINTS)
+CTS_INPUTS       := $(BUILD_DIR)/3_scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/global_route.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(CONSTRAINTS)
 FINAL_INPUTS     := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINTS)
@@ -142,3 +144,103 @@ early: place
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Own sign-off checks
+# ----------------------------------------------------------------------------
+
+# What signoff does not measure, on the final build. Each input is a variable,
+# so a check can run on an earlier stage or on a planted copy.
+OWN_DIR       ?= build/own_checks
+SIGNOFF_RUN   ?= $(SIGNOFF_OUT)/$(DESIGN)
+FINAL_NETLIST ?= $(BUILD_DIR)/final.v
+FINAL_DB      ?= $(BUILD_DIR)/final.odb
+CLOCK_DB      ?= $(FINAL_DB)
+SPEF_DIR      ?= $(SIGNOFF_RUN)/parasitics
+SCAN_CHAINS   ?= $(BUILD_DIR)/reports/scan_chains.txt
+LATENCY_LOGS  ?= $(SIGNOFF_RUN)/bench
+POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
+RESET_SEED    ?= 1
+OWN_CHECKS    := scan-shift reset-x clock-tree utilization latency power
+
+.PHONY: own-checks own-check-faults own-bench-run power-runs power-load power-idle power-paced \
+        $(addprefix own-check-,$(OWN_CHECKS))
+
+own-checks:
+	@tclsh scripts/own_checks.tcl $(OWN_DIR)/logs $(OWN_CHECKS)
+
+own-check-scan-shift:
+	NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) WORK_DIR=$(OWN_DIR)/scan_shift \
+	    tclsh scripts/scan_shift.tcl
+
+own-check-reset-x:
+	NETLIST=$(FINAL_NETLIST) SEED=$(RESET_SEED) WORK_DIR=$(OWN_DIR)/reset_x tclsh scripts/reset_x.tcl
+
+# One session for each corner
+own-check-clock-tree:
+	@failed=""; \
+	for corner in slow typ fast; do \
+	    CORNER=$$corner CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(SPEF_DIR) \
+	        $(OPENROAD) -exit scripts/clock_tree.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: clock tree figures at$$failed"; exit 1; fi; \
+	echo "PASS: clock tree figures at slow, typ and fast ($(CLOCK_DB))"
+
+own-check-utilization:
+	FINAL_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/utilization.tcl
+
+own-check-latency:
+	LATENCY_LOGS="$(LATENCY_LOGS)" tclsh scripts/latency.tcl
+
+# Bench logs of a run of its own, for LATENCY_LOGS=$(OWN_DIR)/bench_run/bench
+own-bench-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only bench -j $(NUM_THREADS) --out $(OWN_DIR)/bench_run
+
+own-check-power: power-runs
+	POWER_LOAD=$(OWN_DIR)/power_load/report.json POWER_IDLE=$(OWN_DIR)/power_idle/report.json \
+	    POWER_PACED=$(OWN_DIR)/power_paced/report.json tclsh scripts/power_ratios.tcl
+
+# Sign-off's own power check, once for each load, on the final netlist. A
+# failed run leaves its report for the ratio check to reject.
+power_run = rm -f $(OWN_DIR)/power_$(2)/report.json; \
+            $(SIGNOFF) run $(POWER_CONFIG) --only power -j $(NUM_THREADS) -D power_run=test=$(1) \
+            -D power_from=$(2)_start_ns -D power_to=$(2)_end_ns --out $(OWN_DIR)/power_$(2) \
+            > $(OWN_DIR)/power_$(2).log 2>&1 || tail -n 5 $(OWN_DIR)/power_$(2).log
+
+power-runs: power-load power-idle power-paced
+
+power-load:
+	@mkdir -p $(OWN_DIR)
+	$(call power_run,workload,load)
+
+power-idle:
+	@mkdir -p $(OWN_DIR)
+	$(call power_run,idle,idle)
+
+power-paced:
+	@mkdir -p $(OWN_DIR)
+	$(call power_run,paced,paced)
+
+# Each own check must fail on a copy that breaks what it guards, and say so
+# in its own words, so that a check that could not run is not taken for a catch.
+# $(1) command, $(2) fault, $(3) words of the expected failure
+OWN_FAULT_DIR := $(OWN_DIR)/faults
+comma         := ,
+own_expect_fail = { $(1) > $(OWN_FAULT_DIR)/$(2).log 2>&1 && { echo "FAIL: $(2): the check passed a faulty copy"; exit 1; }; \
+                    grep -q '^FAIL.*$(3)' $(OWN_FAULT_DIR)/$(2).log || { echo "FAIL: $(2): the check failed without '$(3)'"; \
+                    grep -m 3 '^FAIL' $(OWN_FAULT_DIR)/$(2).log; exit 1; }; \
+                    grep -m 3 '^FAIL' $(OWN_FAULT_DIR)/$(2).log | sed 's/^/$(2): /'; }
+
+own-check-faults:
+	@mkdir -p $(OWN_FAULT_DIR)
+	@$(call own_expect_fail,NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) WORK_DIR=$(OWN_FAULT_DIR)/scan_shift \
+	    FAULT=broken_chain tclsh scripts/scan_shift.tcl,broken_chain,breaks)
+	@$(call own_expect_fail,NETLIST=$(FINAL_NETLIST) WORK_DIR=$(OWN_FAULT_DIR)/reset_x \
+	    FAULT=lost_reset tclsh scripts/reset_x.tcl,lost_reset,out_valid is x)
+	@$(call own_expect_fail,CORNER=slow CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(SPEF_DIR) FAULT=unclocked \
+	    $(OPENROAD) -exit scripts/clock_tree.tcl,unclocked,has no clock)
+	@$(call own_expect_fail,FINAL_DB=$(FINAL_DB) FAULT=ungated $(OPENROAD) -exit scripts/utilization.tcl,ungated,target at least 90%)
+	@$(call own_expect_fail,LATENCY_LOGS="$(LATENCY_LOGS)" FAULT=over_bound tclsh scripts/latency.tcl,over_bound,exceeds)
+	@$(call own_expect_fail,POWER_LOAD=$(OWN_DIR)/power_load/report.json POWER_IDLE=$(OWN_DIR)/power_idle/report.json \
+	    POWER_PACED=$(OWN_DIR)/power_paced/report.json FAULT=idle_full tclsh scripts/power_ratios.tcl,idle_full,of full load$(comma) limit 15%)
+	@echo "own-check-faults: every planted fault was caught"

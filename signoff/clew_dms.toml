@@ -9,6 +9,7 @@ design  = "design.json"
 [files]
 synth = "build/clew_dms/1_synth.v"
 odb   = "build/clew_dms/final.odb"
+def   = "build/clew_dms/final.def"
 gds   = "build/clew_dms/final.gds"
 
 [[macro]]
@@ -59,8 +60,8 @@ output_ns = [0.0, 16.0]
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "synthesis"
-reason = "registers are mapped to scan flops at synthesis and stitched into chains after placement"
+stage  = "layout"
+reason = "registers are mapped to scan flops at synthesis with their scan input on their own output; the scan stage after placement stitches them by location into 16 chains from scan_in to scan_out and removes the tie cells of scan_out"
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -69,3 +70,19 @@ reason = "registers are mapped to scan flops at synthesis and stitched into chai
 [[timing.macro_pin]]
 name   = ["*.u_macro/A_DOUT*"]
 reason = "the SRAM Liberty states a max_capacitance of 6.4e-14 pF on A_DOUT, which no input meets; the SDC holds the pins to the 0.064 pF that its tables reach"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The full load by default; the idle and 1080p30 runs of the bench are named
+# with -D for the power ratios of the specification.
+[vars]
+power_run  = "test=workload"
+power_from = "load_start_ns"
+power_to   = "load_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"

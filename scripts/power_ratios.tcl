@@ -1,0 +1,97 @@
+# ============================================================================
+# power_ratios.tcl
+# Standard-cell power at idle and 1080p30 against full load
+# ============================================================================
+
+# tclsh scripts/power_ratios.tcl
+#   POWER_LOAD, POWER_IDLE, POWER_PACED  report.json of each sign-off power run
+#   FAULT                                idle_full: take the full-load figures for idle
+
+package require json
+
+set reports [dict create \
+    load  [expr {[info exists ::env(POWER_LOAD)]  ? $::env(POWER_LOAD)  : "build/own_checks/power_load/report.json"}] \
+    idle  [expr {[info exists ::env(POWER_IDLE)]  ? $::env(POWER_IDLE)  : "build/own_checks/power_idle/report.json"}] \
+    paced [expr {[info exists ::env(POWER_PACED)] ? $::env(POWER_PACED) : "build/own_checks/power_paced/report.json"}]]
+set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+
+# Largest share of full-load standard-cell power
+set limits {idle 15.0 paced 45.0}
+
+proc give_up {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Power of each load
+# ----------------------------------------------------------------------------
+
+# Standard-cell power is the total less the SRAMs and any pads.
+set cells [dict create]
+dict for {load path} $reports {
+    if {![file exists $path]} {
+        give_up "missing power report $path"
+    }
+    set handle [open $path r]
+    set text [read $handle]
+    close $handle
+    if {[catch {json::json2dict $text} report]} {
+        give_up "$path does not read: $report"
+    }
+    if {![dict exists $report checks power status]} {
+        give_up "$path holds no power check"
+    }
+    set status [dict get $report checks power status]
+    if {$status ne "pass"} {
+        give_up "power check of $path is $status"
+    }
+    set figures [dict get $report figures]
+    foreach name {power_mw macro_power_mw pad_power_mw workload_ns} {
+        if {![dict exists $figures $name] || ![string is double -strict [dict get $figures $name]]} {
+            give_up "$path has no figure $name"
+        }
+        dict set values $load $name [dict get $figures $name]
+    }
+}
+if {$fault eq "idle_full"} {
+    dict set values idle [dict get $values load]
+    puts "fault: idle takes the full-load figures"
+} elseif {$fault ne ""} {
+    give_up "unknown fault $fault"
+}
+
+puts [format "%-6s %12s %12s %12s %14s %12s" load total_mw macro_mw pad_mw cell_power_mw window_ns]
+foreach load {load idle paced} {
+    set total [dict get $values $load power_mw]
+    set macro [dict get $values $load macro_power_mw]
+    set pad   [dict get $values $load pad_power_mw]
+    dict set cells $load [expr {$total - $macro - $pad}]
+    puts [format "%-6s %12.3f %12.3f %12.3f %14.3f %12.1f" $load $total $macro $pad [dict get $cells $load] \
+        [dict get $values $load workload_ns]]
+}
+
+# ----------------------------------------------------------------------------
+# Ratios
+# ----------------------------------------------------------------------------
+
+set full [dict get $cells load]
+if {$full <= 0} {
+    give_up "full-load standard-cell power is $full mW"
+}
+set failures 0
+set summary {}
+foreach {load limit} $limits {
+    set ratio [expr {100.0 * [dict get $cells $load] / $full}]
+    lappend summary [format "%s/full %.1f%%" $load $ratio]
+    if {$ratio > $limit} {
+        puts [format "FAIL: %s standard-cell power is %.1f%% of full load, limit %.0f%%" $load $ratio $limit]
+        incr failures
+    } else {
+        puts [format "%s/full %.1f%%, limit %.0f%%" $load $ratio $limit]
+    }
+}
+if {$failures} {
+    give_up "power ratios missed: [join $summary {, }]"
+}
+puts "PASS: [join $summary {, }], full load [format %.3f $full] mW of standard cells"
