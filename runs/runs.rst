@@ -16,8 +16,8 @@ The record of each run is in the file named in the last column.
 =====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
 run    RTL              passes  stage        cells   WNS ns   TNS ns  hold   overflow  DRC    area um2    record
 =====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
-r001a  b73630c^ (2)     1       placement    33,290  +0.937   0.000   n/r    n/r       n/r    572,523     r001_refine_passes.rst
-r001b  b73630c^ (2)     2       placement    37,577  +0.917   0.000   n/r    n/r       n/r    633,449     r001_refine_passes.rst
+r001a  5a7e540          1       placement    33,290  +0.937   0.000   n/r    n/r       n/r    572,523     r001_refine_passes.rst
+r001b  5a7e540          2       placement    37,577  +0.917   0.000   n/r    n/r       n/r    633,449     r001_refine_passes.rst
 =====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
 
 ``n/r`` marks a figure that the stage does not report yet.
