@@ -531,8 +531,12 @@ section 5.1. The coarse gates ``u_front_gate`` and ``u_back_gate``, the gates
 that hang directly on ``clk`` and the ungated registers are the sinks of the
 root tree. Each gate output gets a tree of its own, so the fine stage gates are
 sinks of their region's tree and their registers are sinks one level below.
-The kit limits every cell to a fanout of 8, clock buffers included, so the
-tree is built with the settings below.
+No layer crosses an SRAM northward (section 7.2), so a clock net whose sinks
+lie in two parts of a column (the south band below it or one of its two
+channels) is split before the tree is built. Each part then gets a subtree
+of its own, rooted at a buffer in the spine at the part's mouth. The kit
+limits every cell to a fanout of 8, clock buffers included, so the tree is
+built with the settings below.
 
 =========================  ===========================================
 setting                    value
@@ -714,10 +718,10 @@ the north edge, over the spine only, since the SRAM columns reach the north
 core edge. The east and west edges carry no pins. All pins are on Metal2.
 
 The north edge sets the pin pitch. Its 215 memory-test pins must fit the
-681 um of the spine, which allows 3.17 um a pin. Rounded down to a whole
-number of Metal2 tracks (0.48 um), this gives six tracks, a pitch of 2.88 um,
-and a row 616 um long, centered on the core, that leaves about 32 um to each
-column. The south edge has room to spare and uses ten tracks, a pitch of
+spine, which is 596 um wide in the floorplan of run r001 and allows 2.77 um a
+pin. Rounded down to a whole number of Metal2 tracks (0.48 um), this gives
+five tracks, a pitch of 2.40 um, and a row 516 um long, centered on the core,
+that leaves about 40 um to each column. The south edge has room to spare and uses ten tracks, a pitch of
 4.80 um. Its pins stand in three groups 48 um apart. The clock, reset and
 test group is centered on the core, with the raw stream to its west and the
 RGB stream to its east, so the 144 pins span about 782 um.

@@ -69,7 +69,7 @@ place_row $rgb_stream south $rgb_x $south_pitch
 set bist [concat bist_en [bus_bits bist_men 8] bist_wen bist_ren [bus_bits bist_sel 3] \
     [bus_bits bist_addr 9] [bus_bits bist_wdata 64] [bus_bits bist_bm 64] [bus_bits bist_rdata 64]]
 
-set north_pitch 2.88
+set north_pitch 2.40
 set bist_x [expr {$middle - 0.48 * round($north_pitch * [llength $bist] / 2 / 0.48)}]
 place_row $bist north $bist_x $north_pitch
 

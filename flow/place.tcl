@@ -28,6 +28,30 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Channel keep-outs. Left free, the placer filled each SRAM channel with
+# about 2,400 cells of unrelated logic, and some 600 nets then had to leave
+# through a channel mouth that holds about 440 horizontal tracks. Only a band
+# of 35 um along each pin row stays open, for the capture, pack, address and
+# memory-test pin registers that sit under the pins.
+set pin_band 35.0
+set dbu      [$block getDbUnitsPerMicron]
+set die      [$block getDieArea]
+set columns  {west {} east {}}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set side [expr {[$box xMin] < ([$die xMin] + [$die xMax]) / 2 ? "west" : "east"}]
+    dict lappend columns $side [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+}
+dict for {side macros} $columns {
+    set macros [lsort -integer -index 0 $macros]
+    foreach {lower upper} {0 1 2 3} {
+        set y0 [expr {[lindex $macros $lower 1] + round($pin_band * $dbu)}]
+        set y1 [expr {[lindex $macros $upper 0] - round($pin_band * $dbu)}]
+        odb::dbBlockage_create $block [lindex $macros $lower 2] $y0 [lindex $macros $lower 3] $y1
+    }
+}
+
 set density 0.60
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 write_db $build/3_1_global_place.odb

@@ -50,6 +50,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 
+# Scan chain ports in functional mode, 40% of the 8.333 ns period each way
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.33]
+output_ns = [0.0, 3.33]
+
 # Scan chain ports in shift, 40% of the 40 ns period each way
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]

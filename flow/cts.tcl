@@ -1,0 +1,278 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, early SRAM clock and timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build/3_scan.odb
+read_constraints
+set_layer_parasitics
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# The scan enable stays free from here on, so that the shift paths along the
+# chains get hold repair beside the functional paths.
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+
+# Clock nets are split the same way ahead of the tree, so that the tree
+# builder gives each part of a column a subtree of its own below its mouth.
+source $::env(FLOW_DIR)/channels.tcl
+puts "channels: [buffer_channel_crossings data] data repeaters at the channel mouths"
+puts "channels: [buffer_channel_crossings clock] clock repeaters at the channel mouths"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the register tree
+# ----------------------------------------------------------------------------
+
+# A_CLK of each SRAM gets a branch of its own after the tree is built, so the
+# tree builder balances registers and clock gates only.
+set clock_net [[$block findBTerm clk] getNet]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm A_CLK] disconnect
+        lappend srams $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most 8 sinks and the trunk is buffered every 100 um.
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 \
+    -balance_levels \
+    -apply_ndr none \
+    -repair_clock_nets
+
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# The sign-off SDC helper gives the clock latency of a pin's rising edge,
+# midway between early and late, at each corner.
+proc clock_arrival {pin {corner slow}} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Mean, earliest and latest latency at the register clock pins
+proc register_arrivals {{corner slow}} {
+    sta::worst_slack_cmd max
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        lappend times [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# ----------------------------------------------------------------------------
+# Early SRAM clock
+# ----------------------------------------------------------------------------
+
+# Each channel holds the A_CLK pins of its two SRAMs, and a repeater chain
+# from the clock port runs up the spine and into the channel to a buffer
+# between them. Buffers are added at the head of each chain until the pins
+# see the clock about 0.5 ns ahead of the registers, which moves the SRAM
+# read launch earlier and takes the same off the SRAM input hold.
+set sram_lead     0.50
+set lead_window   0.08
+set repeater_step 250.0
+set repeater      [$db findMaster sg13g2_buf_16]
+set head_buffer   [$db findMaster sg13g2_buf_4]
+
+proc um_point {inst pin} {
+    global dbu
+    set box [[$inst findITerm $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc place_cell {master name x y} {
+    global block dbu
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Channels keyed by the pair of SRAMs whose clock pins face each other
+set channel_of {
+    raw0   west_lower  raw1   west_lower  raw2   west_upper  raw3   west_upper
+    green0 east_lower  green1 east_lower  cdiff0 east_upper  cdiff1 east_upper
+}
+set channels [dict create]
+foreach inst $srams {
+    regexp {^u_([a-z]+[0-9])} [$inst getName] -> role
+    dict lappend channels [dict get $channel_of $role] $inst
+}
+
+set root_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x   [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
+set root_y   20.0
+
+set heads {}
+dict for {channel members} $channels {
+    set points {}
+    foreach inst $members {
+        lappend points [um_point $inst A_CLK]
+    }
+    set tap_x [lindex $points 0 0]
+    set tap_y [expr {([lindex $points 0 1] + [lindex $points 1 1]) / 2.0}]
+    set mouth_x [expr {$tap_x < $root_x ? 800.0 : 1450.0}]
+
+    # Route up the spine to the channel mouth, then along the channel
+    set stops {}
+    for {set y $root_y} {$y < $tap_y - $repeater_step / 2} {set y [expr {$y + $repeater_step}]} {
+        lappend stops [list $root_x $y]
+    }
+    lappend stops [list $root_x $tap_y]
+    set leg [expr {abs($tap_x - $root_x)}]
+    set steps [expr {int(ceil($leg / $repeater_step))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        lappend stops [list [expr {$root_x + ($tap_x - $root_x) * $step / double($steps)}] $tap_y]
+    }
+
+    set net $clock_net
+    set index 0
+    foreach stop $stops {
+        set inst [place_cell $repeater "sram_clock_${channel}_$index" {*}$stop]
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block "sram_clock_${channel}_$index"]
+        [$inst findITerm X] connect $net
+        if {$index == 0} {
+            lappend heads [list $channel $inst]
+        }
+        incr index
+    }
+    foreach inst $members {
+        [$inst findITerm A_CLK] connect $net
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Add a buffer ahead of a chain's first repeater
+proc lengthen_chain {channel head count} {
+    global block dbu head_buffer
+    set input [$head findITerm A]
+    set net [$input getNet]
+    set box [$head getBBox]
+    set inst [place_cell $head_buffer "sram_clock_${channel}_delay_$count" \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu + 3.78}]]
+    [$inst findITerm A] connect $net
+    $input disconnect
+    set middle [odb::dbNet_create $block "sram_clock_${channel}_delay_$count"]
+    [$inst findITerm X] connect $middle
+    $input connect $middle
+}
+
+set lead_report [open $build/reports/cts_sram_clock.txt w]
+for {set round 0} {$round < 24} {incr round} {
+    lassign [register_arrivals] mean low high
+    set target [expr {$mean - $sram_lead}]
+    set changed 0
+    foreach entry $heads {
+        lassign $entry channel head
+        set inst [lindex [dict get $channels $channel] 0]
+        set arrival [clock_arrival [$inst getName]/A_CLK]
+        puts $lead_report [format "round %2d  %-7s  SRAM %.3f ns  registers mean %.3f ns  lead %.3f ns" \
+            $round $channel $arrival $mean [expr {$mean - $arrival}]]
+        if {$arrival < $target - $lead_window} {
+            lengthen_chain $channel $head $round
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+close $lead_report
+puts [exec cat $build/reports/cts_sram_clock.txt]
+
+# Any tree net that still reaches two parts of a column is split again.
+puts "channels: [buffer_channel_crossings tree] clock repeaters after the tree"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one, with the
+# typical corner loaded too. A hold margin of 0.1 ns covers the change from
+# placement estimates to extracted wires.
+# Worst slack and total negative slack of one corner, in ns
+proc corner_slack {corner} {
+    set scene [sta::find_scene $corner]
+    return [format "setup %.3f tns %.3f hold %.3f tns %.3f" \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+foreach corner {slow typ fast} {
+    puts "before repair, $corner: [corner_slack $corner]"
+}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 30 -verbose
+
+# Repair buffers land wherever their loads pull them, so the nets are
+# checked for channel crossings once more.
+puts "channels: [buffer_channel_crossings data] data repeaters after repair"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Database and reports
+# ----------------------------------------------------------------------------
+
+lassign [register_arrivals] mean low high
+set handle [open $build/reports/cts_clock.txt w]
+puts $handle [format "%-34s %.3f" register_arrival_mean_ns $mean]
+puts $handle [format "%-34s %.3f" register_arrival_min_ns $low]
+puts $handle [format "%-34s %.3f" register_arrival_max_ns $high]
+puts $handle [format "%-34s %.3f" register_arrival_spread_ns [expr {$high - $low}]]
+foreach inst $srams {
+    puts $handle [format "%-34s %.3f" "[$inst getName]/A_CLK" [clock_arrival [$inst getName]/A_CLK]]
+}
+close $handle
+puts [exec cat $build/reports/cts_clock.txt]
+
+foreach corner {slow typ fast} {
+    report_clock_skew -setup -scenes $corner > $build/reports/cts_skew_$corner.txt
+    report_clock_latency -scenes $corner > $build/reports/cts_latency_$corner.txt
+    puts "after repair, $corner: [corner_slack $corner]"
+}
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+    > $build/reports/cts_hold_paths.txt
+
+report_stage cts
+write_db $build/4_cts.odb

@@ -1,0 +1,119 @@
+# ============================================================================
+# global_route.tcl
+# Global routing, repair on routed estimates and antennas
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+set_layer_parasitics
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+source $::env(FLOW_DIR)/channels.tcl
+
+# Worst slack and total negative slack of one corner, in ns
+proc corner_slack {corner} {
+    set scene [sta::find_scene $corner]
+    return [format "setup %.3f tns %.3f hold %.3f tns %.3f" \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+
+# ----------------------------------------------------------------------------
+# Layer capacity
+# ----------------------------------------------------------------------------
+
+# Every net between an SRAM channel and the spine leaves through the
+# channel's mouth, where only the horizontal layers cross. The placed design
+# has up to 580 such nets at one mouth. Metal3 and Metal5 at 0.50 and 0.15
+# leave about 380 tracks there, so signals may also use Metal1, which the
+# empty middle of each channel leaves free, and the horizontal layers keep
+# more of their tracks. Metal2 carries the cells' pins and fills first, so
+# its capacity is cut most.
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal1 0.50
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+pin_access
+set congestion $build/reports/grt_congestion.rpt
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
+    write_db $build/5_1_grt_failed.odb
+    error "global_route: $message (congestion markers in $congestion)"
+}
+
+estimate_parasitics -global_routing
+foreach corner {slow typ fast} {
+    puts "after global routing, $corner: [corner_slack $corner]"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# Each repair is legalized and only the nets that moved are routed again.
+# Nets that the repair makes reach two parts of an SRAM column get their
+# channel repeaters first.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+puts "channels: [buffer_channel_crossings data] data repeaters after repair_design"
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10 -verbose
+global_route -start_incremental
+puts "channels: [buffer_channel_crossings data] data repeaters after repair_timing"
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# A ratio margin of 30% leaves room for the detailed router's own wiring.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/reports/grt_antennas.txt
+
+# ----------------------------------------------------------------------------
+# Timing gate and database
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+foreach corner {slow typ fast} {
+    puts "after repair, $corner: [corner_slack $corner]"
+}
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+    > $build/reports/grt_hold_paths.txt
+report_stage grt
+write_db $build/5_1_grt.odb
+
+# Detailed routing takes most of the run, so it starts only from a design
+# that is close to timing on routed estimates.
+set setup_floor -0.10
+set hold_floor  -0.02
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
+    file rename -force $build/5_1_grt.odb $build/5_1_grt_unmet.odb
+    error [format "global route: setup %.3f ns or hold %.3f ns below %.2f / %.2f ns" \
+        $setup_slack $hold_slack $setup_floor $hold_floor]
+}
