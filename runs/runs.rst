@@ -18,6 +18,10 @@ run    RTL              passes  stage        cells   WNS ns   TNS ns  hold   ove
 =====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
 r001a  5a7e540          1       placement    33,290  +0.937   0.000   n/r    n/r       n/r    572,523     r001_refine_passes.rst
 r001b  5a7e540          2       placement    37,577  +0.917   0.000   n/r    n/r       n/r    633,449     r001_refine_passes.rst
+r002a  b73630c+         1       scan         33,504  +0.713   0.000   n/r    n/r       n/r    n/r         r002_scan_cts_grt.rst
+r002b  b73630c+         1       clock tree   38,439  -0.148   -0.717  +0.091 n/r       n/r    n/r         r002_scan_cts_grt.rst
+r002c  b73630c+         1       global rte   38,439  n/r      n/r     n/r    1,251     n/r    n/r         r002_scan_cts_grt.rst
 =====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
 
-``n/r`` marks a figure that the stage does not report yet.
+``b73630c+`` is that commit with the memory-test assertion of the SRAM
+wrapper. ``n/r`` marks a figure that the stage does not report yet.
