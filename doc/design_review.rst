@@ -100,9 +100,9 @@ S2  The matched memory-test stages carry a    medium    ``A_BIST_MEN`` is masked
     cycle right after ``A_BIST_EN`` falls.              permitted test accesses are specified in
     Both are accesses that the SRAM                     Clew-DMS interface, section 6.
     datasheet forbids.
-S3  After a frame is aborted, for example by  high      Any abort ends the frame. Until the next  ``+test=malformed``, with a width
-    a line whose ``in_eol`` disagrees with              ``in_sof``, pixel beats are discarded     change after the abort
-    ``WIDTH``, the configuration word that              and configuration words are accepted,
+S3  After a frame is aborted, for example by  high      Any abort ends the frame. Until the next  ``+test=recovery``, with a width
+    a line whose ``in_eol`` disagrees with              ``in_sof``, pixel beats are discarded     change from 1,920 to 1,280 after
+    ``WIDTH``, the configuration word that              and configuration words are accepted,     the abort
     would correct ``WIDTH`` still counts as             including the word whose arrival
     a word inside a frame. It is rejected               revealed the abort.
     every time, and the block cannot recover

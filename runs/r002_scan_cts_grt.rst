@@ -58,15 +58,15 @@ over the macros as overflow. Repeaters at each channel mouth, added before
 and after every repair, split those nets and removed most of the overflow.
 The attempts are listed below.
 
-=======  ======================================================  ========
-attempt  change                                                  overflow
-=======  ======================================================  ========
-1        stock adjustments (Metal2 0.65, Metal3 0.5, above 0.15)  21,765
-2        region adjustment on Metal5 in the channels             stopped
-3        Metal3 0.35, Metal5 0.10                                stopped
-4        channel keep-outs, Metal1 for signals, mouth repeaters  1,164
-5        mouth repeaters 80 um into the spine                    1,251
-=======  ======================================================  ========
+=======  =======================================================  ========
+attempt  change                                                   overflow
+=======  =======================================================  ========
+1        stock adjustments (Metal2 0.65, Metal3 0.5, 0.15 above)  21,765
+2        region adjustment on Metal5 in the channels              stopped
+3        Metal3 0.35, Metal5 0.10                                 stopped
+4        channel keep-outs, Metal1 for signals, mouth repeaters   1,164
+5        mouth repeaters 80 um into the spine                     1,251
+=======  =======================================================  ========
 
 Attempt 2 was stopped when the region adjustment drove the Metal5 capacity
 negative (GRT-0113), and attempt 3 when repairs in the tree stage had left 98
