@@ -22,13 +22,13 @@ chain. The SRAM clock pins lead the mean register arrival by 0.45 to 0.53 ns,
 as planned. The stage figures are listed below (slow corner for setup, all
 corners for hold).
 
-=========  ======  ======  ==============  ===========
-stage      cells   util    WNS / TNS ns    hold ns
-=========  ======  ======  ==============  ===========
-placement  33,464  53.1%   +0.713 / 0      ideal clock
-scan       33,504  53.2%   +0.713 / 0      ideal clock
-tree       38,439  57.1%   -0.148 / -0.717 +0.091
-=========  ======  ======  ==============  ===========
+=========  ======  ======  ===============  ===========
+stage      cells   util    WNS / TNS ns     hold ns
+=========  ======  ======  ===============  ===========
+placement  33,464  53.1%   +0.713 / 0       ideal clock
+scan       33,504  53.2%   +0.713 / 0       ideal clock
+tree       38,439  57.1%   -0.148 / -0.717  +0.091
+=========  ======  ======  ===============  ===========
 
 The tree is not acceptable yet. The register arrivals spread over 2.60 ns
 (3.28 to 5.88 ns at the slow corner), against 0.41 ns for a tree built
