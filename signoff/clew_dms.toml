@@ -93,3 +93,19 @@ power_to   = "load_end_ns"
 workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
+
+# ----------------------------------------------------------------------------
+# Faults of this design
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/s1_read_gate.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/s2_bist_mask.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/s3_config_after_abort.patch"
+fails = "bench:run/test=recovery"
