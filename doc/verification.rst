@@ -84,7 +84,23 @@ without reset                             back region. At the first edge after `
                                           overwritten before it is used.
 ========================================  ====================================================
 
-4. Not run
+4. Planted faults
+=================
+
+Each case of the second review is planted back into a copy of the design by
+a patch in tests/faults/, and the sign-off faults check confirms that the
+covering run fails on it. The faults and the runs that catch them are listed
+below.
+
+===========================  ============================================  ================
+patch                        fault                                         failing run
+===========================  ============================================  ================
+``s1_read_gate``             read gate ignores ``out_valid``               backpressure
+``s2_bist_mask``             no mask in the last cycle of ``A_BIST_EN``    bist
+``s3_config_after_abort``    words inside a frame are not written          recovery
+===========================  ============================================  ================
+
+5. Not run
 ==========
 
 No gate-level simulation of the project's own was run yet. The scan shift
