@@ -138,6 +138,11 @@ SIGNOFF_OUT    := build/signoff
 test:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test
 
+# Every check of the sign-off on the rebuilt layout, then the own checks
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	$(MAKE) own-checks
+
 # Constraints and taps on the placed database, in every mode and corner
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/early
