@@ -5,47 +5,56 @@ flat macro on IHP SG13G2. Raw Bayer pixels enter two per clock on a
 valid/ready stream, and two RGB pixels per clock leave on a matching stream,
 at 120 MHz on one clock. The block holds eight RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs (four raw line buffers, two green-plane and two color-difference line
-buffers) and about 33,000 placed standard cells.
+buffers) and about 33,500 placed standard cells at one refinement pass.
 
-![Placement at one refinement pass](runs/r001_place_p1.png)
+![Placement at one refinement pass, run r001](runs/r001_place_p1.png)
 
-The design is **not signed off**. The figures below come from commit b73630c
-and the runs named beside them; runs/runs.rst lists every run.
+The design is **not signed off**. No routed layout exists yet, so no whole
+sign-off run has been made. The figures below come from the RTL of commit
+b73630c (with the memory-test assertion added since) and the runs named
+beside them; runs/runs.rst lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns at slow corner, OCV 5%, 0.25 ns uncertainty | +0.94 ns worst setup slack at placement, ideal clocks | r001 |
-| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | bench workload |
-| latency | four line times plus 32 clocks | held in every judged frame | bench, every run |
+| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.94 ns worst setup slack at placement (ideal clocks); -0.148 ns after the clock tree | r001, r002 |
+| hold | met at the fast corner | +0.091 ns after the clock tree, before routing | r002 |
+| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | bench, workload run |
+| latency | four line times plus 32 clocks | every judged frame within it, smallest margin 67 clocks | bench, all runs (`scripts/latency.tcl`) |
 | cells | about 31,000 placed | 33,290 placed at REFINE_PASSES = 1 | r001 |
-| outline | 1.4:1, long side south, 52% starting utilization | 2,223 x 1,588 um die, 52.0% at floorplan | r001 |
-| idle power | at most 15% of full load | not measured yet | |
-| 1080p30 power | at most 45% of full load | not measured yet | |
-| gated flops | at least 90% | not measured yet | |
-| static IR drop | 3% per rail | not measured yet | |
+| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 52.0% at floorplan | r001 |
+| gated flops | at least 90% | 95.2% of 5,123 flops | clock-tree database of r002 (`scripts/utilization.tcl`) |
+| idle power | at most 15% of full load | not measured (needs a routed layout) | |
+| 1080p30 power | at most 45% of full load | not measured (needs a routed layout) | |
+| static IR drop | 3% per rail | not measured (needs a routed layout) | |
+| routing | Metal1 to Metal5, no overflow | 226 global-routing overflows left at the SRAM channel mouths | r002 and later attempts |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a `SIGNOFF PASS` from it is signed off. The flow uses Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with
-NumPy, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD platform files
-in `$FLOW_HOME`, all read in place.
+NumPy, and the IHP SG13G2 kit in `$PDK_ROOT` (default /opt/pdk) with the
+OpenROAD platform files in `$FLOW_HOME` (default /opt/orfs/flow), all read
+in place.
 
 ## Use
 
-The test command runs the testbench on the RTL with coverage and mutants:
+The test command runs the testbench on the RTL, with coverage, mutants and
+the planted review faults:
 
     make test
 
 The flow runs by stage, each saving a database under `build/clew_dms/`:
 
-    make synth floorplan place
+    make synth floorplan place scan cts grt route final gds
     make early            # sign-off's early checks on the placed database
     make check-floorplan  # floorplan and scan targets of the placed design
+    make own-checks       # scan shift, reset X, clock tree, utilization, latency, power
+    make signoff          # every result rebuilt, then the whole sign-off and the own checks
 
 `NUM_THREADS` sets the thread count (default 4). `build/` may be a link to
-a cache folder; every result is rebuilt from the committed files.
+a cache folder; every result is rebuilt from the committed files. A stage
+runs again only when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -55,22 +64,26 @@ a cache folder; every result is rebuilt from the committed files.
 | tb/ | self-checking testbench `clew_dms_tb` |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | tests/cases/ | generated test inputs and expected outputs |
+| tests/faults/ | patches that plant the second review's cases back into the design |
 | constraints/ | SDC by mode (`func`, `shift`) and interface |
 | flow/ | Tcl flow on Yosys and OpenROAD |
-| scripts/ | own checks of the floorplan, flow and targets that sign-off does not measure |
+| scripts/ | own checks of the floorplan, flow and the targets that sign-off does not measure |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, verification |
 | runs/ | run table, run records, pictures and report excerpts |
 
 ## Status
 
-Closed: specification, interface and design review; reference model;
-RTL of every unit at full size; testbench with all runs passing bit-exactly,
-coverage and mutants passing; constraints for both modes; synthesis,
-floorplan, power grid and placement with placed timing inside 5% of the
-period.
+Closed: the specification, interface, design review and verification
+documents; the reference model; the RTL of every unit at full size; the
+testbench, with all twelve runs passing bit-exactly, full line coverage,
+every general mutant and 19 of 20 control mutants caught, and each planted
+review fault caught; constraints for both modes; synthesis, floorplan, power
+grid and placement with placed timing inside 5% of the period; scan
+stitching in 16 chains.
 
-Open: scan stitching, clock tree, routing, GDS and the whole sign-off run;
-the power ratios and the other own figures. The pending list
-(signoff/pending) also records that the locked cell count misstates the
-specification's estimate.
+Open: the clock tree's skew, global routing without overflow, detailed
+routing, the GDS and the whole sign-off run in both modes; the power ratios,
+the IR drop and the own checks on the final netlist; the RTL freeze. The
+pending list (signoff/pending) records these and that the locked cell count
+misstates the specification's estimate.
