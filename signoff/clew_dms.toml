@@ -109,3 +109,16 @@ fails = "bench:run/test=bist"
 [[fault]]
 patch = "tests/faults/s3_config_after_abort.patch"
 fails = "bench:run/test=recovery"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# In shift the internal reset follows rst_n directly, which the shift mode's
+# own timing covers; only the functional mode has the synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stages"]
+modes  = ["func"]
+reason = "the asynchronous reset input, released through the two-stage reset synchronizer"
