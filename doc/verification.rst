@@ -61,17 +61,27 @@ Line and branch coverage and the mutant analysis are measured by the
 sign-off command over all runs (``make test``). In its latest run every RTL
 line is covered (1,097 of 1,097) and 373 of 375 branches. The two branches
 left are the ``test_mode`` arm of ``reset_sync``, which the bench holds at 0,
-and one arm of the output register's hold in ``stream_output``. All 30 mutants
-of the general draw and 19 of the 20 control-logic mutants are caught, and six
-drawn mutants that the command proved to change no output were replaced.
+and one arm of the output register's hold in ``stream_output``. Of the
+general draw, 29 or 30 of the 30 mutants are caught, and 19 of the 20
+control-logic mutants. Drawn mutants that the command proved to change no
+output were replaced.
 
-The one survivor changes no output that the bench can observe, for the
-reason below. The command's proof of it stayed undecided, so the reason is an
-argument from the RTL and not a proof.
+The survivors change no output that the bench can observe, for the reasons
+below. The command's proof of ``back_enable`` finishes within its time limit
+in some runs (``make test`` at commit d6b15de counted it as equivalent) and
+not in others (the whole sign-off run r003), so both reasons are arguments
+from the RTL and not proofs.
 
 ========================================  ====================================================
 survivor                                  reason
 ========================================  ====================================================
+``u_pipeline_control.back_enable``        The register only enables the coarse gate of the
+without reset                             back region. At the first edge after ``rst_n`` falls
+                                          it loads 0 from registers that are already in reset,
+                                          and that edge always comes while the internal reset
+                                          is still low. At most one clock pulse reaches the
+                                          back region, where every register is held in reset
+                                          and every stage enable is 0.
 ``u_plane_buffer.tag_0`` without reset    The tag is read only when its stage holds a valid
                                           beat, or when the next stage loads, and either
                                           condition requires that the stage itself loaded
