@@ -534,9 +534,13 @@ sinks of their region's tree and their registers are sinks one level below.
 No layer crosses an SRAM northward (section 7.2), so a clock net whose sinks
 lie in two parts of a column (the south band below it or one of its two
 channels) is split before the tree is built. Each part then gets a subtree
-of its own, rooted at a buffer in the spine at the part's mouth. The kit
-limits every cell to a fanout of 8, clock buffers included, so the tree is
-built with the settings below.
+of its own, rooted at a buffer in the spine at the part's mouth. The tree
+builder lays its branch points over the SRAMs, and legalization can drop a
+buffer into a channel that holds none of its loads. Each tree buffer whose
+net reaches two parts of a column is therefore moved once the tree is built,
+to the middle of its loads when they lie in one part and into the spine
+beside the column otherwise. The kit limits every cell to a fanout of 8,
+clock buffers included, so the tree is built with the settings below.
 
 =========================  ===========================================
 setting                    value
@@ -645,7 +649,8 @@ core at 52%                                    3.60
 
 A core of 2,250 by 1,605 um (3.61 mm2) has this area and aspect ratio, and
 gives 51.8% with the estimate of section 8. The outline is fixed at RTL freeze
-from the area measured at the first placement.
+from the area measured at the first placement, which gave a core of 2,165.76
+by 1,542.24 um (run r003). The positions below are those of that core.
 
 7.2 SRAM placement
 ------------------
@@ -653,7 +658,7 @@ from the area measured at the first placement.
 Each SRAM is 784.48 by 191.34 um and has all its pins on one long edge, on
 Metal2. The eight SRAMs stand in two columns of four, one against the west
 core edge and one against the east, reaching up to the north core edge. Each
-column holds two channels of 120 um, which open onto the spine, the 681 um
+column holds two channels of 138 um, which open onto the spine, the 596.48 um
 of core between the columns. In a channel two SRAMs face each other, the lower
 one mirrored (FS) and the upper one upright (N), so that both pin rows line
 the channel. The middle two SRAMs of a column stand back to back, 10.08 um
@@ -664,16 +669,17 @@ edge before it is snapped to the row grid.
 ===========  ============  ===========  ===========  ================
 west column  east column   orientation  lower edge   channel
 ===========  ============  ===========  ===========  ================
-``u_raw0``   ``u_green0``  FS           589.56 um    lower, pins up
-``u_raw1``   ``u_green1``  N            900.90 um    lower, pins down
-``u_raw2``   ``u_cdiff0``  FS           1,102.32 um  upper, pins up
-``u_raw3``   ``u_cdiff1``  N            1,413.66 um  upper, pins down
+``u_raw0``   ``u_green0``  FS           490.80 um    lower, pins up
+``u_raw1``   ``u_green1``  N            820.14 um    lower, pins down
+``u_raw2``   ``u_cdiff0``  FS           1,021.56 um  upper, pins up
+``u_raw3``   ``u_cdiff1``  N            1,350.90 um  upper, pins down
 ===========  ============  ===========  ===========  ================
 
-The west column spans x = 0 to 784.48 um and the east column x = 1,465.52 to
-2,250 um. A column is 1,015.44 um high, and the south band below it, which
-runs the full width of the core, is about 590 um high. Rows are cut 10 um
-short of each SRAM so that its pins keep room for access.
+The west column spans x = 0 to 784.48 um and the east column x = 1,380.96 to
+2,165.44 um. A column is 1,051.44 um high, and the south band below it, which
+runs the full width of the core, is about 491 um high. Once snapped to the
+rows, each channel measures 137.52 um and the back-to-back gap 12.78 um.
+Rows are cut 10 um short of each SRAM so that its pins keep room for access.
 
 The capture, pack and address registers and the memory-test pin registers of
 each SRAM sit in its channel, under its pins. Data flows from the raw input
@@ -685,29 +691,40 @@ cross them only on Metal5, and all north-south traffic runs in the spine.
 7.3 Channel routing
 -------------------
 
-The nets that cross the mouth of one raw channel, between its two SRAMs and
-the spine, are counted below. The plane channels come to about the same
-number.
+Every net between a channel and the rest of the core leaves through the
+channel's mouth on the spine side. The nets that cross the mouths of the two
+west channels after the clock tree (run r003) are counted below, by the SRAM
+pins that they serve in the channel. The east channels carry 434 (lower) and
+390 (upper) nets.
 
-==============================================================  ======
-nets                                                            count
-==============================================================  ======
-capture register outputs, 64 for each SRAM                      128
-pixel write data, two pixels                                    24
-decision write-back, two pixels                                 4
-word addresses, one for each SRAM                               18
-functional enables and mask selects                             8
-memory-test data, mask, address, read and write enables         139
-memory-test enables, two for each SRAM                          4
-total                                                           325
-==============================================================  ======
+==============================================================  =====  =====
+nets                                                            lower  upper
+==============================================================  =====  =====
+capture register outputs                                        111    104
+memory-test data and mask, one net a bit for both SRAMs         128    130
+memory-test address and enables                                 14     14
+write data and masks                                            52     60
+word addresses                                                  2      15
+functional enables                                              2      6
+clock, the SRAM clock and the channel register trees            21     11
+logic placed in the pin bands                                   124    124
+total                                                           454    464
+==============================================================  =====  =====
 
-The channel runs east to west, so these nets use the horizontal layers. With
-Metal1 left to the cell rails and pins, Metal3 and Metal5 give 285 tracks each
-at their pitch of 0.42 um across 120 um, 570 in all. The nets take about 57%
-of them, which leaves room for the clock and reset trees and for detours
-around the registers under the pins. Metal2 and Metal4 run north-south to
-reach the SRAM pins.
+A net that reaches both channels of a column, or a channel and the south
+band, is split at placement, so that a buffer in the spine drives each part
+and every net crosses one mouth at most once. The memory-test data and mask
+then take one net a bit in each channel.
+
+The channel runs east to west, so these nets use the horizontal layers,
+Metal1, Metal3 and Metal5, each at a pitch of 0.42 um. A channel of
+137.52 um holds 327 tracks on each. The global router keeps half of Metal1,
+less the cell rails, and 95% of Metal3 and Metal5, about 760 tracks at a
+mouth, so the busiest mouth is about 61% full. The mouth repeaters stand in
+the spine 80 um from the column, where every net of the channel turns. The
+160 um of spine in front of each mouth therefore keeps the channel's share
+of Metal3, while the rest of the spine and the south band keep 80% of it.
+Metal2 and Metal4 run north-south to reach the SRAM pins.
 
 7.4 Pins
 --------

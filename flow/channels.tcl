@@ -153,3 +153,47 @@ proc buffer_channel_crossings {kind} {
     }
     return $added
 }
+
+# Buffers of the trees that feed two parts of one column. Placement builds
+# such trees before the nets are split, and each one runs from one channel
+# into the other. Returns the buffers from every such net back up to the
+# gate or register that drives its tree.
+proc channel_crossing_buffers {} {
+    global block
+    set geometry [channel_geometry]
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[clock_net $net]} continue
+        set columns [dict create]
+        foreach iterm [$net getITerms] {
+            set part [channel_part $geometry {*}[box_middle [$iterm getBBox]]]
+            if {$part ne "spine"} {
+                dict set columns [lindex $part 0] [lindex $part 1] 1
+            }
+        }
+        set trapped 0
+        dict for {side touched} $columns {
+            if {[dict size $touched] > 1} {
+                set trapped 1
+            }
+        }
+        if {!$trapped} continue
+
+        # Up the tree to its first driver that is no buffer
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} break
+            if {[dict exists $found [$driver getName]]} break
+            dict set found [$driver getName] 1
+            set net [[$driver findITerm A] getNet]
+            if {$net eq "NULL"} break
+        }
+    }
+    return [dict keys $found]
+}

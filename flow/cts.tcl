@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_antennanp}
 
 # The scan enable stays free from here on, so that the shift paths along the
 # chains get hold repair beside the functional paths.
@@ -62,6 +62,76 @@ clock_tree_synthesis \
     -balance_levels \
     -apply_ndr none \
     -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Tree buffers out of foreign channels
+# ----------------------------------------------------------------------------
+
+# The tree builder lays its branch points over the SRAMs, and legalization
+# then drops some buffers into a channel that holds none of their loads.
+# Split at the mouth, each such buffer became a cascade of repeaters and
+# 2.3 ns of extra latency. A buffer whose loads all lie in one part of a
+# column is moved to their middle instead, and one whose loads lie in
+# several parts to the spine beside that column. Moved buffers can leave
+# their drivers in the same state, so the step repeats until none moves.
+proc settle_tree_buffers {} {
+    global block
+    set geometry [channel_geometry]
+    set moved 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![string match {clkbuf_*} [$inst getName]]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set own [channel_part $geometry {*}[box_middle [$inst getBBox]]]
+            set parts [dict create]
+            set columns [dict create]
+            if {$own ne "spine"} {
+                dict set columns [lindex $own 0] [lindex $own 1] 1
+            }
+            set sum_x 0
+            set sum_y 0
+            set loads 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [box_middle [$iterm getBBox]] x y
+                set part [channel_part $geometry $x $y]
+                dict set parts $part 1
+                if {$part ne "spine"} {
+                    dict set columns [lindex $part 0] [lindex $part 1] 1
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr loads
+            }
+            if {$loads == 0} continue
+
+            # Only a buffer whose net reaches two parts of one column moves
+            set trapped ""
+            dict for {side touched} $columns {
+                if {[dict size $touched] > 1} {
+                    set trapped $side
+                }
+            }
+            if {$trapped eq ""} continue
+            set x [expr {$sum_x / $loads}]
+            set y [expr {$sum_y / $loads}]
+            if {[dict size $parts] > 1} {
+                set x [lindex [dict get $geometry $trapped mouths] 1 0]
+            }
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            $inst setPlacementStatus PLACED
+            incr moved
+            set changed 1
+        }
+        if {!$changed} break
+        detailed_placement
+    }
+    return $moved
+}
+puts "clock tree: [settle_tree_buffers] buffers moved out of channels without their loads"
+global_connect
 
 set ::clock_tree_built 1
 read_constraints

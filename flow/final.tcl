@@ -22,6 +22,27 @@ proc corner_slack {corner} {
 }
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# The channel and SRAM clock repeaters share their names with the nets that
+# they drive. Verilog keeps nets and instances in one name space, so Yosys
+# rejects the netlist, and each such net takes a suffix.
+set block   [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set serial 0
+    while {[$block findNet "${name}_net$serial"] ne "NULL"} {
+        incr serial
+    }
+    $net rename "${name}_net$serial"
+    incr renamed
+}
+puts "final: $renamed nets renamed apart from their instances"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

@@ -100,11 +100,12 @@ if {[dict size $srams] != 8} {
 
 set macro_width  784.48
 set macro_height 191.34
-set channel      120.0
+set channel      138.0
 set back_gap     10.08
 
 # Each column, from the north edge down: a channel faced by an N macro above
-# and an FS macro below, a back-to-back pair, and a second channel.
+# and an FS macro below, a back-to-back pair, and a second channel. Snapping
+# to the rows leaves each channel at 137.52 um.
 set slot_y(3) [expr {$core_y1 - $macro_height}]
 set slot_y(2) [expr {$slot_y(3) - $channel - $macro_height}]
 set slot_y(1) [expr {$slot_y(2) - $back_gap - $macro_height}]

@@ -11,7 +11,7 @@ read_constraints
 unset_case_analysis [get_ports scan_en]
 set_layer_parasitics
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_antennanp}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -33,18 +33,65 @@ proc corner_slack {corner} {
 # ----------------------------------------------------------------------------
 
 # Every net between an SRAM channel and the spine leaves through the
-# channel's mouth, where only the horizontal layers cross. The placed design
-# has up to 580 such nets at one mouth. Metal3 and Metal5 at 0.50 and 0.15
-# leave about 380 tracks there, so signals may also use Metal1, which the
-# empty middle of each channel leaves free, and the horizontal layers keep
-# more of their tracks. Metal2 carries the cells' pins and fills first, so
-# its capacity is cut most.
+# channel's mouth, where only the horizontal layers cross. After the tree
+# about 470 nets cross one mouth. Signals may also use Metal1, which the
+# empty middle of each channel leaves free. Metal2 carries the cells' pins
+# and fills first, so its capacity is cut most.
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal1 0.50
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
+
+# The channels and the strips of spine before their mouths keep the Metal3
+# tracks above. Elsewhere in the spine and in the south band, where the
+# cells stand dense, Metal3 is cut further to 0.20 of the whole, since a
+# region adjustment reduces what the layer adjustment left. With the strips
+# cut as well, the nets that fan out from the mouth repeaters overflowed
+# there. Regions stay clear of the SRAMs, whose blocked tiles underflow when
+# reduced again (GRT-0113), and Metal1, which underflows in the spine as
+# well, keeps one adjustment everywhere.
+set die      [$block getDieArea]
+set middle   [expr {([$die xMin] + [$die xMax]) / 2}]
+set spine_x0 [$die xMin]
+set spine_x1 [$die xMax]
+set bottoms  {}
+set tops     {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend bottoms [$box yMin]
+    lappend tops [$box yMax]
+    if {[$box xMin] < $middle} {
+        set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+    } else {
+        set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+    }
+}
+set bottoms [lsort -integer -unique $bottoms]
+set tops    [lsort -integer -unique $tops]
+if {[llength $bottoms] != 4 || [llength $tops] != 4} {
+    error "global route: the two SRAM columns do not share their four slots"
+}
+set inset    [expr {round(8.0 * $dbu)}]
+set strip    [expr {round(160.0 * $dbu)}]
+set column_y [expr {[lindex $bottoms 0] - $inset}]
+set x0       [expr {$spine_x0 + $inset}]
+set x1       [expr {$spine_x1 - $inset}]
+set lower    [list [lindex $tops 0] [lindex $bottoms 1]]
+set upper    [list [lindex $tops 2] [lindex $bottoms 3]]
+set dense [list \
+    [list [$die xMin] [$die yMin] [$die xMax] $column_y] \
+    [list $x0 $column_y $x1 [lindex $lower 0]] \
+    [list [expr {$spine_x0 + $strip}] [lindex $lower 0] [expr {$spine_x1 - $strip}] [lindex $lower 1]] \
+    [list $x0 [lindex $lower 1] $x1 [lindex $upper 0]] \
+    [list [expr {$spine_x0 + $strip}] [lindex $upper 0] [expr {$spine_x1 - $strip}] [lindex $upper 1]] \
+    [list $x0 [lindex $upper 1] $x1 [$die yMax]]]
+foreach box $dense {
+    set region [lmap value $box {expr {double($value) / $dbu}}]
+    set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.16
+}
 
 # ----------------------------------------------------------------------------
 # Global routing

@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 # Cells kept out of repair
 # ----------------------------------------------------------------------------
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+# Every flop stays an sg13g2_sdfrbpq_1. Repair upsized a memory-test flop
+# that drives four mouth repeaters, so its larger twin is kept out too.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_antennanp}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -66,6 +68,22 @@ estimate_parasitics -placement
 # and test mode reach every register: both are freed for these two steps.
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# Nets are split at the channel mouths ahead of repair. The buffer trees
+# that timing-driven placement built for nets reaching both channels of a
+# column ran from one channel into the other: a memory-test bit that feeds
+# all four SRAMs of a column crossed the upper mouth twice, and each upper
+# channel carried about 250 memory-test data and mask nets where 128
+# suffice. Those trees are taken out and rebuilt from the mouths.
+set db [ord::get_db]
+source $::env(FLOW_DIR)/channels.tcl
+set crossing [channel_crossing_buffers]
+puts "channels: [llength $crossing] placement buffers on nets that reach both channels of a column"
+if {[llength $crossing] > 0} {
+    remove_buffers {*}$crossing
+}
+puts "channels: [buffer_channel_crossings data] data repeaters at the channel mouths"
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_connect

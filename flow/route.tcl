@@ -31,9 +31,9 @@ check_placement -verbose
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# The layers come from set_routing_layers above, since the router no longer
+# takes its own (DRT-0509).
 set route_args [list \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -output_drc $build/reports/route_drc.rpt \
     -output_maze $build/logs/route_maze.log \
     -drc_report_iter_step 5 \

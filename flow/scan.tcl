@@ -148,7 +148,7 @@ global_connect
 
 # The chains join registers across the die, and the ports sit at the south
 # edge. The scan enable is freed so that repair sees the shift paths too.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_antennanp}
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
