@@ -13,15 +13,18 @@ hold at the fast corner. Clocks are ideal before the clock tree. Area is the
 standard-cell area without the SRAMs (1,200,819 um2 for the eight macros).
 The record of each run is in the file named in the last column.
 
-=====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
-run    RTL              passes  stage        cells   WNS ns   TNS ns  hold   overflow  DRC    area um2    record
-=====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
-r001a  5a7e540          1       placement    33,290  +0.937   0.000   n/r    n/r       n/r    572,523     r001_refine_passes.rst
-r001b  5a7e540          2       placement    37,577  +0.917   0.000   n/r    n/r       n/r    633,449     r001_refine_passes.rst
-r002a  b73630c+         1       scan         33,504  +0.713   0.000   n/r    n/r       n/r    n/r         r002_scan_cts_grt.rst
-r002b  b73630c+         1       clock tree   38,439  -0.148   -0.717  +0.091 n/r       n/r    n/r         r002_scan_cts_grt.rst
-r002c  b73630c+         1       global rte   38,439  n/r      n/r     n/r    1,251     n/r    n/r         r002_scan_cts_grt.rst
-=====  ===============  ======  ===========  ======  =======  ======  =====  ========  =====  ==========  ========================
+=====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
+run    RTL       passes  stage       cells   WNS ns  TNS ns  hold    overflow  DRC  area um2  record
+=====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
+r001a  5a7e540   1       placement   33,290  +0.937  0.000   n/r     n/r       n/r  572,523   r001_refine_passes.rst
+r001b  5a7e540   2       placement   37,577  +0.917  0.000   n/r     n/r       n/r  633,449   r001_refine_passes.rst
+r002a  b73630c+  1       scan        33,504  +0.713  0.000   n/r     n/r       n/r  n/r       r002_scan_cts_grt.rst
+r002b  b73630c+  1       clock tree  38,439  -0.148  -0.717  +0.091  n/r       n/r  n/r       r002_scan_cts_grt.rst
+r002c  b73630c+  1       global rte  38,439  n/r     n/r     n/r     1,251     n/r  n/r       r002_scan_cts_grt.rst
+r003a  b73630c+  1       clock tree  37,789  +0.645  0.000   +0.100  n/r       n/r  n/r       r003_routed_signoff.rst
+r003b  b73630c+  1       global rte  38,446  +0.505  0.000   -0.044  0         n/r  n/r       r003_routed_signoff.rst
+r003c  b73630c+  1       sign-off    38,579  +0.025  0.000   -0.034  0         0    710,782   r003_routed_signoff.rst
+=====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
 wrapper. ``n/r`` marks a figure that the stage does not report yet.
