@@ -7,26 +7,29 @@ at 120 MHz on one clock. The block holds eight RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs (four raw line buffers, two green-plane and two color-difference line
 buffers) and about 33,500 placed standard cells at one refinement pass.
 
-![Placement at one refinement pass, run r001](runs/r001_place_p1.png)
+![Routed layout, run r003](runs/r003_final.png)
 
-The design is **not signed off**. No routed layout exists yet, so no whole
-sign-off run has been made. The figures below come from the RTL of commit
-b73630c (with the memory-test assertion added since) and the runs named
-beside them; runs/runs.rst lists every run.
+The design is **not signed off**. The first whole sign-off run on the routed
+layout (run r003) passed 26 checks, DRC and LVS among them, and failed on
+hold at the fast corner, slew and capacitance, clock-pin slew and the missing
+record; signoff/pending lists each with its figure. The figures below come
+from the RTL of commit b73630c (with the memory-test assertion of the SRAM
+wrapper added since) and the runs named beside them; runs/runs.rst lists
+every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.94 ns worst setup slack at placement (ideal clocks); -0.148 ns after the clock tree | r001, r002 |
-| hold | met at the fast corner | +0.091 ns after the clock tree, before routing | r002 |
+| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.025 ns worst setup slack | r003 sign-off |
+| hold | met at the fast corner | -0.034 ns on 7 of 12,168 endpoints (open) | r003 sign-off |
 | throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | bench, workload run |
-| latency | four line times plus 32 clocks | every judged frame within it, smallest margin 67 clocks | bench, all runs (`scripts/latency.tcl`) |
-| cells | about 31,000 placed | 33,290 placed at REFINE_PASSES = 1 | r001 |
-| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 52.0% at floorplan | r001 |
-| gated flops | at least 90% | 95.2% of 5,123 flops | clock-tree database of r002 (`scripts/utilization.tcl`) |
-| idle power | at most 15% of full load | not measured (needs a routed layout) | |
-| 1080p30 power | at most 45% of full load | not measured (needs a routed layout) | |
-| static IR drop | 3% per rail | not measured (needs a routed layout) | |
-| routing | Metal1 to Metal5, no overflow | 226 global-routing overflows left at the SRAM channel mouths | r002 and later attempts |
+| latency | four line times plus 32 clocks | every judged frame within it, smallest margin 67 clocks | r003 bench logs (`scripts/latency.tcl`) |
+| cells | about 31,000 placed | 33,290 at placement, 38,579 routed, at REFINE_PASSES = 1 | r001, r003 |
+| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 52.0% at floorplan, 57.2% routed | r001, r003 |
+| idle power | at most 15% of full load | 13.2% (8.85 of 66.88 mW of standard cells) | r003 power runs |
+| 1080p30 power | at most 45% of full load | 44.3% (29.60 of 66.88 mW) | r003 power runs |
+| gated flops | at least 90% | 95.2% of 5,123 flops | r003 (`scripts/utilization.tcl`) |
+| static IR drop | 3% per rail | 0.26% (3.1 mV) | r003 sign-off |
+| DRC and LVS | clean, no waiver | clean (main rule deck; density and extra rules not run) | r003 sign-off |
 
 ## Tools
 
@@ -77,13 +80,14 @@ runs again only when the content of its inputs changes.
 Closed: the specification, interface, design review and verification
 documents; the reference model; the RTL of every unit at full size; the
 testbench, with all twelve runs passing bit-exactly, full line coverage,
-every general mutant and 19 of 20 control mutants caught, and each planted
-review fault caught; constraints for both modes; synthesis, floorplan, power
-grid and placement with placed timing inside 5% of the period; scan
-stitching in 16 chains.
+every general mutant but at most one and 19 of 20 control mutants caught, and
+each planted review fault caught; constraints for both modes; synthesis,
+floorplan, power grid, placement, scan stitching in 16 chains, clock tree,
+routing and GDS; the power ratios, gated-flop share, IR drop, DRC and LVS.
 
-Open: the clock tree's skew, global routing without overflow, detailed
-routing, the GDS and the whole sign-off run in both modes; the power ratios,
-the IR drop and the own checks on the final netlist; the RTL freeze. The
-pending list (signoff/pending) records these and that the locked cell count
-misstates the specification's estimate.
+Open: hold at the fast corner, slew and capacitance on the channel-mouth
+repeaters, clock-pin slew on one branch, and the recorded figures
+(runs/signoff.csv), all listed in signoff/pending; the ECO stage on the
+routed database; the hand-off views (LEF, Liberty); the RTL freeze. The
+pending list also records that the locked cell count misstates the
+specification's estimate.
