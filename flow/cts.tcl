@@ -142,7 +142,7 @@ estimate_parasitics -placement
 # Clock arrivals
 # ----------------------------------------------------------------------------
 
-# The sign-off SDC helper gives the clock latency of a pin's rising edge,
+# The sign-off SDC procedures give the clock latency of a pin's rising edge,
 # midway between early and late, at each corner.
 proc clock_arrival {pin {corner slow}} {
     set vertex [lindex [[get_pins $pin] vertices] 0]

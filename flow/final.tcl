@@ -61,8 +61,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
 
-# Shift mode is left to sign-off, since the SDC helper cannot replace an
-# input delay that has a reference pin within one session.
+# Shift mode is left to sign-off, since the sign-off SDC procedures cannot
+# replace an input delay that has a reference pin within one session.
 set handle [open $build/reports/final_timing.txt w]
 foreach corner {slow typ fast} {
     puts $handle [format "func %-5s %s" $corner [corner_slack $corner]]
