@@ -816,3 +816,30 @@ below.
 ``REFINE_PASSES`` is set to 1, whose placed count comes nearest 31,000. Each
 pass costs about 4,300 placed cells. At one pass the design holds 5,123 flops,
 which fit the 16 scan chains of section 5.3 at 321 flops each.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 728f18d, after the first whole pass from
+synthesis to a routed GDS and the sign-off run r003, which called for no
+change to the RTL. A later change needs a reason from a report, a review or a
+failing test. The measured figures of the frozen RTL at one refinement pass
+are listed below.
+
+============================================  ==================
+figure                                        value
+============================================  ==================
+standard-cell area, synthesized with scan     535,974 um2
+standard-cell area, placed                    584,999 um2
+placed cells                                  33,958
+SRAM area, eight macros                       1,200,819 um2
+============================================  ==================
+
+The outline follows from the synthesized area with scan, the SRAM area and
+52% starting utilization at 1.4:1. With the row and site margins of the
+floorplan the die is 2,185.92 by 1,564.92 um (3,420,790 um2) around a core of
+2,165.76 by 1,542.24 um. The placed area would give a die of 2,220.00 by
+1,583.82 um (3,516,080 um2). The frozen outline stays the one that the
+synthesized area gives, because the flow sizes it at the floorplan, and the
+routed design of run r003 fits it at 57.2% utilization. The sign-off
+configuration holds the die to the frozen width and height.

@@ -122,3 +122,18 @@ from   = ["rst_n"]
 to     = ["u_reset_sync.stages"]
 modes  = ["func"]
 reason = "the asynchronous reset input, released through the two-stage reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+
+# The outline fixed at RTL freeze, from 52% starting utilization at 1.4:1
+[[goal]]
+figure = "die_width_um"
+min    = 2185.91
+max    = 2185.93
+
+[[goal]]
+figure = "die_height_um"
+min    = 1564.91
+max    = 1564.93

@@ -31,6 +31,12 @@ every run.
 | static IR drop | 3% per rail | 0.26% (3.1 mV) | r003 sign-off |
 | DRC and LVS | clean, no waiver | clean (main rule deck; density and extra rules not run) | r003 sign-off |
 
+The RTL is frozen at commit 728f18d (Clew-DMS demosaic engine, section 9).
+The frozen figures are a standard-cell area of 535,974 um2 synthesized with
+scan and 584,999 um2 placed, 33,958 placed cells, and an outline of
+2,185.92 by 1,564.92 um (3,420,790 um2) from 52% starting utilization at
+1.4:1.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -88,6 +94,6 @@ routing and GDS; the power ratios, gated-flop share, IR drop, DRC and LVS.
 Open: hold at the fast corner, slew and capacitance on the channel-mouth
 repeaters, clock-pin slew on one branch, and the recorded figures
 (runs/signoff.csv), all listed in signoff/pending; the ECO stage on the
-routed database; the hand-off views (LEF, Liberty); the RTL freeze. The
+routed database; the hand-off views (LEF, Liberty). The
 pending list also records that the locked cell count misstates the
 specification's estimate.
