@@ -89,7 +89,8 @@ testbench, with all twelve runs passing bit-exactly, full line coverage,
 every general mutant but at most one and 19 of 20 control mutants caught, and
 each planted review fault caught; constraints for both modes; synthesis,
 floorplan, power grid, placement, scan stitching in 16 chains, clock tree,
-routing and GDS; the power ratios, gated-flop share, IR drop, DRC and LVS.
+routing and GDS; the power ratios, gated-flop share, IR drop, DRC and LVS;
+the RTL freeze.
 
 Open: hold at the fast corner, slew and capacitance on the channel-mouth
 repeaters, clock-pin slew on one branch, and the recorded figures
