@@ -11,13 +11,15 @@ Clew-DMS design review
 =========
 
 The plan of Clew-DMS, which is its specification with the floorplan and
-clocking, was checked by reading it against the requirements. Concrete cases were worked through it step by step, in three
-passes: ordinary operation, then limits, errors and mode changes, then the
+clocking, was checked by reading it against the requirements. Concrete
+cases were worked through it step by step, in three passes: ordinary operation, then limits, errors and mode changes, then the
 area, timing, power and routing budgets. The budgets were recomputed, and only
 faults that a failing case could show were kept. The plan was corrected for
 R1 to R8. A second reading of the corrected plan found S1 to S3, and L1 was
 found when the latency was derived for the specification (Clew-DMS demosaic
-engine, section 3.3).
+engine, section 3.3). F1 was found by the global router in run r002, and the
+channel widening that fixes it changes the floorplan, so it is listed with
+the same columns.
 
 2. Findings
 ===========
@@ -115,6 +117,13 @@ L1  The latency bound used a line time        medium    The line time is measure
     last pixels of that earlier line wait               bound then holds at any spacing
     for them, and the latency exceeds the               (Clew-DMS demosaic engine, section 3.3).
     bound by up to one line time.
+F1  The channel mouths carry more nets than   high      Both channels of each column are          Runs r002 (five failing global
+    planned. Up to 628 nets leave one SRAM              widened to 137.5 um, nets that reach two  routes) and r003 (zero overflow,
+    channel where 325 were counted, and                 parts of a column are split at the        detailed route clean)
+    nets with pins in two parts of a column             channel mouth before each repair, and
+    are routed over the SRAMs, so global                clock buffers are kept in the part of
+    routing cannot reach zero overflow.                 their sinks (Clew-DMS demosaic engine,
+                                                        section 7.3).
 ==  ========================================  ========  ========================================  ====================================
 
 3. Checked and found holding
@@ -122,8 +131,8 @@ L1  The latency bound used a line time        medium    The line time is measure
 
 The same reading recomputed the following and found them holding: the SRAM
 packing and the read-before-write order, the lag of the direction
-write-back, the top and bottom mirroring at four lines, the channel track
-count, the pin counts on the south and north edges, the SRAM read path with
+write-back, the top and bottom mirroring at four lines, the pin counts on
+the south and north edges, the SRAM read path with
 its early clock tap, the enable fanout and the vote loop (Clew-DMS demosaic
 engine, sections 4, 6 and 7). It also estimated the power ratios at about 5%
 of full load when idle and 35 to 40% at 1080p30, with about 95% of the flops
