@@ -11,8 +11,9 @@ buffers) and about 38,600 standard cells as routed, at one refinement pass.
 
 The design is **not signed off**. The first whole sign-off run on the routed
 layout (run r003) passed 26 checks, DRC and LVS among them, and failed on
-hold at the fast corner, slew and capacitance, clock-pin slew and the missing
-record; signoff/pending lists each with its figure. The figures below come
+hold at the fast corner, slew and capacitance, clock-pin slew and the then
+missing record (since written to runs/signoff.csv); signoff/pending lists
+each open miss with its figure. The figures below come
 from the RTL of commit b73630c (with the memory-test assertion of the SRAM
 wrapper added since) and the runs named beside them; runs/runs.rst lists
 every run.
@@ -93,8 +94,7 @@ routing and GDS; the power ratios, gated-flop share, IR drop, DRC and LVS;
 the RTL freeze.
 
 Open: hold at the fast corner, slew and capacitance on the channel-mouth
-repeaters, clock-pin slew on one branch, and the recorded figures
-(runs/signoff.csv), all listed in signoff/pending; the ECO stage on the
+repeaters and clock-pin slew on one branch, all listed in signoff/pending; the ECO stage on the
 routed database; the hand-off views (LEF, Liberty). The
 pending list also records that the locked cell count misstates the
 specification's estimate.
