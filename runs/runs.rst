@@ -27,7 +27,7 @@ r003c  b73630c+  1       sign-off    38,579  +0.025  0.000   -0.034  0         0
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
-wrapper. ``n/r`` marks a figure that the stage does not report yet.
+wrapper, which is the RTL of commit 728f18d. ``n/r`` marks a figure that the stage does not report yet.
 
 runs/signoff.csv holds the main figures of run r003 as the sign-off command
 wrote them with ``--record`` (slack, power, placement, routing, IR drop, size

@@ -13,10 +13,9 @@ The design is **not signed off**. The first whole sign-off run on the routed
 layout (run r003) passed 26 checks, DRC and LVS among them, and failed on
 hold at the fast corner, slew and capacitance, clock-pin slew and the then
 missing record (since written to runs/signoff.csv); signoff/pending lists
-each open miss with its figure. The figures below come
-from the RTL of commit b73630c (with the memory-test assertion of the SRAM
-wrapper added since) and the runs named beside them; runs/runs.rst lists
-every run.
+each open miss with its figure. The figures below come from the frozen RTL
+of commit 728f18d and the runs named beside them; runs/runs.rst lists every
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -24,7 +23,7 @@ every run.
 | hold | met at the fast corner | -0.034 ns on 7 of 12,168 endpoints (open) | r003 sign-off |
 | throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | bench, workload run |
 | latency | four line times plus 32 clocks | every judged frame within it, smallest margin 67 clocks | r003 bench logs (`scripts/latency.tcl`) |
-| cells | about 31,000 placed | 33,290 at placement, 38,579 routed, at REFINE_PASSES = 1 | r001, r003 |
+| cells | about 31,000 placed | 33,958 at placement, 38,579 routed, at REFINE_PASSES = 1 | r003 |
 | outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 52.0% at floorplan, 57.2% routed | r001, r003 |
 | idle power | at most 15% of full load | 13.2% (8.85 of 66.88 mW of standard cells) | r003 power runs |
 | 1080p30 power | at most 45% of full load | 44.3% (29.60 of 66.88 mW) | r003 power runs |
