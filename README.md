@@ -28,6 +28,9 @@ run.
 | idle power | at most 15% of full load | 13.2% (8.85 of 66.88 mW of standard cells) | r003 power runs |
 | 1080p30 power | at most 45% of full load | 44.3% (29.60 of 66.88 mW) | r003 power runs |
 | gated flops | at least 90% | 95.2% of 5,123 flops | r003 (`scripts/utilization.tcl`) |
+| clock tree | SRAM clock pins about 0.5 ns ahead of the registers | insertion 2.66 to 3.51 ns, register skew 0.73 ns, SRAM clocks 0.48 ns ahead, at the slow corner | r003 (`scripts/clock_tree.tcl`) |
+| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321, a pattern shifts through every chain | r003 (`scripts/scan_shift.tcl`) |
+| reset | no control output unknown after reset | none, with random SRAM contents and frames of one to three lines | r003 (`scripts/reset_x.tcl`) |
 | static IR drop | 3% per rail | 0.26% (3.1 mV) | r003 sign-off |
 | DRC and LVS | clean, no waiver | clean (main rule deck; density and extra rules not run) | r003 sign-off |
 
