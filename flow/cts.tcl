@@ -31,6 +31,66 @@ puts "channels: [buffer_channel_crossings clock] clock repeaters at the channel 
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# SRAM read-data drivers
+# ----------------------------------------------------------------------------
+
+# An SRAM output drives at most 64 fF in its view's tables. The capture
+# registers sit toward the spine, up to 240 um from the read-data pins, and
+# the routed wires came out longer than the estimates by which repair_design
+# judged them: two pins loaded 65.4 and 65.1 fF at the slow corner, 15 more
+# over 50 fF (run r005, about 0.27 fF an um). A read-data pin with a load
+# over read_reach away gets an sg13g2_buf_4 beside it that drives its loads.
+set read_reach 150.0
+proc buffer_far_read_data {} {
+    global block db dbu read_reach
+    set master [$db findMaster sg13g2_buf_4]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal]} continue
+            set net [$output getNet]
+            if {$net eq "NULL"} continue
+            lassign [box_middle [$output getBBox]] pin_x pin_y
+            set loads {}
+            set reach 0
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $output || [$iterm isOutputSignal]} continue
+                lassign [box_middle [$iterm getBBox]] x y
+                set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+                lappend loads $iterm
+            }
+            if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+            if {$reach <= $read_reach * $dbu} continue
+            # Just outside the rows cut around the SRAM, on the pins' side
+            set box [$inst getBBox]
+            set clear [expr {round(12.0 * $dbu)}]
+            if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+                set y [expr {[$box yMax] + $clear}]
+            } else {
+                set y [expr {[$box yMin] - $clear - [$master getHeight]}]
+            }
+            set name "read_drive_$added"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation [expr {round($pin_x)}] $y
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block "${name}_net"]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            incr added
+        }
+    }
+    return $added
+}
+puts "channels: [buffer_far_read_data] SRAM read-data pins given a drive buffer"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the register tree
 # ----------------------------------------------------------------------------
 
@@ -177,6 +237,94 @@ proc load_middle {iterms} {
 }
 lassign [settle_tree_buffers] moved split
 puts "clock tree: $moved buffers moved out of channels without their loads, $split copies for split loads"
+
+# The tree builder clusters the few ungated registers of the spine (the
+# configuration and memory-test registers) by its own measure, and one leaf
+# buffer of that tree drove six registers 1,200 um apart, at both ends of
+# the spine: 286 fF and 156 ps of clock-pin slew at the typical corner
+# against 150 (run r005). A leaf buffer's registers are grouped so that each
+# register lies within leaf_reach of another in its group; the buffer keeps
+# the largest group and each other group gets a copy at its middle, driven
+# from the buffer's input net.
+set leaf_reach 300.0
+proc split_spread_leaves {} {
+    global block dbu leaf_reach clock_fanout_limit
+    set reach [expr {$leaf_reach * $dbu}]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match {clkbuf_*} [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set sinks {}
+        set leaf 1
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {!$leaf || [llength $sinks] < 2} continue
+
+        # Single-linkage groups at leaf_reach, Manhattan distance
+        set groups {}
+        foreach iterm $sinks {
+            lassign [box_middle [$iterm getBBox]] x y
+            set joined {}
+            set rest {}
+            foreach group $groups {
+                set near 0
+                foreach member $group {
+                    lassign [box_middle [$member getBBox]] mx my
+                    if {abs($mx - $x) + abs($my - $y) <= $reach} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    lappend joined {*}$group
+                } else {
+                    lappend rest $group
+                }
+            }
+            set groups [concat $rest [list [concat $joined [list $iterm]]]]
+        }
+        if {[llength $groups] < 2} continue
+        set input_net [[$inst findITerm A] getNet]
+        if {[llength [$input_net getITerms]] + [llength $groups] - 2 > $clock_fanout_limit} {
+            puts "clock tree: [$inst getName] drives [llength $groups] groups, left whole at the fanout limit"
+            continue
+        }
+        set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+        lassign [load_middle [lindex $groups 0]] x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        foreach group [lrange $groups 1 end] {
+            set serial 0
+            while {[$block findInst "[$inst getName]_part$serial"] ne "NULL"} {
+                incr serial
+            }
+            set name "[$inst getName]_part$serial"
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            lassign [load_middle $group] x y
+            $copy setLocation [expr {round($x)}] [expr {round($y)}]
+            $copy setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block $name]
+            $branch setSigType CLOCK
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$copy findITerm A] connect $input_net
+            [$copy findITerm X] connect $branch
+            incr split
+        }
+    }
+    return $split
+}
+puts "clock tree: [split_spread_leaves] copies for leaf registers over $leaf_reach um apart"
+detailed_placement
 
 # A clock gate drives its subtree from an sg13g2_slgcp_1. Where the subtree's
 # first buffers stand far from the gate, after a move or a split above, the
