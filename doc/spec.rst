@@ -557,6 +557,13 @@ the middle of that part's loads and driven from the same net, unless the
 copies would take that net over the fanout limit, in which case the buffer
 moves into the spine beside the column. Moved whole into the spine, leaf
 buffers drove up to 270 fF and broke the clock-pin slew limit (run r003).
+The few ungated registers of the spine, the configuration and memory-test
+registers, lie at both of its ends, and the tree builder gave one leaf
+buffer six of them 1,200 um apart (286 fF and 156 ps of clock-pin slew at
+the typical corner, run r005). The registers of each leaf buffer are
+therefore grouped so that each lies within 300 um of another in its group,
+and each group beyond the largest gets a copy of the buffer at its middle,
+driven from the same net.
 The kit limits every cell to a fanout of 8,
 clock buffers included, so the tree is built with the settings below.
 
@@ -654,9 +661,13 @@ direction vote loop                  8.08           1.5 (clock to output, two se
                                                     setup)
 ===================================  =============  ======================================  ==========
 
-The SRAM read sets the clock. Its capture register sits within 50 um of the
-``A_DOUT`` pins, with no logic between, and even so the read leaves under a
-nanosecond. The SRAM clock pins are therefore tapped about 0.5 ns ahead of
+The SRAM read sets the clock. Its capture register was planned within 50 um
+of the ``A_DOUT`` pins, with no logic between, and even so the read leaves
+under a nanosecond. The placer puts many capture registers toward the spine,
+up to 240 um from their pins, and two such wires loaded their pins over the
+64 fF that the SRAM's timing view reaches (run r005). At the tree stage, an
+``A_DOUT`` pin with a load over 150 um away therefore gets an sg13g2_buf_4
+beside it that drives the wire. The SRAM clock pins are therefore tapped about 0.5 ns ahead of
 the register tree. That moves the launch of the read earlier. It also means
 that the registers driving the SRAM inputs launch 0.5 ns after the SRAM
 clock, which takes the same amount off the SRAM hold of 1.05 ns (with 0.05 ns
