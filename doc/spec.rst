@@ -603,12 +603,17 @@ extraction take the same factors. At global routing, electrical repair aims
 at half the kit's slew limit of 2.5 ns, and it alternates with the
 channel-mouth repeaters of section 7.3 until a repair adds no repeater, so
 the driver of every net that crosses a mouth is repaired after its last
-repeater. Hold is repaired there to a margin of 0.03 ns only.
+repeater. Hold is repaired there to a margin of 0.03 ns only. Detailed routing
+starts from setup of at least -0.40 ns and hold of at least -0.25 ns on
+routed estimates, since those estimates read setup about 0.4 ns lower than
+extraction on the same paths (runs r005 and r007).
 
 The last hold misses are repaired on the routed layout by an ECO stage. It
 extracts the routed database, repairs hold at every corner with a margin of
 0.05 ns, legalizes only the new cells, reroutes the nets on them and
-extracts again. It repairs neither setup nor slew, since the resizer times
+extracts again. Its incremental global route may end congested, since
+only the nets of the new cells are routed again (run r008). It repairs
+neither setup nor slew, since the resizer times
 the nets that it creates there with a wire-load model. Sign-off's frozen
 check holds the result to the routed database, with only buffers and sizes
 changed.
