@@ -138,7 +138,11 @@ detailed_route {*}$route_args
 for {set round 1} {$round <= 2} {incr round} {
     if {[check_antennas -report_file $build/reports/eco_antennas_$round.txt] == 0} break
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    # The diodes' nets are routed again globally on the same usage as the
+    # incremental pass above, so they too may end congested: without the
+    # flag their guides are marked congested and the detailed router stops
+    # on them (DRT-0352, run r008).
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     filler_placement $fill_cells
     global_connect
     detailed_route {*}$route_args
