@@ -72,14 +72,22 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Only hold is repaired here. The resizer times the nets that it creates on
-# the routed database with a wire-load model (EST-0027), and on run r003 its
-# electrical repair put an sg13g2_buf_1 on a channel net that cost 0.13 ns
-# of setup. Slew and capacitance are repaired at global routing instead.
+# The resizer times the nets that it creates on the routed database with a
+# wire-load model (EST-0027), and on run r003 its electrical repair put an
+# sg13g2_buf_1 on a channel net that cost 0.13 ns of setup. Setup is
+# therefore repaired here by sizing and pin swaps alone, which create no net
+# and keep the extracted wires of every net; slew and capacitance are
+# repaired at global routing. On run r008 one path missed setup by 0.117 ns
+# at the slow corner on extracted wires, through single-strength gates that
+# drive 40 to 64 fF of wire, which sizing mends.
 global_route -start_incremental
 
-# The specification's hold margin at the fast corner
-set hold_margin 0.05
+# The specification's setup margin at the slow corner, and hold margin at the
+# fast corner
+set setup_margin 0.05
+set hold_margin  0.05
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 set changed {}
