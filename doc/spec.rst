@@ -608,15 +608,17 @@ starts from setup of at least -0.40 ns and hold of at least -0.25 ns on
 routed estimates, since those estimates read setup about 0.4 ns lower than
 extraction on the same paths (runs r005 and r007).
 
-The last hold misses are repaired on the routed layout by an ECO stage. It
-extracts the routed database, repairs hold at every corner with a margin of
-0.05 ns, legalizes only the new cells, reroutes the nets on them and
-extracts again. Its incremental global route may end congested, since
-only the nets of the new cells are routed again (run r008). It repairs
-neither setup nor slew, since the resizer times
-the nets that it creates there with a wire-load model. Sign-off's frozen
-check holds the result to the routed database, with only buffers and sizes
-changed.
+The last setup and hold misses are repaired on the routed layout by an ECO
+stage. It extracts the routed database, repairs setup at the slow corner
+with a margin of 0.05 ns by sizing and pin swaps alone, then hold at every
+corner with a margin of 0.05 ns, legalizes only the new and resized cells,
+reroutes the nets on them and extracts again. Setup repair there inserts
+no buffer and slew is not repaired there, since the resizer times the nets
+that it creates on a routed layout with a wire-load model. Its incremental
+global route, and that of its antenna repair, may end congested, since only
+the nets of the changed cells and diodes are routed again (run r008).
+Sign-off's frozen check holds the result to the routed database, with only
+buffers and sizes changed.
 
 6. Timing budgets
 =================
