@@ -86,24 +86,87 @@ global_route -start_incremental
 # fast corner
 set setup_margin 0.05
 set hold_margin  0.05
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
+
+# Rows of the core, for the in-place test below
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# True if a resized cell still fits at its origin: inside one row, and over
+# no other cell. The fillers are removed, so their sites are free.
+proc fits_in_place {block inst row_boxes} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    set in_row 0
+    foreach row $row_boxes {
+        lassign $row rx0 ry0 rx1 ry1
+        if {$x0 >= $rx0 && $x1 <= $rx1 && $y0 >= $ry0 && $y1 <= $ry1} {
+            set in_row 1
+            break
+        }
+    }
+    if {!$in_row} {
+        return 0
+    }
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox xMin] < $x1 && $x0 < [$obox xMax] && [$obox yMin] < $y1 && $y0 < [$obox yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Sign-off's frozen check holds every cell of the routed layout to its place,
+# so a cell is sized up only where the larger cell fits at its origin. On run
+# r009 the two cells that setup repair sized were legalized 13 and 19 um away.
+# A resize that does not fit is taken back, the cell is kept from the next
+# round, and the repair runs again.
+set kept_back {}
+for {set round 1} {$round <= 5} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -verbose
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} continue
+        set old [dict get $masters $name]
+        if {$old eq [[$inst getMaster] getName]} continue
+        if {[fits_in_place $block $inst $row_boxes]} continue
+        set new [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        $inst setDoNotTouch 1
+        lappend kept_back $inst
+        incr reverted
+        puts "eco: $name kept at $old, since $new does not fit at its origin"
+    }
+    if {$reverted == 0} break
+}
+foreach inst $kept_back {
+    $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# Only the new cells are legalized: every cell of the routed layout, resized
+# or not, is locked in place meanwhile.
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    }
+    if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
