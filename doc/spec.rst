@@ -610,8 +610,9 @@ extraction on the same paths (runs r005 and r007).
 
 The last setup and hold misses are repaired on the routed layout by an ECO
 stage. It extracts the routed database, repairs setup at the slow corner
-with a margin of 0.05 ns by sizing and pin swaps alone, then hold at every
-corner with a margin of 0.05 ns, legalizes only the new and resized cells,
+with a margin of 0.05 ns by sizing and pin swaps alone, a cell being sized
+only where the larger cell fits at its origin (run r009), then hold at every
+corner with a margin of 0.05 ns, legalizes only the new cells,
 reroutes the nets on them and extracts again. Setup repair there inserts
 no buffer and slew is not repaired there, since the resizer times the nets
 that it creates on a routed layout with a wire-load model. Its incremental
