@@ -35,6 +35,9 @@ r007   b73630c+  1       global rte  38,727  -0.250  -0.549  -0.196  0         n
 r007x  b73630c+  1       global rte  n/r     -0.364  -0.364  +0.030  n/r       n/r  n/r       r008_closure.rst
 r008a  b73630c+  1       global rte  38,727  -0.250  -0.549  -0.196  0         n/r  716,026   r008_closure.rst
 r008b  b73630c+  1       ECO         n/r     n/r     n/r     +0.035  n/r       n/r  n/r       r008_closure.rst
+r008c  b73630c+  1       sign-off    38,924  -0.117  -0.117  +0.032  0         0    717,479   r010_closure.rst
+r009   b73630c+  1       sign-off    38,924  +0.047  0.000   +0.032  0         0    717,486   r010_closure.rst
+r010   b73630c+  1       sign-off    38,924  +0.094  0.000   +0.032  0         0    717,494   r010_closure.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -52,7 +55,13 @@ congestion in its incremental route (its hold figure is the repair's own, on ext
 r008a are at the slow corner, the worst of the three (fast: -0.088 ns).
 r006 built the same commit from an empty folder up to the GDS and gave the
 same database, DEF, netlist and layout (strmcmp) as r005.
+r008c is the sign-off of r008's layout once the ECO's antenna round passed,
+r009 the ECO with setup sizing whose cells moved (frozen check failed), and
+r010 the release layout, a fresh build with the ECO's in-place sizing
+(SIGNOFF OPEN on the TopMetal2 density alone). Their DRC column counts the
+router's violations, as in the rows above; the kit's deck leaves TM2.c open
+on each of them.
 
-runs/signoff.csv holds the main figures of run r005 as the sign-off command
+runs/signoff.csv holds the main figures of run r010 as the sign-off command
 wrote them with ``--record`` (slack, power, placement, routing, IR drop, size
 and the bench figures), for its record check to compare later runs against.
