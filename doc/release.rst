@@ -1,16 +1,17 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.0 of the Clew-DMS macro
+.. Release 1.1 of the Clew-DMS macro
 .. ============================================================================
 
 =========================
-Clew-DMS release 1.0
+Clew-DMS release 1.1
 =========================
 
-Release 1.0 is the hard macro built from the frozen RTL of commit 728f18d by
-the flow of commit 43cca2b, run r005. It is not signed off: the sign-off
-command passed 27 checks on the layout and left the three misses of section
-3 open.
+Release 1.1 is the hard macro built from the frozen RTL of commit 728f18d by
+the flow of commit bd83d6e, run r010. It is not signed off: the sign-off
+command ended SIGNOFF OPEN, with 30 checks passed and the one item of
+section 3 open. It replaces release 1.0 (run r005, flow of commit 43cca2b),
+whose clock-pin slew and SRAM read-data load misses it mends.
 
 1. Delivered
 ============
@@ -37,36 +38,33 @@ power report                            Clew-DMS power
 2. Sign-off verdict
 ===================
 
-The sign-off command ran every check on the layout of run r005 in both
-modes and at all three corners. Its verdict was SIGNOFF FAIL, with the
-checks of section 3 failing or open. A second run with ``--release``,
-which allows nothing open and leaves out the kit's extra DRC rules above
-10,000 cells, gave SIGNOFF FAIL with 27 checks passed, failing on drc,
-clocks and electrical as listed in section 3, and on record, whose file
-then still held the figures of run r003 (recorded from r005 since). Setup is met by
-+0.433 ns at the slow corner and hold by +0.028 ns at the fast corner, and
-every own check passed on the same layout.
+The sign-off command ran every check on the layout of run r010 in both
+modes and at all three corners, from ``make signoff`` with every stage up
+to date, and gave ``SIGNOFF OPEN clew_dms (not signed off): 30 passed; open:
+drc; not applicable: lock, rebuilt, levels``. Setup is met by +0.094 ns at
+the slow corner and hold by +0.032 ns at the fast corner. A run with
+``--release`` was not made on this layout; with the density row open it
+cannot pass. Of the own checks, six of seven passed (section 3).
 
-3. Open misses
-==============
+3. Open items
+=============
 
-Each miss stands in the pending list with its figure and cause.
-
-=======================  ===========================  ===================================================
-check                    figure (run r005)            cause
-=======================  ===========================  ===================================================
-clock-pin slew           155.8 ps on 4 of 5,123       one leaf buffer of the ungated register tree
-                         register clock pins, limit   drives six sinks spread along the north edge
-                         150 ps at the typical        (286 fF)
-                         corner
-SRAM read-data load      65.4 and 65.1 fF on two      routed wires to the capture registers longer than
-                         ``A_DOUT`` pins of           estimated at global routing, and no electrical
-                         ``u_green0``, limit 64 fF    repair after routing
-TopMetal2 density        0% globally, minimum 25%     TopMetal2 is left to the chip's supply grid and
-                                                      routing, whose own fill meets the rule
-=======================  ===========================  ===================================================
+==========================  ===========================  ================================================
+check                       figure (run r010)            cause
+==========================  ===========================  ================================================
+TopMetal2 density           0% globally, minimum 25%     TopMetal2 is left to the chip's supply grid and
+(sign-off, pending list)                                 routing, whose own fill meets the rule; the
+                                                         limit cannot be met inside the block
+SRAM clock lead (own        0.367 and 0.368 ns on        the routed clock trunk of the west upper
+clock-tree check)           ``u_raw2`` and ``u_raw3`` at channel came out 57 ps slower than on r005,
+                            the slow corner, budget      while the tree stage aims at 0.50 ns on
+                            0.40 to 0.60 ns              placement estimates
+power breakdown (own        logic group 4.557 against    likely the read-data buffers' nets, which the
+script)                     sign-off's 4.596 mW at full  breakdown finds no activity for; not confirmed
+                            load, allowed 0.023 mW
+==========================  ===========================  ================================================
 
 The memory-test read is not timed by sign-off, because the SRAM's timing
 view has no read arc from ``A_BIST_CLK``. An own check times it with the
-functional access time, which gives +0.203 ns at the slow corner on run
-r005. The fill is not in the extracted parasitics.
+functional access time, which gives +0.133 ns at the slow corner on run
+r010. The fill is not in the extracted parasitics.

@@ -563,7 +563,8 @@ buffer six of them 1,200 um apart (286 fF and 156 ps of clock-pin slew at
 the typical corner, run r005). The registers of each leaf buffer are
 therefore grouped so that each lies within 300 um of another in its group,
 and each group beyond the largest gets a copy of the buffer at its middle,
-driven from the same net.
+driven from the same net (run r010: worst register clock-pin slew 78.6 ps
+at the typical corner).
 The kit limits every cell to a fanout of 8,
 clock buffers included, so the tree is built with the settings below.
 
@@ -675,7 +676,8 @@ under a nanosecond. The placer puts many capture registers toward the spine,
 up to 240 um from their pins, and two such wires loaded their pins over the
 64 fF that the SRAM's timing view reaches (run r005). At the tree stage, an
 ``A_DOUT`` pin with a load over 150 um away therefore gets an sg13g2_buf_4
-beside it that drives the wire. The SRAM clock pins are therefore tapped about 0.5 ns ahead of
+beside it that drives the wire (run r010: worst ``A_DOUT`` load 35.7 fF at
+the typical corner). The SRAM clock pins are therefore tapped about 0.5 ns ahead of
 the register tree. That moves the launch of the read earlier. It also means
 that the registers driving the SRAM inputs launch 0.5 ns after the SRAM
 clock, which takes the same amount off the SRAM hold of 1.05 ns (with 0.05 ns
@@ -787,6 +789,13 @@ fast    0.352          0.222 to 0.252  1.154 to 1.585  1.406          196, 59, 2
 Run r003 is within the budget at every corner. Its 24 register clock pins of
 the plane-buffer branch over 150 ps at the typical corner (234 ps) fail
 sign-off's clock check and stand in the pending list.
+
+Run r010 misses the lead at the slow corner: ``u_raw2`` and ``u_raw3`` lead
+the register mean by 0.367 ns against 0.40, with every other figure within
+budget at every corner (register skew 0.713 ns, sinks 2.608 to 3.351 ns).
+The tree stage left the same delay heads as on r005, and the routed trunk
+of their channel came out 57 ps slower; the routed leads have come out 0.07
+to 0.15 ns below the tree stage's estimates.
 
 7. Floorplan
 ============
