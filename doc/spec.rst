@@ -557,13 +557,6 @@ the middle of that part's loads and driven from the same net, unless the
 copies would take that net over the fanout limit, in which case the buffer
 moves into the spine beside the column. Moved whole into the spine, leaf
 buffers drove up to 270 fF and broke the clock-pin slew limit (run r003).
-The few ungated registers of the spine, the configuration and memory-test
-registers, lie at both of its ends, and the tree builder gave one leaf
-buffer six of them 1,200 um apart (286 fF and 156 ps of clock-pin slew at
-the typical corner, run r005). The registers of each leaf buffer are
-therefore grouped so that each lies within 300 um of another in its group,
-and each group beyond the largest gets a copy of the buffer at its middle,
-driven from the same net.
 The kit limits every cell to a fanout of 8,
 clock buffers included, so the tree is built with the settings below.
 
@@ -603,17 +596,12 @@ extraction take the same factors. At global routing, electrical repair aims
 at half the kit's slew limit of 2.5 ns, and it alternates with the
 channel-mouth repeaters of section 7.3 until a repair adds no repeater, so
 the driver of every net that crosses a mouth is repaired after its last
-repeater. Hold is repaired there to a margin of 0.03 ns only. Detailed routing
-starts from setup of at least -0.40 ns and hold of at least -0.25 ns on
-routed estimates, since those estimates read setup about 0.4 ns lower than
-extraction on the same paths (runs r005 and r007).
+repeater. Hold is repaired there to a margin of 0.03 ns only.
 
 The last hold misses are repaired on the routed layout by an ECO stage. It
 extracts the routed database, repairs hold at every corner with a margin of
 0.05 ns, legalizes only the new cells, reroutes the nets on them and
-extracts again. Its incremental global route may end congested, since
-only the nets of the new cells are routed again (run r008). It repairs
-neither setup nor slew, since the resizer times
+extracts again. It repairs neither setup nor slew, since the resizer times
 the nets that it creates there with a wire-load model. Sign-off's frozen
 check holds the result to the routed database, with only buffers and sizes
 changed.
@@ -666,13 +654,9 @@ direction vote loop                  8.08           1.5 (clock to output, two se
                                                     setup)
 ===================================  =============  ======================================  ==========
 
-The SRAM read sets the clock. Its capture register was planned within 50 um
-of the ``A_DOUT`` pins, with no logic between, and even so the read leaves
-under a nanosecond. The placer puts many capture registers toward the spine,
-up to 240 um from their pins, and two such wires loaded their pins over the
-64 fF that the SRAM's timing view reaches (run r005). At the tree stage, an
-``A_DOUT`` pin with a load over 150 um away therefore gets an sg13g2_buf_4
-beside it that drives the wire. The SRAM clock pins are therefore tapped about 0.5 ns ahead of
+The SRAM read sets the clock. Its capture register sits within 50 um of the
+``A_DOUT`` pins, with no logic between, and even so the read leaves under a
+nanosecond. The SRAM clock pins are therefore tapped about 0.5 ns ahead of
 the register tree. That moves the launch of the read earlier. It also means
 that the registers driving the SRAM inputs launch 0.5 ns after the SRAM
 clock, which takes the same amount off the SRAM hold of 1.05 ns (with 0.05 ns

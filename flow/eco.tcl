@@ -113,12 +113,7 @@ dict for {name net} $rerouted {
         odb::dbWire_destroy [$net getWire]
     }
 }
-# The incremental pass sees the routed layout's full usage. On run r008 it
-# ended with overflow (GRT-0116) on the guides of the 35 changed cells'
-# nets and stopped the stage, so it is allowed to end congested: only those
-# nets are routed again, the detailed router resolves them on the tracks
-# left, and sign-off's routing and drc checks judge the result.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 filler_placement $fill_cells
 global_connect

@@ -209,25 +209,15 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
     > $build/reports/grt_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $build/reports/grt_electrical.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-    > $build/reports/grt_setup_slow_paths.txt
-report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded \
-    > $build/reports/grt_hold_slow_paths.txt
 report_stage grt
 write_db $build/5_1_grt.odb
 
 # Detailed routing takes most of the run, so it starts only from a design
-# that is close to timing on routed estimates. The estimates read setup
-# lower than extraction: run r005 left this stage at +0.002 ns and signed
-# off at +0.433 ns on the same paths (from u_stream_input's read pointer to
-# the line buffer's SRAM input registers, about 1 mm of buffered wire), and
-# legalizing the repair's buffers moves that figure by 0.3 ns either way
-# (run r007). The setup floor takes that gap. The last hold misses, on
-# scan-data and SRAM inputs, are left to the ECO on the routed database,
-# which repairs hold on extracted wires at every corner, so the hold floor
-# is set below them.
-set setup_floor -0.40
-set hold_floor  -0.25
+# that is close to timing on routed estimates. The last hold misses, a few
+# tens of picoseconds on scan-data and SRAM inputs, are left to the ECO on
+# the routed database, so the hold floor is set below them.
+set setup_floor -0.10
+set hold_floor  -0.10
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {

@@ -10,8 +10,8 @@ r007 and r008: the last two electrical misses of r005
 Run r005 left two sign-off misses besides the TopMetal2 density rule
 (record r005_closure.rst): clock-pin slew of 155.8 ps against 150 at the
 typical corner on four register clock pins, and two SRAM read-data pins
-at 65.4 and 65.1 fF against 64 at the slow corner. Both are fixed at the
-tree stage (flow/cts.tcl, commit d59a8f6). Runs r007 and r008 are
+at 65.4 and 65.1 fF against 64 at the slow corner. Both were fixed at the
+tree stage (flow/cts.tcl, commit d59a8f6, now on the branch closure-r008). Runs r007 and r008 are
 `make signoff NUM_THREADS=8` in fresh clones with build linked to an empty
 folder (eight threads in detailed routing and the ECO too).
 
@@ -104,3 +104,33 @@ On the routed database of r008, before the ECO, the flow's extraction
 36.8 fF of wire on a read-data net (``u_raw0`` ``A_DOUT[55]``), against
 62.8 fF on r005, and none over 50 fF. The read-data buffers' own nets carry
 up to 76.7 fF of wire, which an sg13g2_buf_4 drives within its limits.
+
+The ECO then ran again from the routed database. Its hold repair gave the
+same 35 changed cells, the incremental route ended congested as now
+allowed, and the first detailed route of the changed nets ended with 0
+violations. The antenna check then found 2 nets over the ratio, and the
+detailed route after repair_antennas stopped on the guides that the
+congested pass had left::
+
+    [INFO ANT-0002] Found 2 net violations.
+    [ERROR DRT-0352] Input route guides are congested.
+    Error: eco.tcl, 145 DRT-0352
+
+Outcome
+=======
+
+Neither r007 nor r008 reached sign-off, so no sign-off figure of this
+record replaces r005's, and the three misses of r005 stay open with r005's
+figures. The tree-stage fixes did what they were for as far as they were
+measured: the flow's extraction of r008's routed database shows no
+read-data net over 50 fF, and the split leaves carry their registers
+within 300 um (the clock-pin slew itself was not measured on r008, since
+the sign-off command never ran on it).
+
+The flow and the specification on the main line were set back to their
+r005 state, so that make builds the release layout r005 again. The four
+flow commits of these runs (d59a8f6, 921d0fe, 98f05c8, 3333dca) stay on
+the branch closure-r008. Before they can land, the ECO needs an antenna
+round that does not take the congested guides: for example the antenna
+repair before the incremental route of the changed nets, or a second
+incremental pass that ends clean after the diodes are placed.

@@ -35,6 +35,7 @@ r007   b73630c+  1       global rte  38,727  -0.250  -0.549  -0.196  0         n
 r007x  b73630c+  1       global rte  n/r     -0.364  -0.364  +0.030  n/r       n/r  n/r       r008_closure.rst
 r008a  b73630c+  1       global rte  38,727  -0.250  -0.549  -0.196  0         n/r  716,026   r008_closure.rst
 r008b  b73630c+  1       ECO         n/r     n/r     n/r     +0.035  n/r       n/r  n/r       r008_closure.rst
+r008c  b73630c+  1       ECO         n/r     n/r     n/r     +0.035  n/r       n/r  n/r       r008_closure.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -48,7 +49,9 @@ global routing without the clock-gate buffers and with a hold margin of
 reroute, and r005c the global routing that went on to detailed routing.
 r007 stopped at the global-route gate, r007x is one more repair round tried on its database and not
 taken, r008a is the same global routing under the wider gate, and r008b the ECO that stopped on
-congestion in its incremental route (its hold figure is the repair's own, on extracted wires). The hold figures of r007 and
+congestion in its incremental route (its hold figure is the repair's own, on extracted wires);
+r008c is the ECO again with that pass allowed to end congested, which stopped in its antenna round
+(DRT-0352). None of r007 and r008 reached sign-off, and their flow changes are not on the main line. The hold figures of r007 and
 r008a are at the slow corner, the worst of the three (fast: -0.088 ns).
 r006 built the same commit from an empty folder up to the GDS and gave the
 same database, DEF, netlist and layout (strmcmp) as r005.

@@ -134,6 +134,13 @@ r005, which make rebuilt in a fresh clone as the flow changed, so that every
 stage ended up to date with the release commit; a second build from an empty
 folder at that commit (run r006) gave the same layout.
 
+A further closure attempt (runs r007 and r008, record runs/r008_closure.rst)
+split the spread leaf of the register tree and put a drive buffer beside
+every SRAM read-data pin with a far load; the flow's extraction then showed
+no read-data net over 50 fF. Both runs stopped before sign-off, r008 in the
+ECO's antenna round on congested guides (DRT-0352), so those flow changes
+are kept on the branch closure-r008 and the main line still builds r005.
+
 Weaknesses that no check covers in full: the memory-test read is timed only
 by an own script that takes the memory-test access time to be the
 functional one (+0.203 ns on r005); the fill exists in the GDS only, so its
