@@ -4,7 +4,7 @@
 .. ============================================================================
 
 =====================================================================
-r008c, r009 and r010: from the routed database of r008 to sign-off
+r008d, r009 and r010: from the routed database of r008 to sign-off
 =====================================================================
 
 Record r008_closure.rst left run r008 stopped in the ECO's antenna round,
@@ -12,7 +12,7 @@ on the routed database of commit 921d0fe. This record carries it through
 the ECO to a whole sign-off run. All runs here use eight threads in every
 stage (``NUM_THREADS=8``).
 
-r008c: the antenna round, and the first sign-off of the fixed tree
+r008d: the antenna round, and the first sign-off of the fixed tree
 ==================================================================
 
 The ECO's antenna repair routes the diodes' nets globally on the same
