@@ -202,8 +202,15 @@ Left open
 
 - TM2.c, as above.
 - The own clock-tree check's SRAM lead at the slow corner, as above. Run
-  r011 (a branch of its own, not part of this layout) rebuilds from the tree
-  stage with the lead aimed at 0.60 ns; it had not reached sign-off when
-  this record was written.
+  r011 (branch closure-r011, commit eb76b52, not part of this layout)
+  rebuilt from the tree stage of r010's build with the lead aimed at
+  0.60 ns, through the GDS at eight threads. On the flow's own extraction
+  (not sign-off's), the clock-tree check read leads of 0.493 to 0.540 ns at
+  slow (in budget), 0.355 to 0.394 ns at typ (0.39 allowed: ``u_raw0`` and
+  ``u_raw1`` 4 ps over) and 0.256 to 0.287 ns at fast (in budget), and the
+  ECO ended at -0.025 ns setup at the slow corner (-0.057 before it, with
+  the in-place sizing unable to close it). It is not a candidate; an aim
+  between 0.50 and 0.60 ns, and setup margin at the ECO, are what it
+  shows is needed. Sign-off was not run on it.
 - The setup margin at the slow corner is +0.094 ns, against +0.433 ns on
   r005.

@@ -138,8 +138,10 @@ specification's budget of 0.40 to 0.60 ns (the routed trunk of that channel
 came out 57 ps slower than on r005; sign-off timing of the SRAM paths is
 met); the own power breakdown, whose logic group is 0.039 mW off sign-off's
 at full load, over its 0.5% agreement test (its totals agree). The branch
-closure-r011 aims the tree stage's lead at 0.60 ns to mend the lead; it is
-not part of this release and has not reached sign-off. The release run r010
+closure-r011 aims the tree stage's lead at 0.60 ns; on the flow's own
+extraction its run r011 met the lead at slow and fast but went 4 ps over at
+typ and missed setup by 0.025 ns after the ECO, so it is not part of this
+release (record runs/r010_closure.rst). The release run r010
 was built from an empty folder in a fresh clone, through routing at the
 commit before the ECO's last change (the routed database is byte for byte
 that of run r008), then up to date with the release commit; record
