@@ -405,10 +405,17 @@ proc register_arrivals {{corner slow}} {
 # Each channel holds the A_CLK pins of its two SRAMs, and a repeater chain
 # from the clock port runs up the spine and into the channel to a buffer
 # between them. Buffers are added at the head of each chain until the pins
-# see the clock about 0.5 ns ahead of the registers, which moves the SRAM
-# read launch earlier and takes the same off the SRAM input hold.
-set sram_lead     0.50
-set lead_window   0.08
+# see the clock ahead of the registers, which moves the SRAM read launch
+# earlier and takes the same off the SRAM input hold.
+#
+# The aim is the specification's routed lead of 0.455 ns at the slow corner,
+# read here through two known offsets (run r010). The SDC's driver on the
+# clk port reaches the chains' buf_4 heads 0.045 ns later than the tree's
+# buf_16 root, against the ideal edge of the specification's figure, and the
+# register mean falls by about 0.175 ns from these placement estimates to
+# the extracted wires while the chains keep their delay within 0.03 ns.
+set sram_lead     [expr {0.455 - 0.045 + 0.175}]
+set coarse_window 0.06
 set repeater_step 250.0
 set repeater      [$db findMaster sg13g2_buf_16]
 set head_buffer   [$db findMaster sg13g2_buf_4]
@@ -497,27 +504,58 @@ proc lengthen_chain {channel head count} {
     set middle [odb::dbNet_create $block "sram_clock_${channel}_delay_$count"]
     [$inst findITerm X] connect $middle
     $input connect $middle
+    return $inst
 }
 
 set lead_report [open $build/reports/cts_sram_clock.txt w]
-for {set round 0} {$round < 24} {incr round} {
+proc channel_lead {channel} {
+    global channels
     lassign [register_arrivals] mean low high
-    set target [expr {$mean - $sram_lead}]
+    set inst [lindex [dict get $channels $channel] 0]
+    return [expr {$mean - [clock_arrival [$inst getName]/A_CLK]}]
+}
+
+# Whole buffers first, until each lead is within half a buffer of the aim
+set last_delay [dict create]
+for {set round 0} {$round < 24} {incr round} {
     set changed 0
     foreach entry $heads {
         lassign $entry channel head
-        set inst [lindex [dict get $channels $channel] 0]
-        set arrival [clock_arrival [$inst getName]/A_CLK]
-        puts $lead_report [format "round %2d  %-7s  SRAM %.3f ns  registers mean %.3f ns  lead %.3f ns" \
-            $round $channel $arrival $mean [expr {$mean - $arrival}]]
-        if {$arrival < $target - $lead_window} {
-            lengthen_chain $channel $head $round
+        set lead [channel_lead $channel]
+        puts $lead_report [format "round %2d  %-11s  lead %.3f ns  aim %.3f ns" $round $channel $lead $sram_lead]
+        if {$lead > $sram_lead + $coarse_window} {
+            dict set last_delay $channel [lengthen_chain $channel $head $round]
             set changed 1
         }
     }
     if {!$changed} break
     detailed_placement
     estimate_parasitics -placement
+}
+
+# The buffer that drives the chain's first repeater is then sized to the
+# strength that brings its lead closest to the aim, since one sg13g2_buf_4
+# moves the lead by about 0.125 ns at the slow corner.
+set trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+dict for {channel inst} $last_delay {
+    set best ""
+    foreach name $trim_masters {
+        $inst swapMaster [$db findMaster $name]
+        estimate_parasitics -placement
+        set lead [channel_lead $channel]
+        puts $lead_report [format "trim      %-11s  %-13s lead %.3f ns" $channel $name $lead]
+        if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
+            set best [list $name $lead]
+        }
+    }
+    $inst swapMaster [$db findMaster [lindex $best 0]]
+    puts $lead_report [format "chosen    %-11s  %-13s lead %.3f ns" $channel {*}$best]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $heads {
+    lassign $entry channel head
+    puts $lead_report [format "final     %-11s  lead %.3f ns  aim %.3f ns" $channel [channel_lead $channel] $sram_lead]
 }
 close $lead_report
 puts [exec cat $build/reports/cts_sram_clock.txt]
