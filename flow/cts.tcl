@@ -515,7 +515,9 @@ proc channel_lead {channel} {
     return [expr {$mean - [clock_arrival [$inst getName]/A_CLK]}]
 }
 
-# Whole buffers first, until each lead is within half a buffer of the aim
+# Whole buffers first. The sizing below moves a lead by -0.07 to +0.04 ns
+# from that of an sg13g2_buf_4, so the whole buffers stop within that reach
+# of the aim.
 set last_delay [dict create]
 for {set round 0} {$round < 24} {incr round} {
     set changed 0
@@ -523,7 +525,7 @@ for {set round 0} {$round < 24} {incr round} {
         lassign $entry channel head
         set lead [channel_lead $channel]
         puts $lead_report [format "round %2d  %-11s  lead %.3f ns  aim %.3f ns" $round $channel $lead $sram_lead]
-        if {$lead > $sram_lead + $coarse_window} {
+        if {$lead > $sram_lead + 0.07} {
             dict set last_delay $channel [lengthen_chain $channel $head $round]
             set changed 1
         }
@@ -535,24 +537,34 @@ for {set round 0} {$round < 24} {incr round} {
 
 # The buffer that drives the chain's first repeater is then sized to the
 # strength that brings its lead closest to the aim, since one sg13g2_buf_4
-# moves the lead by about 0.125 ns at the slow corner.
+# moves the lead by about 0.125 ns at the slow corner. Legalizing a resized
+# buffer moves it and its lead, so the sizing is repeated on the legal
+# placement until every lead is within 0.015 ns of the aim.
 set trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-dict for {channel inst} $last_delay {
-    set best ""
-    foreach name $trim_masters {
-        $inst swapMaster [$db findMaster $name]
-        estimate_parasitics -placement
+for {set pass 0} {$pass < 3} {incr pass} {
+    set off 0
+    dict for {channel inst} $last_delay {
         set lead [channel_lead $channel]
-        puts $lead_report [format "trim      %-11s  %-13s lead %.3f ns" $channel $name $lead]
-        if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
-            set best [list $name $lead]
+        puts $lead_report [format "pass %d    %-11s  %-13s lead %.3f ns" $pass $channel [[$inst getMaster] getName] $lead]
+        if {abs($lead - $sram_lead) <= 0.015} continue
+        incr off
+        set best ""
+        foreach name $trim_masters {
+            $inst swapMaster [$db findMaster $name]
+            estimate_parasitics -placement
+            set lead [channel_lead $channel]
+            puts $lead_report [format "trim      %-11s  %-13s lead %.3f ns" $channel $name $lead]
+            if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
+                set best [list $name $lead]
+            }
         }
+        $inst swapMaster [$db findMaster [lindex $best 0]]
+        puts $lead_report [format "chosen    %-11s  %-13s lead %.3f ns" $channel {*}$best]
     }
-    $inst swapMaster [$db findMaster [lindex $best 0]]
-    puts $lead_report [format "chosen    %-11s  %-13s lead %.3f ns" $channel {*}$best]
+    if {$off == 0} break
+    detailed_placement
+    estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
 foreach entry $heads {
     lassign $entry channel head
     puts $lead_report [format "final     %-11s  lead %.3f ns  aim %.3f ns" $channel [channel_lead $channel] $sram_lead]
