@@ -173,10 +173,13 @@ proc closing_repair {} {
 }
 closing_repair
 
-# Setup once more where a full routing replaced the repaired routes. Hold
-# repair at this point crashed the resizer in the router's pin access
-# (run r005), and is left to the ECO stage.
-for {set round 0} {$round < 2 && $::full_reroutes > 0} {incr round} {
+# Setup once more, and again where a full routing replaced the repaired
+# routes. The closing repair's buffers and routes took the slow setup from
+# +0.12 to -0.25 ns on run r010, on long wires into the line buffer's SRAM
+# input registers that weak gates drive. Hold repair at this point crashed
+# the resizer in the router's pin access (run r005), and is left to the ECO
+# stage.
+for {set round 0} {$round < 2 && ($round == 0 || $::full_reroutes > 0)} {incr round} {
     set ::full_reroutes 0
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
