@@ -582,8 +582,10 @@ of a channel face each other with ``A_CLK`` at the same place, and one buffer
 between them drives both pins. A chain of sg13g2_buf_16 repeaters, one every
 250 um, runs from the ``clk`` pin up the spine and along the channel to that
 buffer. Buffers are added at the head of each chain until ``A_CLK`` leads the
-mean register arrival by 0.50 ns, within 0.08 ns, at the slow corner
-(section 6). ``A_BIST_CLK`` of the eight SRAMs is driven from
+mean register arrival by the aim of section 6.2 at the slow corner, and the
+last of them, which drives the first repeater, is then sized among
+sg13g2_buf_1 to sg13g2_buf_8 to come within 0.015 ns of the aim, since one
+head buffer moves the lead by about 0.125 ns. ``A_BIST_CLK`` of the eight SRAMs is driven from
 ``u_bist_clock_gate``, which is a sink of the root tree, through a tree of its
 own.
 
@@ -725,13 +727,20 @@ is the least of the eight. The insertion ``I`` is the arrival at the latest
 sink, a register, ``A_CLK`` or ``A_BIST_CLK`` pin. At the slow corner the
 budget follows from the paths of section 6.1.
 
-* Lead. The tree is built for a lead of 0.50 ns within 0.08 ns
-  (section 5.4), and the budget widens this to 0.40 to 0.60 ns for the
-  change from placement estimates to extracted wires. At 0.40 ns the SRAM
-  input hold asks 0.70 ns of each input path, of which clock to output and
+* Lead. The lower bound of 0.40 ns comes from the SRAM input hold, which at
+  0.40 ns asks 0.70 ns of each input path, of which clock to output and
   wire give 0.45 ns and a delay cell (0.64 ns at the slow corner) the rest.
   Timing alone would allow a larger lead, but each tenth of a nanosecond of
-  lead puts as much delay ahead of the register tree, and with it insertion.
+  lead puts as much delay ahead of the register tree, and with it insertion,
+  so the budget ends at 0.60 ns. The repeater chains scale with the corner
+  less than the register tree does, and their lead at the typical corner
+  came out at 0.76 of the slow one (run r010). The typical budget of 0.39 ns
+  therefore binds at 0.51 ns of slow lead, and the routed lead is aimed at
+  0.455 ns, midway between 0.40 and 0.51 ns. The tree stage reads the lead
+  with the port driver of the constraints, which reaches the chain heads
+  0.045 ns later than the tree's root, and on placement estimates, which put
+  the register mean about 0.175 ns later than the extracted wires do (runs
+  r010 and r011). It aims at 0.455 - 0.045 + 0.175 = 0.585 ns.
 * Insertion. A coarse gate can take its clock as early as the ``clk`` pin,
   and the register that launches its enable as late as ``I``, so the gate
   enables keep ``8.08 - 2.3 - 1.05 I``, which is positive up to
