@@ -39,6 +39,9 @@ r008c  b73630c+  1       ECO         n/r     n/r     n/r     +0.035  n/r       n
 r008d  b73630c+  1       sign-off    38,924  -0.117  -0.117  +0.032  0         0    717,479   r010_closure.rst
 r009   b73630c+  1       sign-off    38,924  +0.047  0.000   +0.032  0         0    717,486   r010_closure.rst
 r010   b73630c+  1       sign-off    38,924  +0.094  0.000   +0.032  0         0    717,494   r010_closure.rst
+r011   b73630c+  1       ECO         n/r     -0.025  -0.040  +0.052  0         0    n/r       r010_closure.rst
+r012a  b73630c+  1       global rte  38,703  +0.058  0.000   -0.311  0         n/r  715,552   r012_closure.rst
+r012   b73630c+  1       sign-off    38,976  +0.186  0.000   +0.046  0         0    717,528   r012_closure.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -61,10 +64,14 @@ same database, DEF, netlist and layout (strmcmp) as r005.
 r008d is the sign-off of r008's layout once the ECO's antenna round passed,
 r009 the ECO with setup sizing whose cells moved (frozen check failed), and
 r010 the release layout, a fresh build with the ECO's in-place sizing
-(SIGNOFF OPEN on the TopMetal2 density alone). Their DRC column counts the
-router's violations, as in the rows above; the kit's deck leaves TM2.c open
-on each of them.
+(SIGNOFF OPEN on the TopMetal2 density alone). r011 is the tree stage aimed
+at a lead of 0.60 ns, judged on the flow's own extraction only, r012a the
+global routing of the corrected lead aim that the hold gate stopped (its
+hold figure is at the slow corner), and r012 the same run under the lower
+hold floor, through sign-off (SIGNOFF OPEN on the TopMetal2 density alone).
+Their DRC column counts the router's violations, as in the rows above; the
+kit's deck leaves TM2.c open on each of them.
 
-runs/signoff.csv holds the main figures of run r010 as the sign-off command
+runs/signoff.csv holds the main figures of run r012 as the sign-off command
 wrote them with ``--record`` (slack, power, placement, routing, IR drop, size
 and the bench figures), for its record check to compare later runs against.
