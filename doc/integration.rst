@@ -9,7 +9,7 @@ Clew-DMS integration
 
 Clew-DMS is delivered as one flat hard macro on IHP SG13G2, with its eight
 SRAMs inside. It runs on one clock, ``clk``, at 120 MHz, with a scan shift
-mode at 25 MHz on the same pin, and takes one 1.2 V supply. Each figure below names the run that gave it. Run r010 is the
+mode at 25 MHz on the same pin, and takes one 1.2 V supply. Each figure below names the run that gave it. Run r012 is the
 released layout, and the few figures that were not measured again on it
 come from run r003. The design is not signed off (section 8).
 
@@ -120,13 +120,13 @@ A strap fed at one end only would drop about 18 mV (1.5%).
 
 The static drop inside the block, at the full-load activity of section 5 and
 with the supply ideal at the TopMetal1 straps, is listed below (sign-off,
-run r010).
+run r012).
 
 =====  =========  ======
 net    drop, mV   drop
 =====  =========  ======
-VDD    1.84       0.15%
-VSS    1.92       0.16%
+VDD    1.88       0.16%
+VSS    1.97       0.16%
 =====  =========  ======
 
 The specification allows 3% on each rail. The drops of the chip grid up to
@@ -159,7 +159,7 @@ check, nor is a change of ``scan_en`` between shift and capture.
 -------------------
 
 The insertion delay of the block at each corner is listed below (run
-r010). The sinks are the register clock pins and the SRAM clock pins,
+r012). The sinks are the register clock pins and the SRAM clock pins,
 measured from the ``clk`` pin with an ideal edge by the project's
 clock-tree check. The register mean is the figure that the port budgets of
 section 4.3 count from, which the Liberty views give as the clock tree path
@@ -170,9 +170,9 @@ sg13g2_buf_4 that the constraints assume as the chip's driver, which added
 ======  ==============  =============
 corner  sinks, ns       register mean
 ======  ==============  =============
-slow    2.61 to 3.35    3.05
-typ     1.64 to 2.17    1.98
-fast    1.13 to 1.54    1.38
+slow    2.56 to 3.37    3.06
+typ     1.62 to 2.18    1.98
+fast    1.12 to 1.52    1.38
 ======  ==============  =============
 
 The chip's registers that face the block's ports must see the clock at the
@@ -219,7 +219,7 @@ Every input is timed as driven by an sg13g2_buf_4 and every output into
 20 fF. ``rst_n`` has no port budget. Inside the block it reaches every reset
 pin within 4.17 ns of the pin, counted without clock latency, and it has no
 removal check, since its release passes the reset synchronizer
-(section 4.4). In run r010
+(section 4.4). In run r012
 the port registers stood at most 0.32 ns from the mean arrival at the slow
 corner, against the 0.5 ns that sign-off allows.
 
@@ -256,7 +256,7 @@ corrupt the addressed word, which no frame reads before writing it.
 ========
 
 Power is measured at three loads from the testbench's activity at the
-typical corner (run r010), as listed below. The full load streams two pixels
+typical corner (run r012), as listed below. The full load streams two pixels
 every clock, the idle run keeps the clock running with no pixels, and the
 paced run sends twelve lines at 1080p30. The measurement and its method are
 described in the power report (Clew-DMS power).
@@ -264,9 +264,9 @@ described in the power report (Clew-DMS power).
 =====  ========  ===========  =========  ================
 load   cells mW  SRAMs mW     total mW   cells, of full
 =====  ========  ===========  =========  ================
-full   66.44     17.73        84.17      100%
-idle   8.68      0.003        8.68       13.1%
-paced  29.34     8.30         37.65      44.2%
+full   66.37     17.73        84.09      100%
+idle   8.66      0.003        8.66       13.0%
+paced  29.31     8.30         37.61      44.2%
 =====  ========  ===========  =========  ================
 
 The specification allows 15% idle and 45% paced, both counted on the
@@ -357,23 +357,20 @@ test instead.
 =============
 
 The design is not signed off. The sign-off command ends SIGNOFF OPEN on
-the released layout, with one item open in its pending list, and one own
-check fails, as listed below.
+the released layout, with one item open in its pending list, as listed
+below. The seven own checks of the layout that ``make signoff`` runs pass.
 
 ===================  =======================================================
-check                miss (run r010)
+check                miss (run r012)
 ===================  =======================================================
 TopMetal2 density    0% against a global minimum of 25%, since TopMetal2 is
                      left to the chip (section 1.3)
-SRAM clock lead      0.367 and 0.368 ns at the slow corner on ``u_raw2`` and
-(own check)          ``u_raw3`` against the budget of 0.40 to 0.60 ns of the
-                     specification; sign-off timing of their paths is met
 ===================  =======================================================
 
-Setup is met by 0.094 ns at the slow corner and hold by 0.032 ns at the fast
-corner (run r010). A memory-test read is not timed by sign-off, because the
+Setup is met by 0.186 ns at the slow corner and hold by 0.046 ns at the fast
+corner (run r012). A memory-test read is not timed by sign-off, because the
 SRAM's timing view has no arc from ``A_BIST_CLK`` to the read data. The
 project's own check times it with the functional access time and finds
-0.133 ns at the slow corner (run r010). The LEF and Liberty views were read
+0.154 ns at the slow corner (run r012). The LEF and Liberty views were read
 back in a wrapper, whose port slack agreed with the flat layout within
-41 ps at the slow corner (run r010), and were not tried in a chip flow.
+44 ps at the slow corner (run r012), and were not tried in a chip flow.

@@ -1,17 +1,18 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.1 of the Clew-DMS macro
+.. Release 1.2 of the Clew-DMS macro
 .. ============================================================================
 
 =========================
-Clew-DMS release 1.1
+Clew-DMS release 1.2
 =========================
 
-Release 1.1 is the hard macro built from the frozen RTL of commit 728f18d by
-the flow of commit bd83d6e, run r010. It is not signed off: the sign-off
+Release 1.2 is the hard macro built from the frozen RTL of commit 728f18d by
+the flow of commit bb39c9a, run r012. It is not signed off: the sign-off
 command ended SIGNOFF OPEN, with 30 checks passed and the one item of
-section 3 open. It replaces release 1.0 (run r005, flow of commit 43cca2b),
-whose clock-pin slew and SRAM read-data load misses it mends.
+section 3 open. It replaces release 1.1 (run r010, flow of commit bd83d6e),
+whose SRAM clock lead at the slow corner was under the specification's
+budget on two SRAMs, and it adds 0.092 ns of setup slack at the slow corner.
 
 1. Delivered
 ============
@@ -38,33 +39,33 @@ power report                            Clew-DMS power
 2. Sign-off verdict
 ===================
 
-The sign-off command ran every check on the layout of run r010 in both
+The sign-off command ran every check on the layout of run r012 in both
 modes and at all three corners, from ``make signoff`` with every stage up
 to date, and gave ``SIGNOFF OPEN clew_dms (not signed off): 30 passed; open:
-drc; not applicable: lock, rebuilt, levels``. Setup is met by +0.094 ns at
-the slow corner and hold by +0.032 ns at the fast corner. A run with
+drc; not applicable: lock, rebuilt, levels``. Setup is met by +0.186 ns at
+the slow corner and hold by +0.046 ns at the fast corner. A run with
 ``--release`` was not made on this layout; with the density row open it
-cannot pass. Of the own checks, six of seven passed (section 3).
+cannot pass. The seven own checks of ``make signoff`` passed, the
+clock-tree check among them (SRAM lead 0.460 to 0.497 ns at the slow
+corner, budget 0.40 to 0.60 ns).
 
 3. Open items
 =============
 
+The open items are listed below.
+
 ==========================  ===========================  ================================================
-check                       figure (run r010)            cause
+check                       figure (run r012)            cause
 ==========================  ===========================  ================================================
 TopMetal2 density           0% globally, minimum 25%     TopMetal2 is left to the chip's supply grid and
 (sign-off, pending list)                                 routing, whose own fill meets the rule; the
                                                          limit cannot be met inside the block
-SRAM clock lead (own        0.367 and 0.368 ns on        the routed clock trunk of the west upper
-clock-tree check)           ``u_raw2`` and ``u_raw3`` at channel came out 57 ps slower than on r005,
-                            the slow corner, budget      while the tree stage aims at 0.50 ns on
-                            0.40 to 0.60 ns              placement estimates
-power breakdown (own        logic group 4.557 against    likely the read-data buffers' nets, which the
-script)                     sign-off's 4.596 mW at full  breakdown finds no activity for; not confirmed
-                            load, allowed 0.023 mW
+power breakdown (own        logic group 4.514 against    the activity propagation of its session never
+script, not part of         sign-off's 4.553 mW at full  reaches the 1,314 pins behind the SRAM outputs,
+``make signoff``)           load, allowed 0.023 mW       so their recorded activity is not applied
 ==========================  ===========================  ================================================
 
 The memory-test read is not timed by sign-off, because the SRAM's timing
 view has no read arc from ``A_BIST_CLK``. An own check times it with the
-functional access time, which gives +0.133 ns at the slow corner on run
-r010. The fill is not in the extracted parasitics.
+functional access time, which gives +0.154 ns at the slow corner on run
+r012. The fill is not in the extracted parasitics.

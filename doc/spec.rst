@@ -606,10 +606,14 @@ extraction take the same factors. At global routing, electrical repair aims
 at half the kit's slew limit of 2.5 ns, and it alternates with the
 channel-mouth repeaters of section 7.3 until a repair adds no repeater, so
 the driver of every net that crosses a mouth is repaired after its last
-repeater. Hold is repaired there to a margin of 0.03 ns only. Detailed routing
-starts from setup of at least -0.40 ns and hold of at least -0.25 ns on
-routed estimates, since those estimates read setup about 0.4 ns lower than
-extraction on the same paths (runs r005 and r007).
+repeater. Setup is repaired once more after that last electrical repair,
+which had undone the setup repair before it (run r010). Hold is repaired
+there to a margin of 0.03 ns only. Detailed routing starts from setup of at
+least -0.40 ns and hold of at least -0.40 ns on routed estimates, since
+those estimates read setup about 0.4 ns lower than extraction on the same
+paths (runs r005 and r007), and the repair at this stage does not lift the
+hold of some SRAM data inputs at the slow corner, which the ECO repairs
+(runs r010 and r012).
 
 The last setup and hold misses are repaired on the routed layout by an ECO
 stage. It extracts the routed database, repairs setup at the slow corner
@@ -799,12 +803,18 @@ Run r003 is within the budget at every corner. Its 24 register clock pins of
 the plane-buffer branch over 150 ps at the typical corner (234 ps) fail
 sign-off's clock check and stand in the pending list.
 
-Run r010 misses the lead at the slow corner: ``u_raw2`` and ``u_raw3`` lead
-the register mean by 0.367 ns against 0.40, with every other figure within
-budget at every corner (register skew 0.713 ns, sinks 2.608 to 3.351 ns).
-The tree stage left the same delay heads as on r005, and the routed trunk
-of their channel came out 57 ps slower; the routed leads have come out 0.07
-to 0.15 ns below the tree stage's estimates.
+Run r010 missed the lead at the slow corner, with ``u_raw2`` and ``u_raw3``
+at 0.367 ns, since its tree stage aimed at 0.50 ns on its own figure. Run
+r012, aimed as in this section, is within budget at every corner, as listed
+below in ns.
+
+======  =============  ==============  ==============  =============
+corner  register skew  SRAM lead       sinks           register mean
+======  =============  ==============  ==============  =============
+slow    0.732          0.460 to 0.497  2.563 to 3.365  3.059
+typ     0.466          0.335 to 0.361  1.621 to 2.176  1.982
+fast    0.338          0.249 to 0.264  1.116 to 1.516  1.380
+======  =============  ==============  ==============  =============
 
 7. Floorplan
 ============

@@ -5,43 +5,44 @@ flat macro on IHP SG13G2. Raw Bayer pixels enter two per clock on a
 valid/ready stream, and two RGB pixels per clock leave on a matching stream,
 at 120 MHz on one clock. The block holds eight RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs (four raw line buffers, two green-plane and two color-difference line
-buffers) and 38,924 standard cells as routed (run r010), at one refinement
+buffers) and 38,976 standard cells as routed (run r012), at one refinement
 pass.
 
-![Routed layout, run r010](runs/r010_final.png)
+![Routed layout, run r012](runs/r012_final.png)
 
-Release 1.1 is **not signed off**. The sign-off command ended `SIGNOFF OPEN`
-on the release layout (run r010, commit bd83d6e, built from an empty
-folder): 30 checks passed, among them setup and hold in both modes at all
-three corners, clock-pin slew, slew, capacitance and fanout, DRC with the
-density rules, LVS, antenna, the ECO's frozen check, the record check, power
-and IR drop. The one open item, in signoff/pending with its figure, is the
-global TopMetal2 density (0% against 25%): the block leaves TopMetal2 to the
-chip, so this limit of the sign-off deck cannot be met by the block. Of the
-project's own checks, six of seven pass; the clock-tree check fails on the
-SRAM clock lead of two SRAMs at the slow corner (0.367 ns against the
-budget's 0.40). The figures below come from the frozen RTL of commit 728f18d
+Release 1.2 is **not signed off**. The sign-off command ended `SIGNOFF OPEN`
+on the release layout (run r012, commit bb39c9a, built by make in a fresh
+clone from the tree stage on, over stages up to date by content from run
+r010): 30 checks passed, among them setup and hold in both
+modes at all three corners, clock-pin slew, slew, capacitance and fanout,
+DRC with the density rules, LVS, antenna, the ECO's frozen check, the record
+check, power and IR drop. The one open item, in signoff/pending with its
+figure, is the global TopMetal2 density (0% against 25%): the block leaves
+TopMetal2 to the chip, so this limit of the sign-off deck cannot be met by
+the block. All seven own checks that `make signoff` runs pass, the
+clock-tree check among them; the separate power breakdown misses its
+agreement with sign-off by 0.039 mW in one group (see Status). The figures below come from the frozen RTL of commit 728f18d
 and the runs named beside them; runs/runs.rst lists every run, and the
 release section of the documents lists what is delivered.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.094 ns worst setup slack | r010 sign-off |
-| hold | met at every corner | +0.032 ns at the fast corner, after the ECO added 35 hold buffers and sized 3 cells in place | r010 sign-off |
-| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | r010 bench, workload run |
-| latency | four line times plus 32 clocks | every judged frame within it | r010 bench logs (`scripts/latency.tcl`) |
-| cells | about 31,000 placed | 34,236 at placement, 38,924 routed, REFINE_PASSES = 1 | r010 |
-| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 57.4% utilization routed | r010 |
-| idle power | at most 15% of full load | 13.1% (8.68 of 66.44 mW of standard cells) | r010 power runs |
-| 1080p30 power | at most 45% of full load | 44.2% (29.34 of 66.44 mW) | r010 power runs |
-| gated flops | at least 90% | 95.2% of 5,123 flops | r010 (`scripts/utilization.tcl`) |
-| clock tree | budget of the specification, section 6.2 | register skew 0.713 ns (budget 0.78), sinks 2.61 to 3.35 ns; SRAM lead 0.367 to 0.443 ns against 0.40 to 0.60 (open: `u_raw2`, `u_raw3`), at the slow corner | r010 (`scripts/clock_tree.tcl`) |
-| clock-pin slew | at most 150 ps at the typical corner | 78.6 ps at worst, 0 of 5,123 pins over | r010 sign-off |
-| slew and capacitance | kit and SDC limits | no pin over; worst SRAM read-data load 35.7 fF of 64 | r010 sign-off |
-| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321, a pattern shifts through every chain | r010 (`scripts/scan_shift.tcl`) |
-| reset | no control output unknown after reset | none, with random SRAM contents and frames of one to three lines | r010 (`scripts/reset_x.tcl`) |
-| static IR drop | 3% per rail | 0.16% (1.9 mV on VSS) | r010 sign-off |
-| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules and every density rule but TopMetal2 (open) | r010 sign-off |
+| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.186 ns worst setup slack | r012 sign-off |
+| hold | met at every corner | +0.046 ns at the fast corner, after the ECO added 45 hold buffers | r012 sign-off |
+| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | r012 bench, workload run |
+| latency | four line times plus 32 clocks | every judged frame within it | r012 bench logs (`scripts/latency.tcl`) |
+| cells | about 31,000 placed | 34,236 at placement, 38,976 routed, REFINE_PASSES = 1 | r012 |
+| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 57.4% utilization routed | r012 |
+| idle power | at most 15% of full load | 13.0% (8.66 of 66.37 mW of standard cells) | r012 power runs |
+| 1080p30 power | at most 45% of full load | 44.2% (29.31 of 66.37 mW) | r012 power runs |
+| gated flops | at least 90% | 95.2% of 5,123 flops | r012 (`scripts/utilization.tcl`) |
+| clock tree | budget of the specification, section 6.2 | register skew 0.732 ns (budget 0.78), sinks 2.56 to 3.37 ns, SRAM lead 0.460 to 0.497 ns (budget 0.40 to 0.60) at the slow corner; within budget at typical and fast | r012 (`scripts/clock_tree.tcl`) |
+| clock-pin slew | at most 150 ps at the typical corner | 80.6 ps at worst, 0 of 5,123 pins over | r012 sign-off |
+| slew and capacitance | kit and SDC limits | no pin over; worst SRAM read-data load 42.2 fF of 64 at the slow corner | r012 sign-off |
+| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321, a pattern shifts through every chain | r012 (`scripts/scan_shift.tcl`) |
+| reset | no control output unknown after reset | none, with random SRAM contents and frames of one to three lines | r012 (`scripts/reset_x.tcl`) |
+| static IR drop | 3% per rail | 0.16% (2.0 mV on VSS) | r012 sign-off |
+| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules and every density rule but TopMetal2 (open) | r012 sign-off |
 
 The RTL is frozen at commit 728f18d (Clew-DMS demosaic engine, section 9).
 The frozen figures are a standard-cell area of 535,974 um2 synthesized with
@@ -125,31 +126,33 @@ at full size; the testbench, with all twelve runs passing bit-exactly, full
 line coverage, 29 of 30 general and 19 of 20 control mutants caught, the two
 survivors proved equivalent with `test_mode` held at 0, and every planted
 fault caught; setup and hold in both modes at every corner; clock-pin slew,
-slew, capacitance and fanout at every corner; the flow's own timing agreeing
-with sign-off's (the ECO's extraction read +0.094 ns setup and +0.032 ns hold
-where sign-off read +0.0943 and +0.0321 on r010); the reset tree; the ECO
-stage, with setup sized in place and hold buffers; DRC, LVS, antenna, IR
-drop and power; the hand-off views and the integration notes.
+slew, capacitance and fanout at every corner; the clock tree within the
+specification's budget at every corner, with the SRAM clock lead aimed at
+its routed figure (run r012); the flow's own timing agreeing with sign-off's
+(the ECO's extraction read +0.186 ns setup and +0.046 ns hold where sign-off
+read +0.1863 and +0.0459 on r012); the reset tree; the ECO stage, with setup
+sized in place and hold buffers; DRC, LVS, antenna, IR drop and power; the
+hand-off views and the integration notes.
 
-Open (run r010): the global TopMetal2 density, in signoff/pending, which the
-block leaves to the chip; the own clock-tree check, whose SRAM clock lead at
-the slow corner is 0.367 ns on `u_raw2` and `u_raw3` against the
-specification's budget of 0.40 to 0.60 ns (the routed trunk of that channel
-came out 57 ps slower than on r005; sign-off timing of the SRAM paths is
-met); the own power breakdown, whose logic group is 0.039 mW off sign-off's
-at full load, over its 0.5% agreement test (its totals agree). The branch
-closure-r011 aims the tree stage's lead at 0.60 ns; on the flow's own
-extraction its run r011 met the lead at slow and fast but went 4 ps over at
-typ and missed setup by 0.025 ns after the ECO, so it is not part of this
-release (record runs/r010_closure.rst). The release run r010
-was built from an empty folder in a fresh clone, through routing at the
-commit before the ECO's last change (the routed database is byte for byte
-that of run r008), then up to date with the release commit; record
-runs/r010_closure.rst lists each step.
+Open (run r012): the global TopMetal2 density, in signoff/pending, which the
+block leaves to the chip; the own power breakdown (`make power-breakdown`),
+which is not part of `make signoff` and whose groups read below sign-off's
+because OpenSTA's activity propagation in its session never reaches the
+1,314 pins behind the SRAM outputs (the 512 `A_DOUT` pins, the 145
+repeaters on the read-data wires and the 512 capture-register data pins),
+so the activity that the run recorded for them is not applied there
+(record runs/r012_closure.rst). Its logic group read 4.514 mW against
+sign-off's 4.553 mW at full load (0.023 mW allowed) and 1.788 against
+1.808 mW paced; its totals and other groups agree within the test.
+
+Runs r010 and r011 are the attempts before r012 on the SRAM clock lead
+(0.367 ns on r010 at the slow corner against 0.40; 4 ps over the typical
+budget on r011); records runs/r010_closure.rst and runs/r012_closure.rst
+give the cause and the fix.
 
 Weaknesses that no check covers in full: the memory-test read is timed only
 by an own script that takes the memory-test access time to be the
-functional one (+0.133 ns on r010); the fill exists in the GDS only, so its
+functional one (+0.154 ns on r012); the fill exists in the GDS only, so its
 coupling to signal wires is not in the sign-off timing; the mutant proofs
 hold with `test_mode` at 0 only; the LEF and Liberty views were read back in
 a wrapper and not tried in a chip-level flow.
