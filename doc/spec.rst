@@ -582,8 +582,10 @@ of a channel face each other with ``A_CLK`` at the same place, and one buffer
 between them drives both pins. A chain of sg13g2_buf_16 repeaters, one every
 250 um, runs from the ``clk`` pin up the spine and along the channel to that
 buffer. Buffers are added at the head of each chain until ``A_CLK`` leads the
-mean register arrival by 0.50 ns, within 0.08 ns, at the slow corner
-(section 6). ``A_BIST_CLK`` of the eight SRAMs is driven from
+mean register arrival by the aim of section 6.2 at the slow corner, and the
+last of them, which drives the first repeater, is then sized among
+sg13g2_buf_1 to sg13g2_buf_8 to come within 0.015 ns of the aim, since one
+head buffer moves the lead by about 0.125 ns. ``A_BIST_CLK`` of the eight SRAMs is driven from
 ``u_bist_clock_gate``, which is a sink of the root tree, through a tree of its
 own.
 
@@ -604,10 +606,14 @@ extraction take the same factors. At global routing, electrical repair aims
 at half the kit's slew limit of 2.5 ns, and it alternates with the
 channel-mouth repeaters of section 7.3 until a repair adds no repeater, so
 the driver of every net that crosses a mouth is repaired after its last
-repeater. Hold is repaired there to a margin of 0.03 ns only. Detailed routing
-starts from setup of at least -0.40 ns and hold of at least -0.25 ns on
-routed estimates, since those estimates read setup about 0.4 ns lower than
-extraction on the same paths (runs r005 and r007).
+repeater. Setup is repaired once more after that last electrical repair,
+which had undone the setup repair before it (run r010). Hold is repaired
+there to a margin of 0.03 ns only. Detailed routing starts from setup of at
+least -0.40 ns and hold of at least -0.40 ns on routed estimates, since
+those estimates read setup about 0.4 ns lower than extraction on the same
+paths (runs r005 and r007), and the repair at this stage does not lift the
+hold of some SRAM data inputs at the slow corner, which the ECO repairs
+(runs r010 and r012).
 
 The last setup and hold misses are repaired on the routed layout by an ECO
 stage. It extracts the routed database, repairs setup at the slow corner
@@ -725,13 +731,20 @@ is the least of the eight. The insertion ``I`` is the arrival at the latest
 sink, a register, ``A_CLK`` or ``A_BIST_CLK`` pin. At the slow corner the
 budget follows from the paths of section 6.1.
 
-* Lead. The tree is built for a lead of 0.50 ns within 0.08 ns
-  (section 5.4), and the budget widens this to 0.40 to 0.60 ns for the
-  change from placement estimates to extracted wires. At 0.40 ns the SRAM
-  input hold asks 0.70 ns of each input path, of which clock to output and
+* Lead. The lower bound of 0.40 ns comes from the SRAM input hold, which at
+  0.40 ns asks 0.70 ns of each input path, of which clock to output and
   wire give 0.45 ns and a delay cell (0.64 ns at the slow corner) the rest.
   Timing alone would allow a larger lead, but each tenth of a nanosecond of
-  lead puts as much delay ahead of the register tree, and with it insertion.
+  lead puts as much delay ahead of the register tree, and with it insertion,
+  so the budget ends at 0.60 ns. The repeater chains scale with the corner
+  less than the register tree does, and their lead at the typical corner
+  came out at 0.76 of the slow one (run r010). The typical budget of 0.39 ns
+  therefore binds at 0.51 ns of slow lead, and the routed lead is aimed at
+  0.455 ns, midway between 0.40 and 0.51 ns. The tree stage reads the lead
+  with the port driver of the constraints, which reaches the chain heads
+  0.045 ns later than the tree's root, and on placement estimates, which put
+  the register mean about 0.175 ns later than the extracted wires do (runs
+  r010 and r011). It aims at 0.455 - 0.045 + 0.175 = 0.585 ns.
 * Insertion. A coarse gate can take its clock as early as the ``clk`` pin,
   and the register that launches its enable as late as ``I``, so the gate
   enables keep ``8.08 - 2.3 - 1.05 I``, which is positive up to
@@ -790,12 +803,18 @@ Run r003 is within the budget at every corner. Its 24 register clock pins of
 the plane-buffer branch over 150 ps at the typical corner (234 ps) fail
 sign-off's clock check and stand in the pending list.
 
-Run r010 misses the lead at the slow corner: ``u_raw2`` and ``u_raw3`` lead
-the register mean by 0.367 ns against 0.40, with every other figure within
-budget at every corner (register skew 0.713 ns, sinks 2.608 to 3.351 ns).
-The tree stage left the same delay heads as on r005, and the routed trunk
-of their channel came out 57 ps slower; the routed leads have come out 0.07
-to 0.15 ns below the tree stage's estimates.
+Run r010 missed the lead at the slow corner, with ``u_raw2`` and ``u_raw3``
+at 0.367 ns, since its tree stage aimed at 0.50 ns on its own figure. Run
+r012, aimed as in this section, is within budget at every corner, as listed
+below in ns.
+
+======  =============  ==============  ==============  =============
+corner  register skew  SRAM lead       sinks           register mean
+======  =============  ==============  ==============  =============
+slow    0.732          0.460 to 0.497  2.563 to 3.365  3.059
+typ     0.466          0.335 to 0.361  1.621 to 2.176  1.982
+fast    0.338          0.249 to 0.264  1.116 to 1.516  1.380
+======  =============  ==============  ==============  =============
 
 7. Floorplan
 ============
