@@ -213,5 +213,4 @@ Not run
 
 No run with ``--release`` was made, since the TopMetal2 density row stays
 open. The mutant proofs (``make mutant-proofs``) were not run again, since
-the RTL is unchanged. The branch's commits were rehearsed in CI as listed
-in the README.
+the RTL is unchanged.
