@@ -13,17 +13,17 @@ pass.
 Release 1.2 is **not signed off**. The sign-off command ended `SIGNOFF OPEN`
 on the release layout (run r012, commit bb39c9a, built by make in a fresh
 clone from the tree stage on, over stages up to date by content from run
-r010): 30 checks passed, among them setup and hold in both
-modes at all three corners, clock-pin slew, slew, capacitance and fanout,
-DRC with the density rules, LVS, antenna, the ECO's frozen check, the record
-check, power and IR drop. The one open item, in signoff/pending with its
-figure, is the global TopMetal2 density (0% against 25%): the block leaves
-TopMetal2 to the chip, so this limit of the sign-off deck cannot be met by
-the block. All seven own checks that `make signoff` runs pass, the
-clock-tree check among them; the separate power breakdown misses its
-agreement with sign-off by 0.039 mW in one group (see Status). The figures below come from the frozen RTL of commit 728f18d
-and the runs named beside them; runs/runs.rst lists every run, and the
-release section of the documents lists what is delivered.
+r010): 30 checks passed, among them setup and hold in both modes at all
+three corners, clock-pin slew, slew, capacitance and fanout, DRC with the
+density rules, LVS, antenna, the ECO's frozen check, the record check, power
+and IR drop. The one open item, in signoff/pending with its figure, is the
+global TopMetal2 density (0% against 25%): the block leaves TopMetal2 to the
+chip, so this limit of the sign-off deck cannot be met by the block. All
+seven own checks that `make signoff` runs pass, the clock-tree check among
+them; the separate power breakdown misses its agreement with sign-off by
+0.039 mW in one group (see Status). The figures below come from the frozen
+RTL of commit 728f18d and the runs named beside them; runs/runs.rst lists
+every run, and the release section of the documents lists what is delivered.
 
 | target | specification | measured | run |
 |---|---|---|---|
