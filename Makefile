@@ -188,7 +188,7 @@ SCAN_CHAINS   ?= $(BUILD_DIR)/reports/scan_chains.txt
 LATENCY_LOGS  ?= $(SIGNOFF_RUN)/bench
 POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 RESET_SEED    ?= 1
-OWN_CHECKS    := scan-shift reset-x clock-tree utilization latency power bist-read
+OWN_CHECKS    := scan-shift reset-x clock-tree utilization latency power power-breakdown bist-read
 
 .PHONY: own-checks own-check-faults own-bench-run power-runs power-load power-idle power-paced \
         $(addprefix own-check-,$(OWN_CHECKS))
@@ -233,6 +233,10 @@ own-bench-run:
 own-check-power: power-runs
 	POWER_LOAD=$(OWN_DIR)/power_load/report.json POWER_IDLE=$(OWN_DIR)/power_idle/report.json \
 	    POWER_PACED=$(OWN_DIR)/power_paced/report.json tclsh scripts/power_ratios.tcl
+
+# The breakdown reads the power runs that own-check-power leaves, so it runs
+# after that check
+own-check-power-breakdown: power-breakdown
 
 # Sign-off's own power check, once for each load, on the final netlist. A
 # failed run leaves its report for the ratio check to reject.
@@ -307,12 +311,17 @@ power-breakdown:
 	if [ -n "$$failed" ]; then echo "FAIL: power breakdown of$$failed, logs in $(POWER_BREAKDOWN_DIR)"; exit 1; fi; \
 	echo "PASS: power breakdown of $(POWER_LOADS), tables in $(POWER_BREAKDOWN_DIR)"
 
-# The idle activity taken for the full-load run must fail the agreement
+# The idle activity taken for the full-load run must fail the agreement, and
+# the kit's SRAM view, whose read arc stops the activity, the origin test
 power-breakdown-fault:
 	@mkdir -p $(OWN_FAULT_DIR)
 	@$(call own_expect_fail,POWER_LOAD=load POWER_REPORT=$(OWN_DIR)/power_load/report.json \
 	    POWER_ACTIVITY=$(OWN_DIR)/power_idle/activity/activity.tcl SPEF_DIR=$(OWN_DIR)/power_load/parasitics \
 	    FINAL_DB=$(FINAL_DB) POWER_OUT=$(OWN_FAULT_DIR)/power_breakdown $(OPENROAD) -exit scripts/power_breakdown.tcl,foreign_activity,off the sign-off run)
+	@$(call own_expect_fail,POWER_LOAD=load POWER_REPORT=$(OWN_DIR)/power_load/report.json \
+	    POWER_ACTIVITY=$(OWN_DIR)/power_load/activity/activity.tcl SPEF_DIR=$(OWN_DIR)/power_load/parasitics \
+	    FINAL_DB=$(FINAL_DB) POWER_OUT=$(OWN_FAULT_DIR)/power_breakdown_kit FAULT=kit_sram_view \
+	    $(OPENROAD) -exit scripts/power_breakdown.tcl,kit_sram_view,not the recorded activity)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

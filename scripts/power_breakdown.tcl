@@ -10,6 +10,7 @@
 #   SPEF_DIR        parasitics of the same run, one CORNER.spef each
 #   FINAL_DB        final database
 #   POWER_OUT       folder for the tables
+#   FAULT           kit_sram_view: the check's own test, see below
 
 package require json
 
@@ -110,18 +111,61 @@ foreach path [list $cell_lib $sram_lib $spef] {
     }
 }
 
+# OpenSTA propagates activity only through combinational arcs. The SRAM view
+# has no sequential group, so its clock-to-read-data arc (rising_edge) is
+# never crossed: the read-data pins, the repeaters on their wires and the
+# capture registers' data pins would keep no activity, and the recorded
+# activity on them would not be applied. The session reads a run-time copy
+# of the view, written into the output folder, with that one arc read as
+# combinational, which is how the sign-off power run reads the SRAM too.
+set handle [open $sram_lib r]
+set text [read $handle]
+close $handle
+set dout [string first "bus(A_DOUT)" $text]
+if {$dout < 0 || [regexp -all {timing_type\s*:\s*rising_edge\s*;} $text] != 1} {
+    give_up "$sram_lib has not exactly one rising_edge arc, on bus A_DOUT"
+}
+set head [string range $text 0 [expr {$dout - 1}]]
+set tail [string range $text $dout end]
+if {[regsub {timing_type\s*:\s*rising_edge\s*;} $tail {timing_type : combinational ;} tail] != 1} {
+    give_up "$sram_lib has no rising_edge arc on bus A_DOUT"
+}
+file mkdir $out_dir
+set sram_power_lib $out_dir/[file rootname [file tail $sram_lib]]_read_combinational.lib
+set handle [open $sram_power_lib w]
+puts -nonewline $handle "$head$tail"
+close $handle
+
 read_db $database
 read_liberty $cell_lib
-read_liberty $sram_lib
+# FAULT=kit_sram_view reads the kit's view as it is, for the check's own test
+if {[info exists ::env(FAULT)] && $::env(FAULT) eq "kit_sram_view"} {
+    read_liberty $sram_lib
+} else {
+    read_liberty $sram_power_lib
+}
 if {[catch {read_spef $spef} message]} {
     give_up "$spef does not read: $message"
 }
-set ::clock_tree_built 1
-foreach sdc {constraints/func.sdc constraints/interfaces.sdc} {
-    if {[catch {read_sdc $sdc} message]} {
-        give_up "$sdc does not read: $message"
-    }
+# The session defines no clock. With the clock of the SDC, OpenSTA gives
+# the clock's own activity to every pin that the clock reaches (through the
+# read arc above, the read data too) in place of the activity that the run
+# recorded. Without it every pin takes the recorded activity, as in the
+# sign-off power run; the clock tree below is found in the database. The
+# one constraint that power depends on, the output load, is taken from the
+# interface constraints.
+set interfaces constraints/interfaces.sdc
+if {![file exists $interfaces]} {
+    give_up "missing input $interfaces"
 }
+set handle [open $interfaces r]
+set text [read $handle]
+close $handle
+set loads [regexp -all -inline -line {^\s*set_load\s+([0-9.eE+-]+)\s+\[all_outputs\]\s*$} $text]
+if {[llength $loads] != 2 || ![string is double -strict [lindex $loads 1]]} {
+    give_up "$interfaces has not exactly one set_load on all outputs"
+}
+set_load [lindex $loads 1] [all_outputs]
 
 # The activity file keeps its table in the namespace ::so.
 namespace eval ::so {}
@@ -263,7 +307,7 @@ if {$instances == 0} {
     give_up "no instance has power"
 }
 
-# Where each pin's activity came from is counted, not judged
+# Where each pin's activity came from is counted
 set pins 0
 set origins [dict create]
 foreach inst [sta::network_leaf_instances] {
@@ -272,6 +316,13 @@ foreach inst [sta::network_leaf_instances] {
         if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
         incr pins
         dict incr origins [lindex [get_property $pin activity] 2]
+    }
+}
+
+# Every pin's power must come from the activity that the run recorded
+dict for {origin count} $origins {
+    if {$origin ne "user"} {
+        give_up "$count pins have activity of origin $origin, not the recorded activity"
     }
 }
 
