@@ -32,7 +32,8 @@ SCAN_INPUTS      := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/s
 CTS_INPUTS       := $(BUILD_DIR)/3_scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/global_route.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(CONSTRAINTS)
-ECO_INPUTS       := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(CONSTRAINTS)
+ECO_INPUTS       := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
+                    $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/fill_boxes.py $(CONSTRAINTS)
 FINAL_INPUTS     := $(BUILD_DIR)/5_3_eco.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINTS)
 GDS_INPUTS       := $(BUILD_DIR)/final.def $(FLOW_DIR)/stream_gds.py
 
@@ -188,7 +189,7 @@ SCAN_CHAINS   ?= $(BUILD_DIR)/reports/scan_chains.txt
 LATENCY_LOGS  ?= $(SIGNOFF_RUN)/bench
 POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 RESET_SEED    ?= 1
-OWN_CHECKS    := scan-shift reset-x clock-tree utilization latency power power-breakdown bist-read
+OWN_CHECKS    := scan-shift reset-x clock-tree utilization latency power power-breakdown bist-read fill-timing
 
 .PHONY: own-checks own-check-faults own-bench-run power-runs power-load power-idle power-paced \
         $(addprefix own-check-,$(OWN_CHECKS))
@@ -219,6 +220,29 @@ BIST_READ_FAULT ?=
 own-check-bist-read:
 	FAULT=$(BIST_READ_FAULT) TIMING_DB=$(FINAL_DB) SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef WORK_DIR=$(OWN_DIR)/bist_read \
 	    $(OPENROAD) -exit scripts/bist_read_timing.tcl
+
+# Setup at the slow corner with the GDS's metal fill drawn in as ground,
+# which sign-off's extraction leaves out, and hold at the fast corner
+FINAL_GDS       ?= $(BUILD_DIR)/final.gds
+FINAL_SPEF      ?= $(BUILD_DIR)/final.spef
+FILL_TIMING_DIR ?= $(OWN_DIR)/fill_timing
+FILL_TIMING_ENV  = TIMING_DB=$(FINAL_DB) FILL_SPEF=$(FILL_TIMING_DIR)/final_fill.spef WIRE_SPEF=$(FINAL_SPEF)
+
+own-check-fill-timing:
+	@mkdir -p $(FILL_TIMING_DIR)
+	@klayout -zz -r $(FLOW_DIR)/fill_boxes.py -rd gds=$(FINAL_GDS) -rd boxes=$(FILL_TIMING_DIR)/fill_boxes.txt \
+	    > $(FILL_TIMING_DIR)/fill_boxes.log 2>&1 || { cat $(FILL_TIMING_DIR)/fill_boxes.log; echo "FAIL: fill timing: no fill read from $(FINAL_GDS)"; exit 1; }
+	@EXTRACT_DB=$(FINAL_DB) FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt EXTRACT_SPEF=$(FILL_TIMING_DIR)/final_fill.spef \
+	    $(OPENROAD) -exit $(FLOW_DIR)/extract.tcl > $(FILL_TIMING_DIR)/extract.log 2>&1 \
+	    || { tail -n 5 $(FILL_TIMING_DIR)/extract.log; echo "FAIL: fill timing: extraction with the fill stopped"; exit 1; }
+	@failed=""; \
+	for mode in func shift; do \
+	    $(FILL_TIMING_ENV) MODE=$$mode WORK_DIR=$(FILL_TIMING_DIR) $(OPENROAD) -exit scripts/fill_timing.tcl \
+	        > $(FILL_TIMING_DIR)/$$mode.log 2>&1 || failed="$$failed $$mode"; \
+	    grep -E '^(PASS|FAIL)' $(FILL_TIMING_DIR)/$$mode.log || { echo "FAIL: fill timing of $$mode gave no verdict"; failed="$$failed $$mode"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: fill timing in$$failed"; exit 1; fi; \
+	echo "PASS: fill timing in func and shift ($(FINAL_DB))"
 
 own-check-utilization:
 	FINAL_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/utilization.tcl
@@ -285,6 +309,8 @@ own-check-faults:
 	    $(OPENROAD) -exit scripts/clock_tree.tcl,late_sram_clock,lead)
 	@$(call own_expect_fail,FAULT=slow_access TIMING_DB=$(FINAL_DB) SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef \
 	    WORK_DIR=$(OWN_FAULT_DIR)/bist_read $(OPENROAD) -exit scripts/bist_read_timing.tcl,slow_access,memory-test read setup)
+	@$(call own_expect_fail,$(FILL_TIMING_ENV) MODE=func WORK_DIR=$(OWN_FAULT_DIR)/fill_timing FAULT=heavy_fill \
+	    $(OPENROAD) -exit scripts/fill_timing.tcl,heavy_fill,func: setup)
 	@echo "own-check-faults: every planted fault was caught"
 
 # ----------------------------------------------------------------------------

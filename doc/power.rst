@@ -78,23 +78,32 @@ clock-tree cell to the unit of the nearest gate on its way from ``clk``. The
 cells ahead of every gate form the clock trunk. Synthesis leaves the logic
 unnamed, so the logic is one row of the unit table.
 
-The kit's SRAM Liberty times ``A_DOUT`` from the ``A_CLK`` edge, so the timer
-derives the activity of the SRAM read-data nets itself and does not take the
-testbench's activity on their 1,072 pins. This leaves the breakdown of run r003
-0.071 mW (0.08%) below the sign-off total at full load. The agreement of each
-run is listed below.
+The kit's SRAM Liberty times ``A_DOUT`` from the ``A_CLK`` edge, and the
+timer carries activity across combinational arcs only. In a plain session the
+1,314 pins behind the SRAM outputs (the read data, the repeaters on their
+wires and the capture registers' data pins) therefore keep no activity, and
+the clock definition gives every clock pin the clock's own rate. The script
+reads a run-time copy of the SRAM model with the read arc taken as
+combinational and defines no clock, so that every pin takes the activity
+that the testbench run recorded, and it fails if any pin does not. The
+sign-off power check reads the SRAM in the same way. The agreement on run
+r012 is listed below.
 
 =====  ====================  =====================  ==========  ==========
-load   breakdown total mW    sign-off total mW      difference  clock tree
+load   breakdown total mW    sign-off total mW      difference  largest
+                                                                group
                                                                 difference
 =====  ====================  =====================  ==========  ==========
-full   84.542                84.613                 -0.08%      +0.001 mW
-idle   8.857                 8.856                  +0.01%      +0.001 mW
-paced  37.861                37.902                 -0.11%      +0.001 mW
+full   84.093                84.094                 -0.001%     0.001 mW
+idle   8.662                 8.663                  -0.01%      0.001 mW
+paced  37.606                37.607                 -0.003%     0.001 mW
 =====  ====================  =====================  ==========  ==========
 
-The tables of sections 4 to 6 add up to the breakdown's totals of 66.827,
-8.854 and 29.566 mW of standard cells.
+The tables of sections 4 to 6 were made on run r003 by the earlier script,
+which left the SRAM read-data pins to the timer. Its totals read 0.071 mW
+(0.08%) below the sign-off total at full load, 0.001 mW above it at idle
+and 0.041 mW below it paced, and the tables add up to them (66.827, 8.854
+and 29.566 mW of standard cells).
 
 4. Power by group
 =================
@@ -248,7 +257,7 @@ like those of run r003, would take the paced ratio past 45%.
 
 Every figure is at the typical corner only, and glitch power is left out.
 No layout with the changes of section 7 was built, so the ratios given there
-are arithmetic on the figures of run r003. The breakdown takes the activity
+are arithmetic on the figures of run r003. The breakdown of run r003 took the activity
 of 998 clock-network pins from the clock definition, at the clock rate that
-the testbench gives them, and derives that of the 1,072 SRAM read-data pins
+the testbench gives them, and derived that of the 1,072 SRAM read-data pins
 itself (section 3).

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Hold repair on the routed database
+# Setup and hold repair on the routed database
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -15,6 +15,24 @@ exec openroad -no_init -threads $::env(NUM_THREADS) -exit $::env(FLOW_DIR)/extra
     > $build/logs/eco_extract.log 2>@ stderr
 
 read_db $build/5_2_route.odb
+
+# Setup is repaired with the metal fill in the parasitics, drawn in as
+# ground. The fill that the GDS stage will draw is drawn on the routed
+# layout, and the extraction session above runs again with it. Without the
+# fill, run r012 met setup by 0.186 ns, and with the fill as ground it
+# missed by 0.122 ns. Hold, which the fill only helps, is repaired on the
+# wires alone.
+write_def $build/eco/routed.def
+exec klayout -zz -r $::env(FLOW_DIR)/stream_gds.py -rd layout=$build/eco/routed.def -rd gds=$build/eco/routed.gds \
+    > $build/logs/eco_fill.log 2>@ stderr
+exec klayout -zz -r $::env(FLOW_DIR)/fill_boxes.py -rd gds=$build/eco/routed.gds -rd boxes=$build/eco/fill_boxes.txt \
+    >> $build/logs/eco_fill.log 2>@ stderr
+set ::env(EXTRACT_SPEF) $build/eco/routed_fill.spef
+set ::env(FILL_BOXES)   $build/eco/fill_boxes.txt
+exec openroad -no_init -threads $::env(NUM_THREADS) -exit $::env(FLOW_DIR)/extract.tcl \
+    > $build/logs/eco_extract_fill.log 2>@ stderr
+unset ::env(FILL_BOXES)
+
 rename_nets_apart
 
 # The routed database under the new net names, which sign-off's frozen check
@@ -51,9 +69,23 @@ proc electrical_violations {} {
 # Extracted timing before the ECO
 # ----------------------------------------------------------------------------
 
-read_corner_parasitics $build/eco/routed.spef
-
+# The slow corner, where setup binds, takes the parasitics with the fill,
+# and the typical and fast corners those of the wires alone. Each is scaled
+# as read_corner_parasitics scales it.
 set summary [open $build/reports/eco_summary.txt w]
+dict for {corner scale} $capacitance_scale {
+    set spef [expr {$corner eq "slow" ? "$build/eco/routed_fill.spef" : "$build/eco/routed.spef"}]
+    set handle [open $spef r]
+    set text [read $handle]
+    close $handle
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+        error "eco: $spef has no *C_UNIT 1 PF line to scale"
+    }
+    set handle [open $build/eco/routed_$corner.spef w]
+    puts -nonewline $handle $text
+    close $handle
+    read_spef -corner $corner $build/eco/routed_$corner.spef
+}
 foreach corner {slow typ fast} {
     puts $summary [format "before  %-5s %s" $corner [corner_slack $corner]]
 }
