@@ -157,12 +157,14 @@ SIGNOFF_OUT    := build/signoff
 test:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test
 
-# Every check of the sign-off on the rebuilt layout, the hand-off views and
-# the own checks, each run whatever the one before it found
+# Every check of the sign-off on the rebuilt layout, the hand-off views with
+# their chip-level trial, and the own checks, each run whatever the one
+# before it found
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) chip-trial || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -451,6 +453,77 @@ check-views-fault:
 	    || { echo "FAIL: pin_removed: the macro check failed without naming $(VIEW_FAULT_PIN)"; tail -n 5 $(VIEW_FAULT_DIR)/pin_removed.log; exit 1; }; \
 	grep '^FAIL' $(VIEW_FAULT_DIR)/pin_removed.log | sed 's/^/pin_removed: /'
 	@echo "check-views-fault: the macro check caught the removed pin and the pin table the swapped bits"
+
+# ----------------------------------------------------------------------------
+# Chip-level trial of the hand-off views
+# ----------------------------------------------------------------------------
+
+# The LEF and Liberty views of VIEWS_DIR as a hard macro in a small top
+# (trial/), with a chip register on every signal port: die, power grid,
+# placement, clock tree, routing and the port timing at each corner, one
+# openroad session a stage and a corner, then the verdict of trial/check.tcl.
+TRIAL_DIR     ?= build/chip_trial
+TRIAL_STAGES  := floorplan place clock route connections
+TRIAL_CORNERS := slow typ fast
+TRIAL_ENV      = VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_DIR)
+
+# $(1) output folder, $(2) log name, $(3) command
+trial_run = $(3) > $(1)/logs/$(2).log 2>&1 || { grep '^FAIL' $(1)/logs/$(2).log || tail -n 20 $(1)/logs/$(2).log; exit 1; }
+
+.PHONY: chip-trial chip-trial-fault
+
+chip-trial:
+	@mkdir -p $(TRIAL_DIR)/logs $(TRIAL_DIR)/reports
+	@$(call trial_run,$(TRIAL_DIR),synth,$(TRIAL_ENV) $(YOSYS) -q -c trial/synth.tcl)
+	@for stage in $(TRIAL_STAGES); do \
+	    start=$$(date +%s); \
+	    $(call trial_run,$(TRIAL_DIR),$$stage,$(TRIAL_ENV) $(OPENROAD) -exit trial/$$stage.tcl); \
+	    echo "chip-trial: $$stage in $$(($$(date +%s) - start)) s"; \
+	done
+	@for corner in $(TRIAL_CORNERS); do \
+	    $(call trial_run,$(TRIAL_DIR),timing_$$corner,CORNER=$$corner $(TRIAL_ENV) $(OPENROAD) -exit trial/timing.tcl); \
+	done
+	@$(TRIAL_ENV) tclsh trial/check.tcl > $(TRIAL_DIR)/reports/check.txt; status=$$?; \
+	    cat $(TRIAL_DIR)/reports/check.txt; exit $$status
+
+# The trial must fail on a LEF view whose VDD pin is renamed, at the supply
+# check of the floorplan, and on one that has lost a signal pin, at the
+# comparison of the views after routing.
+TRIAL_FAULT_DIR := $(TRIAL_DIR)/faults
+TRIAL_FAULT_PIN := out_green1[7]
+
+chip-trial-fault:
+	@rm -rf $(TRIAL_FAULT_DIR) && mkdir -p $(TRIAL_FAULT_DIR)/supply/logs $(TRIAL_FAULT_DIR)/pin/logs
+	@sed 's/^  PIN VDD$$/  PIN VDD_RENAMED/; s/^  END VDD$$/  END VDD_RENAMED/' $(VIEWS_DIR)/clew_dms.lef \
+	    > $(TRIAL_FAULT_DIR)/supply_renamed.lef
+	@grep -q '^  PIN VDD_RENAMED$$' $(TRIAL_FAULT_DIR)/supply_renamed.lef || { echo "FAIL: VDD was not renamed"; exit 1; }
+	@$(call trial_run,$(TRIAL_FAULT_DIR)/supply,synth,VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_FAULT_DIR)/supply \
+	    $(YOSYS) -q -c trial/synth.tcl)
+	@$(call trial_run,$(TRIAL_FAULT_DIR)/supply,floorplan,VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_FAULT_DIR)/supply \
+	    TRIAL_LEF=$(TRIAL_FAULT_DIR)/supply_renamed.lef $(OPENROAD) -exit trial/floorplan.tcl)
+	@TRIAL_DIR=$(TRIAL_FAULT_DIR)/supply TRIAL_STAGES=floorplan tclsh trial/check.tcl \
+	    > $(TRIAL_FAULT_DIR)/supply/check.txt 2>&1 \
+	    && { echo "FAIL: supply_renamed: the trial passed a LEF view with VDD renamed"; exit 1; }; \
+	grep -q '^FAIL: VDD: no TopMetal1 strap of the block on VDD$$' $(TRIAL_FAULT_DIR)/supply/check.txt \
+	    || { echo "FAIL: supply_renamed: the trial failed without naming VDD"; cat $(TRIAL_FAULT_DIR)/supply/check.txt; exit 1; }; \
+	grep '^FAIL' $(TRIAL_FAULT_DIR)/supply/check.txt | sed 's/^/supply_renamed: /'
+	@awk -v pin='$(TRIAL_FAULT_PIN)' '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} $$1 == "END" && $$2 == pin {skip = 0}' \
+	    $(VIEWS_DIR)/clew_dms.lef > $(TRIAL_FAULT_DIR)/pin_removed.lef
+	@! grep -qF 'PIN $(TRIAL_FAULT_PIN)' $(TRIAL_FAULT_DIR)/pin_removed.lef || { echo "FAIL: $(TRIAL_FAULT_PIN) was not removed"; exit 1; }
+	@$(call trial_run,$(TRIAL_FAULT_DIR)/pin,synth,VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_FAULT_DIR)/pin \
+	    $(YOSYS) -q -c trial/synth.tcl)
+	@for stage in $(TRIAL_STAGES); do \
+	    $(call trial_run,$(TRIAL_FAULT_DIR)/pin,$$stage,VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_FAULT_DIR)/pin \
+	        TRIAL_LEF=$(TRIAL_FAULT_DIR)/pin_removed.lef $(OPENROAD) -exit trial/$$stage.tcl); \
+	done
+	@TRIAL_DIR=$(TRIAL_FAULT_DIR)/pin TRIAL_STAGES="floorplan route" tclsh trial/check.tcl \
+	    > $(TRIAL_FAULT_DIR)/pin/check.txt 2>&1 \
+	    && { echo "FAIL: pin_removed: the trial passed a LEF view without $(TRIAL_FAULT_PIN)"; exit 1; }; \
+	grep -qF 'FAIL: $(TRIAL_FAULT_PIN) is a port of the Liberty view with no pin in the LEF view' \
+	    $(TRIAL_FAULT_DIR)/pin/logs/connections.log \
+	    || { echo "FAIL: pin_removed: the trial failed without naming $(TRIAL_FAULT_PIN)"; cat $(TRIAL_FAULT_DIR)/pin/check.txt; exit 1; }; \
+	grep -h '^FAIL' $(TRIAL_FAULT_DIR)/pin/logs/connections.log $(TRIAL_FAULT_DIR)/pin/check.txt | sed 's/^/pin_removed: /'
+	@echo "chip-trial-fault: the trial caught the renamed VDD pin and the removed $(TRIAL_FAULT_PIN)"
 
 # ----------------------------------------------------------------------------
 # Mutant proofs
