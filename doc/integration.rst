@@ -9,9 +9,9 @@ Clew-DMS integration
 
 Clew-DMS is delivered as one flat hard macro on IHP SG13G2, with its eight
 SRAMs inside. It runs on one clock, ``clk``, at 120 MHz, with a scan shift
-mode at 25 MHz on the same pin, and takes one 1.2 V supply. Each figure below names the run that gave it. Run r012 is the
-released layout, and the few figures that were not measured again on it
-come from run r003. The design is not signed off (section 8).
+mode at 25 MHz on the same pin, and takes one 1.2 V supply. Each figure below names the run that gave it. Runs r013 and r014 built
+the released layout, and the few figures that were not measured again on it
+come from run r003. The design is not signed off (section 9).
 
 1. Outline and placement
 ========================
@@ -71,8 +71,9 @@ south  144   4.80       809.76 to 1,592.16      raw stream (31 pins), clock, res
 north  215   2.40       834.72 to 1,348.32      memory test, one row over the spine
 =====  ====  =========  ======================  ========================================
 
-The south row carries ``clk`` at x = 1,006.56 um. Its load is 0.18 pF at the
-typical corner (run r003), made of two buffers of the register tree and the
+The south row carries ``clk`` at x = 1,006.56 um. Its load is 0.26, 0.24
+and 0.22 pF at the slow, typical and fast corners (Liberty views of run
+r014), made of two buffers of the register tree and the
 heads of the four SRAM clock chains.
 
 3. Supply
@@ -120,7 +121,7 @@ A strap fed at one end only would drop about 18 mV (1.5%).
 
 The static drop inside the block, at the full-load activity of section 5 and
 with the supply ideal at the TopMetal1 straps, is listed below (sign-off,
-run r012).
+run r014).
 
 =====  =========  ======
 net    drop, mV   drop
@@ -159,7 +160,7 @@ check, nor is a change of ``scan_en`` between shift and capture.
 -------------------
 
 The insertion delay of the block at each corner is listed below (run
-r012). The sinks are the register clock pins and the SRAM clock pins,
+r014). The sinks are the register clock pins and the SRAM clock pins,
 measured from the ``clk`` pin with an ideal edge by the project's
 clock-tree check. The register mean is the figure that the port budgets of
 section 4.3 count from, which the Liberty views give as the clock tree path
@@ -180,7 +181,7 @@ block's mean arrival. The chip tree must therefore deliver the edge to the
 block's ``clk`` pin earlier than to those registers by the mean arrival at
 each corner, or budget the difference. The register mean moves by 1.68 ns
 from the slow to the fast corner. With another driver it moves by the
-difference in the driver's delay into 0.18 pF. The budget
+difference in the driver's delay into 0.24 pF. The budget
 that the block's tree is held to is given in the specification (Clew-DMS
 demosaic engine, section 6.2).
 
@@ -219,9 +220,14 @@ Every input is timed as driven by an sg13g2_buf_4 and every output into
 20 fF. ``rst_n`` has no port budget. Inside the block it reaches every reset
 pin within 4.17 ns of the pin, counted without clock latency, and it has no
 removal check, since its release passes the reset synchronizer
-(section 4.4). In run r012
+(section 4.4). In run r014
 the port registers stood at most 0.32 ns from the mean arrival at the slow
 corner, against the 0.5 ns that sign-off allows.
+
+The Liberty views still give ``rst_n`` a hold arc against ``clk`` (1.33 ns
+at the fast corner and 2.90 ns at the slow one), which the block's
+constraints do not impose. The chip may cut hold into ``rst_n``, as the
+block does, since the release passes the synchronizer.
 
 4.4 Reset
 ---------
@@ -256,7 +262,7 @@ corrupt the addressed word, which no frame reads before writing it.
 ========
 
 Power is measured at three loads from the testbench's activity at the
-typical corner (run r012), as listed below. The full load streams two pixels
+typical corner (run r014), as listed below. The full load streams two pixels
 every clock, the idle run keeps the clock running with no pixels, and the
 paced run sends twelve lines at 1080p30. The measurement and its method are
 described in the power report (Clew-DMS power).
@@ -353,24 +359,58 @@ reset follows ``rst_n``, which the tester holds high, and every SRAM is
 disabled, so scan never touches the SRAMs. The SRAMs are covered by memory
 test instead.
 
-8. Open items
+8. Chip-level trial
+===================
+
+``make chip-trial`` places the LEF view as a hard macro, orientation N, in
+a die 300 um larger on each side, with a chip register on every signal
+port, joins the block's straps from a TopMetal2 grid as section 3.2
+describes, builds the chip's clock, routes on Metal1 to TopMetal2 and times
+the ports with the Liberty view, one corner a session. Its results on the
+views of run r014 are listed below.
+
+=====================================  ==========================================
+item                                   result
+=====================================  ==========================================
+routing violations                     0
+block signal pins reached              359 of 359
+supply straps joined                   28 of 28 ``VDD``, 29 of 29 ``VSS``, a
+                                       TopVia2 at every crossing
+chip wires below TopMetal2 over block  0
+worst setup at the block pins          +3.543 ns (slow)
+worst hold at the block pins           +0.023 ns (fast, ``rst_n``), +0.076 ns
+                                       (slow, ``out_red0[5]``)
+=====================================  ==========================================
+
+The trial sets the chip clock's lead over the block's ``clk`` pin at the
+fast corner. Its buffers scale more from slow to fast than the block's tree
+does, so at the slow corner its registers lead the register mean by up to
+0.43 ns, which the budgets of section 4.3 absorb. The pins lie off the
+router's Metal2 track grid and were all reached without violations. The
+trial merges no GDS, and runs no DRC, antenna, fill or IR drop check of its
+top, and it times mode ``func`` only.
+
+9. Open items
 =============
 
 The design is not signed off. The sign-off command ends SIGNOFF OPEN on
 the released layout, with one item open in its pending list, as listed
-below. The seven own checks of the layout that ``make signoff`` runs pass.
+below. The nine own checks of the layout that ``make signoff`` runs pass.
 
 ===================  =======================================================
-check                miss (run r012)
+check                miss (runs r013 and r014)
 ===================  =======================================================
 TopMetal2 density    0% against a global minimum of 25%, since TopMetal2 is
                      left to the chip (section 1.3)
 ===================  =======================================================
 
-Setup is met by 0.186 ns at the slow corner and hold by 0.046 ns at the fast
-corner (run r012). A memory-test read is not timed by sign-off, because the
-SRAM's timing view has no arc from ``A_BIST_CLK`` to the read data. The
-project's own check times it with the functional access time and finds
-0.154 ns at the slow corner (run r012). The LEF and Liberty views were read
-back in a wrapper, whose port slack agreed with the flat layout within
-44 ps at the slow corner (run r012), and were not tried in a chip flow.
+Setup is met by 0.366 ns at the slow corner and hold by 0.046 ns at the fast
+corner (run r014). Sign-off's parasitics leave out the metal fill. With
+the fill drawn in as ground, which bounds its effect from above, setup at
+the slow corner is met by 0.034 ns (own check, run r014). A memory-test
+read is not timed by sign-off, because the SRAM's timing view has no arc
+from ``A_BIST_CLK`` to the read data. The project's own check times it with
+the functional access time and finds 0.154 ns at the slow corner (run
+r014). The LEF and Liberty views were read back in a wrapper, whose port
+slack agreed with the flat layout within 44 ps at the slow corner
+(run r014), and tried in the chip-level trial of section 8.

@@ -87,7 +87,7 @@ reads a run-time copy of the SRAM model with the read arc taken as
 combinational and defines no clock, so that every pin takes the activity
 that the testbench run recorded, and it fails if any pin does not. The
 sign-off power check reads the SRAM in the same way. The agreement on run
-r012 is listed below.
+r014 is listed below.
 
 =====  ====================  =====================  ==========  ==========
 load   breakdown total mW    sign-off total mW      difference  largest

@@ -1,18 +1,20 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.2 of the Clew-DMS macro
+.. Release 1.3 of the Clew-DMS macro
 .. ============================================================================
 
 =========================
-Clew-DMS release 1.2
+Clew-DMS release 1.3
 =========================
 
-Release 1.2 is the hard macro built from the frozen RTL of commit 728f18d by
-the flow of commit bb39c9a, run r012. It is not signed off: the sign-off
-command ended SIGNOFF OPEN, with 30 checks passed and the one item of
-section 3 open. It replaces release 1.1 (run r010, flow of commit bd83d6e),
-whose SRAM clock lead at the slow corner was under the specification's
-budget on two SRAMs, and it adds 0.092 ns of setup slack at the slow corner.
+Release 1.3 is the hard macro built from the frozen RTL of commit 728f18d by
+the flow of commit 948f03b, runs r013 and r014, which gave the same
+layout. It is not signed off: the sign-off command ended SIGNOFF OPEN, with
+30 checks passed and the one item of section 3 open. It replaces release
+1.2 (run r012, flow of commit bb39c9a), whose setup at the slow corner fell
+to -0.122 ns with its metal fill drawn into the parasitics as ground. The
+ECO of release 1.3 repairs setup on those parasitics, and the layout meets
+setup with the fill by +0.034 ns and without it by +0.366 ns.
 
 1. Delivered
 ============
@@ -39,33 +41,36 @@ power report                            Clew-DMS power
 2. Sign-off verdict
 ===================
 
-The sign-off command ran every check on the layout of run r012 in both
-modes and at all three corners, from ``make signoff`` with every stage up
-to date, and gave ``SIGNOFF OPEN clew_dms (not signed off): 30 passed; open:
-drc; not applicable: lock, rebuilt, levels``. Setup is met by +0.186 ns at
-the slow corner and hold by +0.046 ns at the fast corner. A run with
-``--release`` was not made on this layout; with the density row open it
-cannot pass. The seven own checks of ``make signoff`` passed, the
-clock-tree check among them (SRAM lead 0.460 to 0.497 ns at the slow
-corner, budget 0.40 to 0.60 ns).
+The sign-off command ran every check on the layout of run r013 in both
+modes and at all three corners, from ``make signoff`` in a clone whose
+build folder had been begun empty, with every stage up to date, and gave
+``SIGNOFF OPEN clew_dms (not signed off): 30 passed; open: drc; not
+applicable: lock, rebuilt, levels``. Setup is met by +0.366 ns at the slow
+corner and hold by +0.046 ns at the fast corner. A run with ``--release``
+was not made on this layout; with the density row open it cannot pass. The
+nine own checks of ``make signoff`` passed, among them the clock tree (SRAM
+lead 0.459 to 0.497 ns at the slow corner, budget 0.40 to 0.60 ns), the
+power breakdown, which now agrees with sign-off in every group, and the
+setup with the metal fill drawn in as ground (+0.034 ns). The chip-level
+trial of the views passed.
 
 3. Open items
 =============
 
-The open items are listed below.
+The one open item is listed below.
 
 ==========================  ===========================  ================================================
-check                       figure (run r012)            cause
+check                       figure (runs r013, r014)     cause
 ==========================  ===========================  ================================================
 TopMetal2 density           0% globally, minimum 25%     TopMetal2 is left to the chip's supply grid and
 (sign-off, pending list)                                 routing, whose own fill meets the rule; the
                                                          limit cannot be met inside the block
-power breakdown (own        logic group 4.514 against    the activity propagation of its session never
-script, not part of         sign-off's 4.553 mW at full  reaches the 1,314 pins behind the SRAM outputs,
-``make signoff``)           load, allowed 0.023 mW       so their recorded activity is not applied
 ==========================  ===========================  ================================================
 
 The memory-test read is not timed by sign-off, because the SRAM's timing
 view has no read arc from ``A_BIST_CLK``. An own check times it with the
 functional access time, which gives +0.154 ns at the slow corner on run
-r012. The fill is not in the extracted parasitics.
+r014. The metal fill is not in sign-off's parasitics. The own check that
+draws it in as ground gives an upper bound of its effect, since the fill
+floats in the chip, and no extraction of floating fill was run. The
+chip-level trial of the views merges no GDS and times mode ``func`` only.

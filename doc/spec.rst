@@ -616,10 +616,17 @@ hold of some SRAM data inputs at the slow corner, which the ECO repairs
 (runs r010 and r012).
 
 The last setup and hold misses are repaired on the routed layout by an ECO
-stage. It extracts the routed database, repairs setup at the slow corner
-with a margin of 0.05 ns by sizing and pin swaps alone, a cell being sized
-only where the larger cell fits at its origin (run r009), then hold at every
-corner with a margin of 0.05 ns, legalizes only the new cells,
+stage. It extracts the routed database twice, once as sign-off does and
+once with the metal fill that the GDS will carry drawn in as a grounded
+net. Sign-off's extraction leaves the fill out, while grounded fill raised
+the net capacitance by 8.5% on average and took setup at the slow corner
+from +0.186 to -0.122 ns on the layout of run r012. Fill floats in the
+chip, so its real effect lies between the two. The ECO repairs setup at the
+slow corner on the extraction with the fill, with a margin of 0.05 ns, by
+sizing and pin swaps alone, a cell being sized only where the larger cell
+fits at its origin (run r009). It then repairs hold at every corner with a
+margin of 0.05 ns on the extraction without the fill, since the fill only
+adds delay. It legalizes only the new cells,
 reroutes the nets on them and extracts again. Setup repair there inserts
 no buffer and slew is not repaired there, since the resizer times the nets
 that it creates on a routed layout with a wire-load model. Its incremental

@@ -42,6 +42,8 @@ r010   b73630c+  1       sign-off    38,924  +0.094  0.000   +0.032  0         0
 r011   b73630c+  1       ECO         n/r     -0.025  -0.040  +0.052  0         0    n/r       r010_closure.rst
 r012a  b73630c+  1       global rte  38,703  +0.058  0.000   -0.311  0         n/r  715,552   r012_closure.rst
 r012   b73630c+  1       sign-off    38,976  +0.186  0.000   +0.046  0         0    717,528   r012_closure.rst
+r013   b73630c+  1       GDS         38,977  +0.366  0.000   +0.046  0         0    717,550   r014_closure.rst
+r014   b73630c+  1       sign-off    38,977  +0.366  0.000   +0.046  0         0    717,550   r014_closure.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -69,9 +71,14 @@ at a lead of 0.60 ns, judged on the flow's own extraction only, r012a the
 global routing of the corrected lead aim that the hold gate stopped (its
 hold figure is at the slow corner), and r012 the same run under the lower
 hold floor, through sign-off (SIGNOFF OPEN on the TopMetal2 density alone).
+r013 built the flow from an empty folder, matched r012 byte for byte up to
+global routing, and with the fill-aware ECO gave the same layout as r014
+(strmcmp); r014 is that ECO on r012's routed database, through sign-off.
+With the metal fill drawn in as ground, the setup of r012 reads -0.122 ns
+and that of r013 and r014 +0.034 ns (own check ``fill-timing``).
 Their DRC column counts the router's violations, as in the rows above; the
 kit's deck leaves TM2.c open on each of them.
 
-runs/signoff.csv holds the main figures of run r012 as the sign-off command
+runs/signoff.csv holds the main figures of run r014 as the sign-off command
 wrote them with ``--record`` (slack, power, placement, routing, IR drop, size
 and the bench figures), for its record check to compare later runs against.

@@ -5,44 +5,43 @@ flat macro on IHP SG13G2. Raw Bayer pixels enter two per clock on a
 valid/ready stream, and two RGB pixels per clock leave on a matching stream,
 at 120 MHz on one clock. The block holds eight RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs (four raw line buffers, two green-plane and two color-difference line
-buffers) and 38,976 standard cells as routed (run r012), at one refinement
+buffers) and 38,977 standard cells as routed (run r014), at one refinement
 pass.
 
-![Routed layout, run r012](runs/r012_final.png)
+![Routed layout, run r014](runs/r014_final.png)
 
-Release 1.2 is **not signed off**. The sign-off command ended `SIGNOFF OPEN`
-on the release layout (run r012, commit bb39c9a, built by make in a fresh
-clone from the tree stage on, over stages up to date by content from run
-r010): 30 checks passed, among them setup and hold in both modes at all
-three corners, clock-pin slew, slew, capacitance and fanout, DRC with the
-density rules, LVS, antenna, the ECO's frozen check, the record check, power
-and IR drop. The one open item, in signoff/pending with its figure, is the
-global TopMetal2 density (0% against 25%): the block leaves TopMetal2 to the
-chip, so this limit of the sign-off deck cannot be met by the block. All
-seven own checks that `make signoff` runs pass, the clock-tree check among
-them; the separate power breakdown misses its agreement with sign-off by
-0.039 mW in one group (see Status). The figures below come from the frozen
-RTL of commit 728f18d and the runs named beside them; runs/runs.rst lists
-every run, and the release section of the documents lists what is delivered.
+Release 1.3 is **not signed off**. The sign-off command ended `SIGNOFF OPEN`
+on the release layout (run r013, commit 948f03b, built by make in a clone
+whose build folder was begun empty, and the same layout as run r014): 30
+checks passed, among them setup and hold in both modes at all three
+corners, clock-pin slew, slew, capacitance and fanout, DRC with the density
+rules, LVS, antenna, the ECO's frozen check, the record check, power and IR
+drop. The one open item, in signoff/pending with its figure, is the global
+TopMetal2 density (0% against 25%): the block leaves TopMetal2 to the chip,
+so this limit of the sign-off deck cannot be met by the block. All nine own
+checks that `make signoff` runs pass, and so does the chip-level trial of
+the views. The figures below come from the frozen RTL of commit 728f18d and
+the runs named beside them; runs/runs.rst lists every run, and the release
+section of the documents lists what is delivered.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.186 ns worst setup slack | r012 sign-off |
-| hold | met at every corner | +0.046 ns at the fast corner, after the ECO added 45 hold buffers | r012 sign-off |
-| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | r012 bench, workload run |
-| latency | four line times plus 32 clocks | every judged frame within it | r012 bench logs (`scripts/latency.tcl`) |
-| cells | about 31,000 placed | 34,236 at placement, 38,976 routed, REFINE_PASSES = 1 | r012 |
-| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 57.4% utilization routed | r012 |
-| idle power | at most 15% of full load | 13.0% (8.66 of 66.37 mW of standard cells) | r012 power runs |
-| 1080p30 power | at most 45% of full load | 44.2% (29.31 of 66.37 mW) | r012 power runs |
-| gated flops | at least 90% | 95.2% of 5,123 flops | r012 (`scripts/utilization.tcl`) |
-| clock tree | budget of the specification, section 6.2 | register skew 0.732 ns (budget 0.78), sinks 2.56 to 3.37 ns, SRAM lead 0.460 to 0.497 ns (budget 0.40 to 0.60) at the slow corner; within budget at typical and fast | r012 (`scripts/clock_tree.tcl`) |
-| clock-pin slew | at most 150 ps at the typical corner | 80.6 ps at worst, 0 of 5,123 pins over | r012 sign-off |
-| slew and capacitance | kit and SDC limits | no pin over; worst SRAM read-data load 42.2 fF of 64 at the slow corner | r012 sign-off |
-| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321, a pattern shifts through every chain | r012 (`scripts/scan_shift.tcl`) |
-| reset | no control output unknown after reset | none, with random SRAM contents and frames of one to three lines | r012 (`scripts/reset_x.tcl`) |
-| static IR drop | 3% per rail | 0.16% (2.0 mV on VSS) | r012 sign-off |
-| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules and every density rule but TopMetal2 (open) | r012 sign-off |
+| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.366 ns worst setup slack; +0.034 ns with the metal fill drawn in as ground | r014 sign-off; own check `fill-timing` |
+| hold | met at every corner | +0.046 ns at the fast corner, after the ECO added 45 hold buffers | r014 sign-off |
+| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | r014 bench, workload run |
+| latency | four line times plus 32 clocks | every judged frame within it | r014 bench logs (`scripts/latency.tcl`) |
+| cells | about 31,000 placed | 34,236 at placement, 38,977 routed, REFINE_PASSES = 1 | r014 |
+| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 57.4% utilization routed | r014 |
+| idle power | at most 15% of full load | 13.0% (8.66 of 66.37 mW of standard cells) | r014 power runs |
+| 1080p30 power | at most 45% of full load | 44.2% (29.31 of 66.37 mW) | r014 power runs |
+| gated flops | at least 90% | 95.2% of 5,123 flops | r014 (`scripts/utilization.tcl`) |
+| clock tree | budget of the specification, section 6.2 | register skew 0.733 ns (budget 0.78), sinks 2.56 to 3.37 ns, SRAM lead 0.459 to 0.497 ns (budget 0.40 to 0.60) at the slow corner; within budget at typical and fast | r014 (`scripts/clock_tree.tcl`) |
+| clock-pin slew | at most 150 ps at the typical corner | 80.6 ps at worst, 0 of 5,123 pins over | r014 sign-off |
+| slew and capacitance | kit and SDC limits | no pin over; worst SRAM read-data load 42.2 fF of 64 at the slow corner | r014 sign-off |
+| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321, a pattern shifts through every chain | r014 (`scripts/scan_shift.tcl`) |
+| reset | no control output unknown after reset | none, with random SRAM contents and frames of one to three lines | r014 (`scripts/reset_x.tcl`) |
+| static IR drop | 3% per rail | 0.16% (2.0 mV on VSS) | r014 sign-off |
+| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules and every density rule but TopMetal2 (open) | r014 sign-off |
 
 The RTL is frozen at commit 728f18d (Clew-DMS demosaic engine, section 9).
 The frozen figures are a standard-cell area of 535,974 um2 synthesized with
@@ -71,9 +70,10 @@ The flow runs by stage, each saving a database under `build/clew_dms/`:
     make synth floorplan place scan cts grt route eco final gds
     make early            # sign-off's early checks on the placed database
     make check-floorplan  # floorplan and scan targets of the placed design
-    make signoff          # every result rebuilt, the whole sign-off, the views and the own checks
+    make signoff          # every result rebuilt, the whole sign-off, the views, their chip-level trial and the own checks
     make views            # hand-off views of the final layout
-    make own-checks       # scan shift, reset X, clock tree, utilization, latency, power, memory-test read
+    make chip-trial       # the views as a hard macro in a small routed and timed top
+    make own-checks       # scan shift, reset X, clock tree, utilization, latency, power and its breakdown, memory-test read, timing with the fill
     make flow-timing      # the flow's extracted slack in both modes, for comparison with sign-off
     make check-views      # port slack of the LEF and Liberty views in a wrapper against the flat layout
     make power-breakdown  # power by group and unit at the three loads
@@ -115,6 +115,7 @@ connection, clock, budgets, reset, memory test, scan and power for the chip.
 | constraints/ | SDC by mode (`func`, `shift`) and interface |
 | flow/ | Tcl flow on Yosys and OpenROAD, the ECO stage and the view generators |
 | scripts/ | own checks of the floorplan, flow and the targets that sign-off does not measure |
+| trial/ | chip-level trial top of the hand-off views |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review, verification, integration, power, pin order, release |
 | runs/ | run table, run records, pictures and report excerpts |
@@ -127,32 +128,27 @@ line coverage, 29 of 30 general and 19 of 20 control mutants caught, the two
 survivors proved equivalent with `test_mode` held at 0, and every planted
 fault caught; setup and hold in both modes at every corner; clock-pin slew,
 slew, capacitance and fanout at every corner; the clock tree within the
-specification's budget at every corner, with the SRAM clock lead aimed at
-its routed figure (run r012); the flow's own timing agreeing with sign-off's
-(the ECO's extraction read +0.186 ns setup and +0.046 ns hold where sign-off
-read +0.1863 and +0.0459 on r012); the reset tree; the ECO stage, with setup
-sized in place and hold buffers; DRC, LVS, antenna, IR drop and power; the
-hand-off views and the integration notes.
+specification's budget at every corner; the flow's own timing agreeing with
+sign-off's (the ECO's extraction read +0.366 ns setup and +0.046 ns hold
+where sign-off read +0.3660 and +0.0459 on r014); the reset tree; the ECO
+stage, which repairs setup with the metal fill drawn into the slow corner's
+parasitics as ground (r012 read -0.122 ns so, r014 +0.034 ns); DRC, LVS,
+antenna, IR drop and power; the power breakdown, which now agrees with
+sign-off in every group at all three loads; the hand-off views, their
+chip-level trial and the integration notes. Record runs/r014_closure.rst
+gives the fill, the breakdown and the trial.
 
-Open (run r012): the global TopMetal2 density, in signoff/pending, which the
-block leaves to the chip; the own power breakdown (`make power-breakdown`),
-which is not part of `make signoff` and whose groups read below sign-off's
-because OpenSTA's activity propagation in its session never reaches the
-1,314 pins behind the SRAM outputs (the 512 `A_DOUT` pins, the 145
-repeaters on the read-data wires and the 512 capture-register data pins),
-so the activity that the run recorded for them is not applied there
-(record runs/r012_closure.rst). Its logic group read 4.514 mW against
-sign-off's 4.553 mW at full load (0.023 mW allowed) and 1.788 against
-1.808 mW paced; its totals and other groups agree within the test.
-
-Runs r010 and r011 are the attempts before r012 on the SRAM clock lead
-(0.367 ns on r010 at the slow corner against 0.40; 4 ps over the typical
-budget on r011); records runs/r010_closure.rst and runs/r012_closure.rst
-give the cause and the fix.
+Open (runs r013 and r014): the global TopMetal2 density, in
+signoff/pending, which the block leaves to the chip.
 
 Weaknesses that no check covers in full: the memory-test read is timed only
 by an own script that takes the memory-test access time to be the
-functional one (+0.154 ns on r012); the fill exists in the GDS only, so its
-coupling to signal wires is not in the sign-off timing; the mutant proofs
-hold with `test_mode` at 0 only; the LEF and Liberty views were read back in
-a wrapper and not tried in a chip-level flow.
+functional one (+0.154 ns on r014); the metal fill is drawn into the
+parasitics as ground, an upper bound of its effect, since no extraction of
+floating fill was available, and sign-off's own timing leaves it out; the
+setup margin with the fill (+0.034 ns) is below the ECO's aim of 0.05 ns,
+because the cells that it would size next do not fit at their origins; the
+mutant proofs hold with `test_mode` at 0 only; the chip-level trial merges
+no GDS, runs no DRC or IR drop of its top and times mode `func` only, and
+the Liberty views carry a hold arc on `rst_n` (1.33 ns at the fast corner)
+that the block's constraints do not impose.
