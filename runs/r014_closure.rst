@@ -175,8 +175,12 @@ The steps were as follows.
    line) equal r014's, and strmcmp finds no difference between the GDS
    files.
 5. ``make views``, ``make chip-trial``, ``make own-checks`` and
-   ``make check-views`` on r014's build at commit 948f03b, and ``make signoff NUM_THREADS=8`` in r013's
-   clone at commit 948f03b, with every stage up to date.
+   ``make check-views`` on r014's build at commit 948f03b.
+6. ``make signoff NUM_THREADS=8`` in r013's clone at commit 948f03b, every
+   stage up to date: ``SIGNOFF OPEN clew_dms (not signed off): 30 passed;
+   open: drc; not applicable: lock, rebuilt, levels``, the record check
+   among the passes, then the views, the chip-level trial and the nine own
+   checks, all passed, in 48 minutes.
 
 Results
 =======
