@@ -32,7 +32,8 @@ SCAN_INPUTS      := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/s
 CTS_INPUTS       := $(BUILD_DIR)/3_scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/global_route.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(CONSTRAINTS)
-ECO_INPUTS       := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(CONSTRAINTS)
+ECO_INPUTS       := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
+                    $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/fill_boxes.py $(CONSTRAINTS)
 FINAL_INPUTS     := $(BUILD_DIR)/5_3_eco.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINTS)
 GDS_INPUTS       := $(BUILD_DIR)/final.def $(FLOW_DIR)/stream_gds.py
 
@@ -156,12 +157,14 @@ SIGNOFF_OUT    := build/signoff
 test:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test
 
-# Every check of the sign-off on the rebuilt layout, the hand-off views and
-# the own checks, each run whatever the one before it found
+# Every check of the sign-off on the rebuilt layout, the hand-off views with
+# their chip-level trial, and the own checks, each run whatever the one
+# before it found
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) chip-trial || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -188,7 +191,7 @@ SCAN_CHAINS   ?= $(BUILD_DIR)/reports/scan_chains.txt
 LATENCY_LOGS  ?= $(SIGNOFF_RUN)/bench
 POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 RESET_SEED    ?= 1
-OWN_CHECKS    := scan-shift reset-x clock-tree utilization latency power bist-read
+OWN_CHECKS    := scan-shift reset-x clock-tree utilization latency power power-breakdown bist-read fill-timing
 
 .PHONY: own-checks own-check-faults own-bench-run power-runs power-load power-idle power-paced \
         $(addprefix own-check-,$(OWN_CHECKS))
@@ -220,6 +223,29 @@ own-check-bist-read:
 	FAULT=$(BIST_READ_FAULT) TIMING_DB=$(FINAL_DB) SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef WORK_DIR=$(OWN_DIR)/bist_read \
 	    $(OPENROAD) -exit scripts/bist_read_timing.tcl
 
+# Setup at the slow corner with the GDS's metal fill drawn in as ground,
+# which sign-off's extraction leaves out, and hold at the fast corner
+FINAL_GDS       ?= $(BUILD_DIR)/final.gds
+FINAL_SPEF      ?= $(BUILD_DIR)/final.spef
+FILL_TIMING_DIR ?= $(OWN_DIR)/fill_timing
+FILL_TIMING_ENV  = TIMING_DB=$(FINAL_DB) FILL_SPEF=$(FILL_TIMING_DIR)/final_fill.spef WIRE_SPEF=$(FINAL_SPEF)
+
+own-check-fill-timing:
+	@mkdir -p $(FILL_TIMING_DIR)
+	@klayout -zz -r $(FLOW_DIR)/fill_boxes.py -rd gds=$(FINAL_GDS) -rd boxes=$(FILL_TIMING_DIR)/fill_boxes.txt \
+	    > $(FILL_TIMING_DIR)/fill_boxes.log 2>&1 || { cat $(FILL_TIMING_DIR)/fill_boxes.log; echo "FAIL: fill timing: no fill read from $(FINAL_GDS)"; exit 1; }
+	@EXTRACT_DB=$(FINAL_DB) FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt EXTRACT_SPEF=$(FILL_TIMING_DIR)/final_fill.spef \
+	    $(OPENROAD) -exit $(FLOW_DIR)/extract.tcl > $(FILL_TIMING_DIR)/extract.log 2>&1 \
+	    || { tail -n 5 $(FILL_TIMING_DIR)/extract.log; echo "FAIL: fill timing: extraction with the fill stopped"; exit 1; }
+	@failed=""; \
+	for mode in func shift; do \
+	    $(FILL_TIMING_ENV) MODE=$$mode WORK_DIR=$(FILL_TIMING_DIR) $(OPENROAD) -exit scripts/fill_timing.tcl \
+	        > $(FILL_TIMING_DIR)/$$mode.log 2>&1 || failed="$$failed $$mode"; \
+	    grep -E '^(PASS|FAIL)' $(FILL_TIMING_DIR)/$$mode.log || { echo "FAIL: fill timing of $$mode gave no verdict"; failed="$$failed $$mode"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: fill timing in$$failed"; exit 1; fi; \
+	echo "PASS: fill timing in func and shift ($(FINAL_DB))"
+
 own-check-utilization:
 	FINAL_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/utilization.tcl
 
@@ -233,6 +259,10 @@ own-bench-run:
 own-check-power: power-runs
 	POWER_LOAD=$(OWN_DIR)/power_load/report.json POWER_IDLE=$(OWN_DIR)/power_idle/report.json \
 	    POWER_PACED=$(OWN_DIR)/power_paced/report.json tclsh scripts/power_ratios.tcl
+
+# The breakdown reads the power runs that own-check-power leaves, so it runs
+# after that check
+own-check-power-breakdown: power-breakdown
 
 # Sign-off's own power check, once for each load, on the final netlist. A
 # failed run leaves its report for the ratio check to reject.
@@ -281,6 +311,8 @@ own-check-faults:
 	    $(OPENROAD) -exit scripts/clock_tree.tcl,late_sram_clock,lead)
 	@$(call own_expect_fail,FAULT=slow_access TIMING_DB=$(FINAL_DB) SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef \
 	    WORK_DIR=$(OWN_FAULT_DIR)/bist_read $(OPENROAD) -exit scripts/bist_read_timing.tcl,slow_access,memory-test read setup)
+	@$(call own_expect_fail,$(FILL_TIMING_ENV) MODE=func WORK_DIR=$(OWN_FAULT_DIR)/fill_timing FAULT=heavy_fill \
+	    $(OPENROAD) -exit scripts/fill_timing.tcl,heavy_fill,func: setup)
 	@echo "own-check-faults: every planted fault was caught"
 
 # ----------------------------------------------------------------------------
@@ -307,12 +339,17 @@ power-breakdown:
 	if [ -n "$$failed" ]; then echo "FAIL: power breakdown of$$failed, logs in $(POWER_BREAKDOWN_DIR)"; exit 1; fi; \
 	echo "PASS: power breakdown of $(POWER_LOADS), tables in $(POWER_BREAKDOWN_DIR)"
 
-# The idle activity taken for the full-load run must fail the agreement
+# The idle activity taken for the full-load run must fail the agreement, and
+# the kit's SRAM view, whose read arc stops the activity, the origin test
 power-breakdown-fault:
 	@mkdir -p $(OWN_FAULT_DIR)
 	@$(call own_expect_fail,POWER_LOAD=load POWER_REPORT=$(OWN_DIR)/power_load/report.json \
 	    POWER_ACTIVITY=$(OWN_DIR)/power_idle/activity/activity.tcl SPEF_DIR=$(OWN_DIR)/power_load/parasitics \
 	    FINAL_DB=$(FINAL_DB) POWER_OUT=$(OWN_FAULT_DIR)/power_breakdown $(OPENROAD) -exit scripts/power_breakdown.tcl,foreign_activity,off the sign-off run)
+	@$(call own_expect_fail,POWER_LOAD=load POWER_REPORT=$(OWN_DIR)/power_load/report.json \
+	    POWER_ACTIVITY=$(OWN_DIR)/power_load/activity/activity.tcl SPEF_DIR=$(OWN_DIR)/power_load/parasitics \
+	    FINAL_DB=$(FINAL_DB) POWER_OUT=$(OWN_FAULT_DIR)/power_breakdown_kit FAULT=kit_sram_view \
+	    $(OPENROAD) -exit scripts/power_breakdown.tcl,kit_sram_view,not the recorded activity)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -416,6 +453,77 @@ check-views-fault:
 	    || { echo "FAIL: pin_removed: the macro check failed without naming $(VIEW_FAULT_PIN)"; tail -n 5 $(VIEW_FAULT_DIR)/pin_removed.log; exit 1; }; \
 	grep '^FAIL' $(VIEW_FAULT_DIR)/pin_removed.log | sed 's/^/pin_removed: /'
 	@echo "check-views-fault: the macro check caught the removed pin and the pin table the swapped bits"
+
+# ----------------------------------------------------------------------------
+# Chip-level trial of the hand-off views
+# ----------------------------------------------------------------------------
+
+# The LEF and Liberty views of VIEWS_DIR as a hard macro in a small top
+# (trial/), with a chip register on every signal port: die, power grid,
+# placement, clock tree, routing and the port timing at each corner, one
+# openroad session a stage and a corner, then the verdict of trial/check.tcl.
+TRIAL_DIR     ?= build/chip_trial
+TRIAL_STAGES  := floorplan place clock route connections
+TRIAL_CORNERS := slow typ fast
+TRIAL_ENV      = VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_DIR)
+
+# $(1) output folder, $(2) log name, $(3) command
+trial_run = $(3) > $(1)/logs/$(2).log 2>&1 || { grep '^FAIL' $(1)/logs/$(2).log || tail -n 20 $(1)/logs/$(2).log; exit 1; }
+
+.PHONY: chip-trial chip-trial-fault
+
+chip-trial:
+	@mkdir -p $(TRIAL_DIR)/logs $(TRIAL_DIR)/reports
+	@$(call trial_run,$(TRIAL_DIR),synth,$(TRIAL_ENV) $(YOSYS) -q -c trial/synth.tcl)
+	@for stage in $(TRIAL_STAGES); do \
+	    start=$$(date +%s); \
+	    $(call trial_run,$(TRIAL_DIR),$$stage,$(TRIAL_ENV) $(OPENROAD) -exit trial/$$stage.tcl); \
+	    echo "chip-trial: $$stage in $$(($$(date +%s) - start)) s"; \
+	done
+	@for corner in $(TRIAL_CORNERS); do \
+	    $(call trial_run,$(TRIAL_DIR),timing_$$corner,CORNER=$$corner $(TRIAL_ENV) $(OPENROAD) -exit trial/timing.tcl); \
+	done
+	@$(TRIAL_ENV) tclsh trial/check.tcl > $(TRIAL_DIR)/reports/check.txt; status=$$?; \
+	    cat $(TRIAL_DIR)/reports/check.txt; exit $$status
+
+# The trial must fail on a LEF view whose VDD pin is renamed, at the supply
+# check of the floorplan, and on one that has lost a signal pin, at the
+# comparison of the views after routing.
+TRIAL_FAULT_DIR := $(TRIAL_DIR)/faults
+TRIAL_FAULT_PIN := out_green1[7]
+
+chip-trial-fault:
+	@rm -rf $(TRIAL_FAULT_DIR) && mkdir -p $(TRIAL_FAULT_DIR)/supply/logs $(TRIAL_FAULT_DIR)/pin/logs
+	@sed 's/^  PIN VDD$$/  PIN VDD_RENAMED/; s/^  END VDD$$/  END VDD_RENAMED/' $(VIEWS_DIR)/clew_dms.lef \
+	    > $(TRIAL_FAULT_DIR)/supply_renamed.lef
+	@grep -q '^  PIN VDD_RENAMED$$' $(TRIAL_FAULT_DIR)/supply_renamed.lef || { echo "FAIL: VDD was not renamed"; exit 1; }
+	@$(call trial_run,$(TRIAL_FAULT_DIR)/supply,synth,VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_FAULT_DIR)/supply \
+	    $(YOSYS) -q -c trial/synth.tcl)
+	@$(call trial_run,$(TRIAL_FAULT_DIR)/supply,floorplan,VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_FAULT_DIR)/supply \
+	    TRIAL_LEF=$(TRIAL_FAULT_DIR)/supply_renamed.lef $(OPENROAD) -exit trial/floorplan.tcl)
+	@TRIAL_DIR=$(TRIAL_FAULT_DIR)/supply TRIAL_STAGES=floorplan tclsh trial/check.tcl \
+	    > $(TRIAL_FAULT_DIR)/supply/check.txt 2>&1 \
+	    && { echo "FAIL: supply_renamed: the trial passed a LEF view with VDD renamed"; exit 1; }; \
+	grep -q '^FAIL: VDD: no TopMetal1 strap of the block on VDD$$' $(TRIAL_FAULT_DIR)/supply/check.txt \
+	    || { echo "FAIL: supply_renamed: the trial failed without naming VDD"; cat $(TRIAL_FAULT_DIR)/supply/check.txt; exit 1; }; \
+	grep '^FAIL' $(TRIAL_FAULT_DIR)/supply/check.txt | sed 's/^/supply_renamed: /'
+	@awk -v pin='$(TRIAL_FAULT_PIN)' '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} $$1 == "END" && $$2 == pin {skip = 0}' \
+	    $(VIEWS_DIR)/clew_dms.lef > $(TRIAL_FAULT_DIR)/pin_removed.lef
+	@! grep -qF 'PIN $(TRIAL_FAULT_PIN)' $(TRIAL_FAULT_DIR)/pin_removed.lef || { echo "FAIL: $(TRIAL_FAULT_PIN) was not removed"; exit 1; }
+	@$(call trial_run,$(TRIAL_FAULT_DIR)/pin,synth,VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_FAULT_DIR)/pin \
+	    $(YOSYS) -q -c trial/synth.tcl)
+	@for stage in $(TRIAL_STAGES); do \
+	    $(call trial_run,$(TRIAL_FAULT_DIR)/pin,$$stage,VIEWS_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_FAULT_DIR)/pin \
+	        TRIAL_LEF=$(TRIAL_FAULT_DIR)/pin_removed.lef $(OPENROAD) -exit trial/$$stage.tcl); \
+	done
+	@TRIAL_DIR=$(TRIAL_FAULT_DIR)/pin TRIAL_STAGES="floorplan route" tclsh trial/check.tcl \
+	    > $(TRIAL_FAULT_DIR)/pin/check.txt 2>&1 \
+	    && { echo "FAIL: pin_removed: the trial passed a LEF view without $(TRIAL_FAULT_PIN)"; exit 1; }; \
+	grep -qF 'FAIL: $(TRIAL_FAULT_PIN) is a port of the Liberty view with no pin in the LEF view' \
+	    $(TRIAL_FAULT_DIR)/pin/logs/connections.log \
+	    || { echo "FAIL: pin_removed: the trial failed without naming $(TRIAL_FAULT_PIN)"; cat $(TRIAL_FAULT_DIR)/pin/check.txt; exit 1; }; \
+	grep -h '^FAIL' $(TRIAL_FAULT_DIR)/pin/logs/connections.log $(TRIAL_FAULT_DIR)/pin/check.txt | sed 's/^/pin_removed: /'
+	@echo "chip-trial-fault: the trial caught the renamed VDD pin and the removed $(TRIAL_FAULT_PIN)"
 
 # ----------------------------------------------------------------------------
 # Mutant proofs
