@@ -225,9 +225,12 @@ the port registers stood at most 0.32 ns from the mean arrival at the slow
 corner, against the 0.5 ns that sign-off allows.
 
 The Liberty views still give ``rst_n`` a hold arc against ``clk`` (1.33 ns
-at the fast corner and 2.90 ns at the slow one), which the block's
-constraints do not impose. The chip may cut hold into ``rst_n``, as the
-block does, since the release passes the synchronizer.
+at the fast corner and 2.90 ns at the slow one), since the model holds the
+paths of both modes and keeps no exception. The block's constraints cut
+hold from ``rst_n``, because in ``func`` its release passes the
+synchronizer and in ``test_mode``, where the internal reset follows
+``rst_n`` directly, the tester holds it high (section 7). The chip may cut
+it in the same way.
 
 4.4 Reset
 ---------
