@@ -219,6 +219,15 @@ two sizes did not fit and were taken back after its fifth and last round.
 Hold is unchanged, and the ECO's antenna round put in two diodes. Report
 excerpts are in r014_reports.rst and the layout picture in r014_final.png.
 
+Run r015 tried up to ten setup rounds in the ECO (commit 82e8fb7, branch
+eco-rounds) on the same routed database, since r014's fifth and last round
+had still taken two sizes back. Its rounds six and seven sized two more
+cells and ended at +0.053 ns with the fill on the ECO's own extraction, but
+the own check read +0.036 ns on the final layout, 2 ps more than r014. The
+ECO draws its fill on the routed layout before the hold buffers and the
+rerouting, and the final fill and wires differ from it by about that much.
+The change was not taken.
+
 Not run
 =======
 

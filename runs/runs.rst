@@ -44,6 +44,7 @@ r012a  b73630c+  1       global rte  38,703  +0.058  0.000   -0.311  0         n
 r012   b73630c+  1       sign-off    38,976  +0.186  0.000   +0.046  0         0    717,528   r012_closure.rst
 r013   b73630c+  1       GDS         38,977  +0.366  0.000   +0.046  0         0    717,550   r014_closure.rst
 r014   b73630c+  1       sign-off    38,977  +0.366  0.000   +0.046  0         0    717,550   r014_closure.rst
+r015   b73630c+  1       GDS         n/r     +0.368  0.000   +0.046  0         0    n/r       r014_closure.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -74,8 +75,11 @@ hold floor, through sign-off (SIGNOFF OPEN on the TopMetal2 density alone).
 r013 built the flow from an empty folder, matched r012 byte for byte up to
 global routing, and with the fill-aware ECO gave the same layout as r014
 (strmcmp); r014 is that ECO on r012's routed database, through sign-off.
-With the metal fill drawn in as ground, the setup of r012 reads -0.122 ns
-and that of r013 and r014 +0.034 ns (own check ``fill-timing``).
+With the metal fill drawn in as ground, the setup of r012 reads -0.122 ns,
+that of r013 and r014 +0.034 ns and that of r015, the ECO with up to ten
+setup rounds tried on the same routed database and not taken, +0.036 ns
+(own check ``fill-timing``); the WNS column of r015 is the ECO's own
+extraction.
 Their DRC column counts the router's violations, as in the rows above; the
 kit's deck leaves TM2.c open on each of them.
 

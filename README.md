@@ -147,7 +147,8 @@ functional one (+0.154 ns on r014); the metal fill is drawn into the
 parasitics as ground, an upper bound of its effect, since no extraction of
 floating fill was available, and sign-off's own timing leaves it out; the
 setup margin with the fill (+0.034 ns) is below the ECO's aim of 0.05 ns,
-because the cells that it would size next do not fit at their origins; the
+because the cells that it would size next do not fit at their origins
+(ten rounds instead of five gave +0.036 ns, run r015); the
 mutant proofs hold with `test_mode` at 0 only; the chip-level trial merges
 no GDS, runs no DRC or IR drop of its top and times mode `func` only, and
 the Liberty views carry a hold arc on `rst_n` (1.33 ns at the fast corner)
