@@ -151,7 +151,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: test early signoff
+.PHONY: test early signoff density
 
 # The README's test command: bench, coverage, mutants and the planted review faults
 test:
@@ -167,6 +167,15 @@ signoff: gds
 	$(MAKE) chip-trial || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# The kit's density rules on the final GDS, outside the block's verdict. The
+# drc check of signoff/clew_dms_density.toml reads the same files as the
+# block's sign-off; its one pending row is TopMetal2, which the chip fills,
+# so any other density rule that fails ends the run with SIGNOFF FAIL.
+DENSITY_CONFIG := signoff/$(DESIGN)_density.toml
+
+density: gds
+	$(SIGNOFF) run $(DENSITY_CONFIG) --only drc -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_density
 
 # Constraints and taps on the placed database, in every mode and corner
 early: place
@@ -406,11 +415,10 @@ views-sdc: views-inputs
 	    grep '^view_sdc:' $(VIEW_WORK)/logs/sdc_$$mode.log; \
 	done
 
-# The run of the layout, which the generated pin table names
-VIEW_RUN ?=
-
+# The table holds only what the layout fixes, so that a rebuilt layout
+# that is unchanged leaves the committed file as it is
 views-pin-order: views-inputs
-	LAYOUT_RUN=$(VIEW_RUN) python3 scripts/pin_order.py $(VIEW_SOURCE)/final.def doc/pin_order.rst
+	python3 scripts/pin_order.py $(VIEW_SOURCE)/final.def doc/pin_order.rst
 
 # Port-group slack of the views in a wrapper against the flat layout, and of
 # the layout under the hand-off SDC, in each mode at slow and fast

@@ -82,9 +82,12 @@ reason = "the SRAM Liberty states a max_capacitance of 6.4e-14 pF on A_DOUT, whi
 # Decks
 # ----------------------------------------------------------------------------
 
-# The streamed GDS carries its own fill, so the kit's density rules apply.
-[decks]
-density = true
+# The block runs the kit's main and extra rules, as a plain block does. The
+# kit's density rules judge a whole chip's layers after the chip's fill, and
+# the chip owns TopMetal2 (Clew-DMS demosaic engine, section 7.5), so they
+# run on the final GDS from signoff/clew_dms_density.toml (make density),
+# outside this verdict. The streamed GDS keeps its fill on Activ and on
+# Metal1 to TopMetal1, for the chip's density and the fill-aware setup check.
 
 # ----------------------------------------------------------------------------
 # Power
