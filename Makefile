@@ -537,21 +537,27 @@ chip-trial-fault:
 # Mutant proofs
 # ----------------------------------------------------------------------------
 
-# Sign-off mutants 28 and 108 proved equivalent to the RTL, and a negative
-# control that must fail. Each proof takes about half an hour on one thread,
-# so make -j 2 runs the two side by side.
+# Sign-off mutants 28, 99 and 108 proved equivalent to the RTL, and for each
+# kind of proof a negative control that must fail. Each proof takes up to
+# half an hour on one thread, so make -j 5 runs them side by side.
 PROOF_DIR                 ?= build/proofs
 PROOF_FILES               := tests/proofs
 SBY                       ?= sby
 PROOF_PATCHES_mutant28    := $(PROOF_FILES)/mutant28.patch
 PROOF_PATCHES_mutant108   := $(PROOF_FILES)/mutant108.patch
+PROOF_PATCHES_mutant99    := $(PROOF_FILES)/mutant99.patch
 PROOF_PATCHES_control     := $(PROOF_FILES)/mutant28.patch $(PROOF_FILES)/control.patch
+PROOF_PATCHES_control99   := $(PROOF_FILES)/control99.patch
 PROOF_EXCLUDE_mutant28    := w:*back_enable w:u_back_gate.*
 PROOF_EXCLUDE_mutant108   := w:u_plane_buffer.tag_0
+PROOF_EXCLUDE_mutant99    :=
 PROOF_EXCLUDE_control     := $(PROOF_EXCLUDE_mutant28)
+PROOF_EXCLUDE_control99   :=
 PROOF_INVARIANT_mutant28  := $(PROOF_FILES)/mutant28_invariant.v
 PROOF_INVARIANT_mutant108 := $(PROOF_FILES)/mutant108_invariant.v
+PROOF_INVARIANT_mutant99  := $(PROOF_FILES)/mutant99_invariant.v
 PROOF_INVARIANT_control   := $(PROOF_INVARIANT_mutant28)
+PROOF_INVARIANT_control99 := $(PROOF_INVARIANT_mutant99)
 
 # Patched copy of the RTL, its miter and proof top, then SBY
 # $(1) proof, $(2) SBY tasks
@@ -566,9 +572,17 @@ proof_run = test -n "$(RTL_FILES)" || { echo "FAIL: $(1): no RTL files"; exit 1;
     echo "$(1): running, log in $(PROOF_DIR)/$(1)/sby.log"; \
     (cd $(PROOF_DIR)/$(1) && $(SBY) -f -j 1 --prefix $(1) $(CURDIR)/$(PROOF_FILES)/$(1).sby $(2) > sby.log 2>&1)
 
-.PHONY: mutant-proofs proof-mutant28 proof-mutant108 proof-control
+.PHONY: mutant-proofs proof-mutant28 proof-mutant99 proof-mutant108 proof-control proof-control99
 
-mutant-proofs: proof-mutant28 proof-mutant108 proof-control
+mutant-proofs: proof-mutant28 proof-mutant99 proof-mutant108 proof-control proof-control99
+
+# Mutant 99 changes logic between registers only: every register and latch
+# is compared, from the reset state, so it needs no free start value.
+proof-mutant99:
+	@$(call proof_run,mutant99,prove) \
+	    || { grep -h 'summary\|DONE' $(PROOF_DIR)/mutant99/sby.log | tail -n 20; echo "FAIL: mutant99: not proved equivalent to the RTL"; exit 1; }
+	@grep -h 'DONE\|Elapsed clock' $(PROOF_DIR)/mutant99/mutant99_*/logfile.txt | sed 's/^SBY *[0-9:]* //'
+	@echo "PASS: mutant99: equivalent to the RTL"
 
 proof-mutant28 proof-mutant108: proof-%:
 	@$(call proof_run,$*,prove free_start free_cover) \
@@ -576,10 +590,15 @@ proof-mutant28 proof-mutant108: proof-%:
 	@grep -h 'DONE\|Elapsed clock' $(PROOF_DIR)/$*/$*_*/logfile.txt | sed 's/^SBY *[0-9:]* //'
 	@echo "PASS: $*: equivalent to the RTL"
 
-# A time-out or a crash is not taken for the expected failure.
-proof-control:
-	@$(call proof_run,control,prove) && { echo "FAIL: control: the proof passed a copy with an output bit inverted"; exit 1; }; \
-	grep -h 'returned FAIL for\|Elapsed clock' $(PROOF_DIR)/control/control_prove/logfile.txt | sed 's/^SBY *[0-9:]* //'; \
-	grep -q 'returned FAIL for' $(PROOF_DIR)/control/control_prove/logfile.txt \
-	    || { tail -n 5 $(PROOF_DIR)/control/sby.log; echo "FAIL: control: the proof stopped without a failed engine"; exit 1; }
-	@echo "PASS: control: the proof fails on the copy with out_blue0[0] inverted"
+# A time-out or a crash is not taken for the expected failure. control
+# inverts bit 0 of out_blue0 under the invariant of mutant 28; control99 sets
+# the flush arm of available to 0 under the invariant of mutant 99.
+PROOF_CHANGE_control      := out_blue0[0] inverted
+PROOF_CHANGE_control99    := the flush arm of available at 0
+
+proof-control proof-control99: proof-%:
+	@$(call proof_run,$*,prove) && { echo "FAIL: $*: the proof passed the copy with $(PROOF_CHANGE_$*)"; exit 1; }; \
+	grep -h 'returned FAIL for\|Elapsed clock' $(PROOF_DIR)/$*/$*_prove/logfile.txt | sed 's/^SBY *[0-9:]* //'; \
+	grep -q 'returned FAIL for' $(PROOF_DIR)/$*/$*_prove/logfile.txt \
+	    || { tail -n 5 $(PROOF_DIR)/$*/sby.log; echo "FAIL: $*: the proof stopped without a failed engine"; exit 1; }
+	@echo "PASS: $*: the proof fails on the copy with $(PROOF_CHANGE_$*)"

@@ -6,7 +6,8 @@
 # yosys -c tests/proofs/miter.tcl
 #   GOLD_FILES  RTL files of the design
 #   GATE_DIR    folder holding the mutated copy of GOLD_FILES
-#   EXCLUDE     selection of the registers left out of the comparison
+#   EXCLUDE     selection of the registers left out of the comparison, or
+#               empty to compare every register
 #   INVARIANT   implications of the proof, whose wires are brought out
 #   MITER       RTLIL output
 
@@ -38,10 +39,14 @@ proc read_copy {name files} {
     select -assert-none t:$sram
     opt_clean
     setundef -zero
-    select -set excluded {*}$exclude
-    select -assert-min 1 @excluded
-    select -list @excluded
-    expose -dff -sep __reg_ w:* @excluded %d
+    if {[llength $exclude] > 0} {
+        select -set excluded {*}$exclude
+        select -assert-min 1 @excluded
+        select -list @excluded
+        expose -dff -sep __reg_ w:* @excluded %d
+    } else {
+        expose -dff -sep __reg_ w:*
+    }
     yosys rename clew_dms $name
     design -stash $name
 }
