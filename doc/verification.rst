@@ -67,77 +67,123 @@ holds at 0, and one arm of the output register's hold in ``stream_output``.
 
 The command draws 30 mutants over all modules and 20 more in control logic.
 Each is drawn from the text of its own expression, so the frozen RTL always
-gives the same draw. In the same run 29 of the 30 general mutants are caught
-(at least 26 must be) and 19 of the 20 control-logic mutants (at least 14).
-Drawn mutants that the command proved to change no output were replaced.
+gives the same draw. Before it runs the bench on a mutant, the command tries
+to prove it equivalent to the design by property-directed reachability in
+ABC, under a limit of 15 seconds of processor time (its command lines in
+``mutants/proofs/`` of the run); a mutant proved so is set aside and
+another is drawn in its place, and one that the bench does not catch is a
+survivor. Some of these proofs take close to the limit, so the same RTL and
+bench can give different counts in different runs: the proof of mutant 28
+ended in 13.7 s in run r014 and was stopped at the limit in runs r013 and
+r017, and that of mutant 99 ended in 4.4 s in r014. Three mutants have stood as
+survivors in some runs, as listed below.
 
-The two survivors are lost resets. Both pass every run, the resets from
-random states and the accesses right after release of section 4 included,
-and the command's own analysis does not prove them equivalent. Each was
-therefore proved equivalent to the design by the proof below, which is
-complete and was not cut by a time limit. The proof is repeated by
-``make mutant-proofs`` from the files in tests/proofs/ (about 25 minutes
-for each survivor, outside CI). It is not part of the sign-off command, so
-the command still lists both as survivors.
+==========  ==================================================  ===================================
+mutant      change                                              runs in which it survived
+==========  ==================================================  ===================================
+28          ``u_pipeline_control.back_enable`` is never reset   r013 and r017 (proved equivalent
+            (general draw)                                      in r012, r014 and r016)
+99          the case match of ``MODE_FLUSH: available = 1'b1``  a rebuild of release 1.3 from an
+            in ``pipeline_control`` stuck at 0 (control draw)   empty folder at commit bac124d
+                                                                (proved equivalent in r012, r013,
+                                                                r014 and r016)
+108         ``u_plane_buffer.tag_0`` is never reset (control    every run from r012 to r017 that
+            draw)                                               ran the mutants check
+==========  ==================================================  ===================================
 
-3.1 Equivalence proof of the survivors
---------------------------------------
+In the release run r016 30 of the 30 general mutants are caught (at least
+85% must be), with 4 more proved equivalent by the command, and 19 of the 20
+control-logic mutants (at least 70%), with 2 more proved equivalent; the
+one survivor is mutant 108. The run with ``--release`` on the same layout
+(r017) caught 29 of 30 general mutants, with 3 proved equivalent, since
+its proof of mutant 28 was stopped at the limit, and 19 of 20 in control
+logic. Each of the three mutants above passes every run of the bench
+and is proved equivalent to the design by the project's own proof in
+section 3.1, which is complete and was not cut by a time limit. The proofs
+are repeated by ``make mutant-proofs`` from the files in tests/proofs/
+(20 to 25 minutes each on one thread, outside CI). They are not part of the
+sign-off command, so the command lists a mutant as a survivor whenever its
+own proof does not end.
 
-The proof compares the frozen RTL with a copy in which the one register has
-no reset. Yosys reads both, flattens them, takes the eight SRAM macros out
-and models sg13g2_slgcp_1 by a hand-written latch (open while
-``CLK`` is 0, storing ``GATE | SCE``, with ``GCLK = CLK & Q``). The macros'
-input pins become outputs, and their read data become inputs that both
-copies share, so the result holds for any SRAM contents. A miter asserts
-that every output and every SRAM pin agrees, and also every register and
-clock-gate latch except the mutated one. ``clk2fflogic`` turns every flop,
-asynchronous reset and latch into logic on one global step. The clock
-toggles at every step, and every other input, ``rst_n`` included, may change
-at any step, so resets from half a cycle long, in either clock phase, are
-covered. ``test_mode`` is held at 0, as in functional operation (Clew-DMS
-interface, section 1.4). Every register and latch starts at 0.
+3.1 Equivalence proofs of the survivors
+---------------------------------------
+
+Each proof compares the frozen RTL with a copy that carries the one change.
+Yosys reads both, flattens them, takes the eight SRAM macros out and models
+sg13g2_slgcp_1 by a hand-written latch (open while ``CLK`` is 0, storing
+``GATE | SCE``, with ``GCLK = CLK & Q``). The macros' input pins become
+outputs, and their read data become inputs that both copies share, so the
+result holds for any SRAM contents. A miter asserts that every output and
+every SRAM pin agrees, and also every register and clock-gate latch, except
+the register whose reset is taken out in mutants 28 and 108. Mutant 99
+changes logic between registers only, so its miter compares every register
+and latch. ``clk2fflogic`` turns every flop, asynchronous reset and latch
+into logic on one global step. The clock toggles at every step, and every
+other input, ``rst_n`` included, may change at any step, so resets from
+half a cycle long, in either clock phase, are covered. In the proofs of
+mutants 28 and 108 ``test_mode`` is held at 0, as in functional operation
+(Clew-DMS interface, section 1.4); in that of mutant 99 it is free. Every
+register and latch starts at 0.
 
 The induction closes with the implications listed below, asserted in the
 same run.
 
 ===================  ===============================  =====================================================
-survivor             copies differ in                 then
+mutant               condition                        then
 ===================  ===============================  =====================================================
-``back_enable``      ``back_enable``                  the internal reset is active
-``back_enable``      the latch of ``u_back_gate``     the enable and the latch of every stage gate of the
-                                                      back region are 0
-``tag_0``            ``tag_0``                        no stage from the plane buffer on holds a valid beat,
+28, ``back_enable``  the copies differ in             the internal reset is active
+                     ``back_enable``
+28, ``back_enable``  the copies differ in the latch   the enable and the latch of every stage gate of the
+                     of ``u_back_gate``               back region are 0
+108, ``tag_0``       the copies differ in ``tag_0``   no stage from the plane buffer on holds a valid beat,
                                                       the enable of plane-buffer stage 1 is 0, and its
                                                       latch is 0 unless the internal reset is active
+99, flush arm        always                           ``entry_valid`` equals ``advance`` outside
+                                                      ``MODE_DRAIN``
+99, flush arm        ``mode`` is ``MODE_FLUSH``       some stage holds a valid beat (``valid`` is not 0)
 ===================  ===============================  =====================================================
+
+The two implications of mutant 99 make its change unobservable: the mutant
+takes the default arm, ``valid_next != 0``, where the design takes 1, and
+whenever the next mode is ``MODE_FLUSH`` the next ``valid`` holds a beat,
+either the one that the entry takes on an advance or the stages' own when
+the pipeline stands.
 
 SBY proves the assertions in prove mode by k-induction of depth 4 on smtbmc
 with Yices. The widest sum in the design has 19 bits, so the known Yices
-fault on 64-bit sums does not arise. The base case was run a second time
-with the start value of the mutated register left free, which covers any
-power-up value, and a cover in that run reaches a nonzero start value. The
-results of ``make -j 2 mutant-proofs`` are listed below.
+fault on 64-bit sums does not arise. For mutants 28 and 108 the base case
+was run a second time with the start value of the mutated register left
+free, which covers any power-up value, and a cover in that run reaches a
+nonzero start value. The results of ``make -j 5 mutant-proofs`` are listed
+below.
 
 =============================================  ==========  ==========  ===============
-survivor                                       base case   induction   time
+mutant                                         base case   induction   time
 =============================================  ==========  ==========  ===============
-``u_pipeline_control.back_enable``             pass        pass        23 min 59 s
-``u_plane_buffer.tag_0``                       pass        pass        25 min 08 s
+28, ``u_pipeline_control.back_enable``         pass        pass        15 min 28 s
+99, the flush arm of ``available``             pass        pass        18 min 10 s
+108, ``u_plane_buffer.tag_0``                  pass        pass        16 min 19 s
 =============================================  ==========  ==========  ===============
 
-The same proof on a copy with bit 0 of ``out_blue0`` inverted at the output
-FIFO input fails its induction at the FIFO storage, so the assertions do not
-admit a design that differs. With ``test_mode`` free the proof was not
-completed, because a change of ``test_mode`` can leave a stage-gate latch of
-the two copies different for half a cycle, which the implications above do
+Each kind of proof has a negative control, which ``make mutant-proofs``
+requires to fail. The proof of mutant 28 on a copy that also has bit 0 of
+``out_blue0`` inverted at the output FIFO input fails its induction at the
+FIFO storage, so those assertions do not admit a design that differs. The
+proof of mutant 99 on a copy whose flush arm gives 0 in place of 1, so that
+a flushed frame never advances, passes its base case of 4 steps from reset
+and fails its induction, so its implications do not hide a change of that
+arm. With ``test_mode`` free the proofs of mutants 28 and 108 were not
+completed, because a change of ``test_mode`` can leave a stage-gate latch
+of the two copies different for half a cycle, which their implications do
 not allow. A bounded check of 20 steps (10 clock cycles) from reset with
-``test_mode`` free found no difference at the outputs or SRAM pins, and that
-is not a proof. The induction's base case starts every register and latch at
-0, and the free start value of the mutated register is checked over 4 steps
-only. The SRAM array and its memory-test behaviour are not modelled, values
-that the RTL leaves undefined are set to 0 in both copies, and the RTL's own
-assertions are not read. The control fails in its induction step only, since
-its base case of 4 steps from reset passes.
+``test_mode`` free, run when those two proofs were written, found no
+difference at the outputs or SRAM pins, and that is not a proof. The induction's base case starts every
+register and latch at 0, and the free start value of the mutated register
+is checked over 4 steps only. The SRAM array and its memory-test behaviour
+are not modelled, values that the RTL leaves undefined are set to 0 in both
+copies, and the RTL's own assertions are not read. The controls fail in
+their induction step only, since their base cases of 4 steps from reset
+pass.
 
 4. Reset
 ========

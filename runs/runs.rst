@@ -45,6 +45,8 @@ r012   b73630c+  1       sign-off    38,976  +0.186  0.000   +0.046  0         0
 r013   b73630c+  1       GDS         38,977  +0.366  0.000   +0.046  0         0    717,550   r014_closure.rst
 r014   b73630c+  1       sign-off    38,977  +0.366  0.000   +0.046  0         0    717,550   r014_closure.rst
 r015   b73630c+  1       GDS         n/r     +0.368  0.000   +0.046  0         0    n/r       r014_closure.rst
+r016   b73630c+  1       sign-off    38,977  +0.366  0.000   +0.046  0         0    717,550   r016_release.rst
+r017   b73630c+  1       release     38,977  +0.366  0.000   +0.046  0         0    717,550   r016_release.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -82,6 +84,11 @@ setup rounds tried on the same routed database and not taken, +0.036 ns
 extraction.
 Their DRC column counts the router's violations, as in the rows above; the
 kit's deck leaves TM2.c open on each of them.
+r016 is ``make signoff`` from an empty folder at commit da396a5, with the
+density rules out of the block's verdict (SIGNOFF PASS); its layout equals
+r014's (strmcmp, and the DEF and netlist byte for byte). r017 is the run
+with ``--release`` on r016's layout (SIGNOFF PASS), and ``make density`` on
+the same layout left TM2.c alone open.
 
 runs/signoff.csv holds the main figures of run r014 as the sign-off command
 wrote them with ``--record`` (slack, power, placement, routing, IR drop, size

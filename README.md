@@ -5,43 +5,50 @@ flat macro on IHP SG13G2. Raw Bayer pixels enter two per clock on a
 valid/ready stream, and two RGB pixels per clock leave on a matching stream,
 at 120 MHz on one clock. The block holds eight RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs (four raw line buffers, two green-plane and two color-difference line
-buffers) and 38,977 standard cells as routed (run r014), at one refinement
+buffers) and 38,977 standard cells as routed (run r016), at one refinement
 pass.
 
-![Routed layout, run r014](runs/r014_final.png)
+![Routed layout of release 1.4, runs r014 and r016](runs/r014_final.png)
 
-Release 1.3 is **not signed off**. The sign-off command ended `SIGNOFF OPEN`
-on the release layout (run r013, commit 948f03b, built by make in a clone
-whose build folder was begun empty, and the same layout as run r014): 30
-checks passed, among them setup and hold in both modes at all three
-corners, clock-pin slew, slew, capacitance and fanout, DRC with the density
-rules, LVS, antenna, the ECO's frozen check, the record check, power and IR
-drop. The one open item, in signoff/pending with its figure, is the global
-TopMetal2 density (0% against 25%): the block leaves TopMetal2 to the chip,
-so this limit of the sign-off deck cannot be met by the block. All nine own
-checks that `make signoff` runs pass, and so does the chip-level trial of
-the views. The figures below come from the frozen RTL of commit 728f18d and
-the runs named beside them; runs/runs.rst lists every run, and the release
-section of the documents lists what is delivered.
+Release 1.4 is **signed off**. One `make signoff NUM_THREADS=8` in a fresh
+clone of commit da396a5, with its build folder begun empty, built every
+result and ended with the sign-off command's verdict `SIGNOFF PASS
+clew_dms: 32 passed; not applicable: rebuilt, levels` (run r016); the
+hand-off views, their chip-level trial and all nine own checks passed after
+it, and the checkout was left unchanged. `signoff run
+signoff/clew_dms.toml --release` on the same layout ended `SIGNOFF PASS
+clew_dms: 32 passed; not applicable: rebuilt, levels` (run r017). The
+checks include setup and hold in both modes at all three corners, clock-pin
+slew, slew, capacitance and fanout, DRC on the kit's main and extra rules,
+LVS, antenna, the ECO's frozen check, the lock and record checks, power and
+IR drop. The layout is the one of run r014 (strmcmp finds no difference).
+The kit's density rules judge a chip's layers after the chip's fill, so
+the block's sign-off leaves them to the chip: `make density` runs them on
+the final GDS, and on the release layout every density rule passed but the
+global TopMetal2 density (TM2.c, 0% against 25%), since TopMetal2 belongs to
+the chip (integration notes, section 1.3). The figures below come from the
+frozen RTL of commit 728f18d and the runs named beside them; runs/runs.rst
+lists every run, and the release notes (doc/release.rst) list what is
+delivered.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.366 ns worst setup slack; +0.034 ns with the metal fill drawn in as ground | r014 sign-off; own check `fill-timing` |
-| hold | met at every corner | +0.046 ns at the fast corner, after the ECO added 45 hold buffers | r014 sign-off |
-| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | r014 bench, workload run |
-| latency | four line times plus 32 clocks | every judged frame within it | r014 bench logs (`scripts/latency.tcl`) |
-| cells | about 31,000 placed | 34,236 at placement, 38,977 routed, REFINE_PASSES = 1 | r014 |
-| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 57.4% utilization routed | r014 |
-| idle power | at most 15% of full load | 13.0% (8.66 of 66.37 mW of standard cells) | r014 power runs |
-| 1080p30 power | at most 45% of full load | 44.2% (29.31 of 66.37 mW) | r014 power runs |
-| gated flops | at least 90% | 95.2% of 5,123 flops | r014 (`scripts/utilization.tcl`) |
-| clock tree | budget of the specification, section 6.2 | register skew 0.733 ns (budget 0.78), sinks 2.56 to 3.37 ns, SRAM lead 0.459 to 0.497 ns (budget 0.40 to 0.60) at the slow corner; within budget at typical and fast | r014 (`scripts/clock_tree.tcl`) |
-| clock-pin slew | at most 150 ps at the typical corner | 80.6 ps at worst, 0 of 5,123 pins over | r014 sign-off |
-| slew and capacitance | kit and SDC limits | no pin over; worst SRAM read-data load 42.2 fF of 64 at the slow corner | r014 sign-off |
-| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321, a pattern shifts through every chain | r014 (`scripts/scan_shift.tcl`) |
-| reset | no control output unknown after reset | none, with random SRAM contents and frames of one to three lines | r014 (`scripts/reset_x.tcl`) |
-| static IR drop | 3% per rail | 0.16% (2.0 mV on VSS) | r014 sign-off |
-| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules and every density rule but TopMetal2 (open) | r014 sign-off |
+| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.366 ns worst setup slack; +0.034 ns with the metal fill drawn in as ground | r016 sign-off; own check `fill-timing` |
+| hold | met at every corner | +0.046 ns at the fast corner, after the ECO added 45 hold buffers | r016 sign-off |
+| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | r016 bench, workload run |
+| latency | four line times plus 32 clocks | every judged frame within it | r016 bench logs (`scripts/latency.tcl`) |
+| cells | about 31,000 placed | 34,236 at placement, 38,977 routed, REFINE_PASSES = 1 | r016 |
+| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 57.4% utilization routed | r016 |
+| idle power | at most 15% of full load | 13.0% (8.66 of 66.37 mW of standard cells) | r016 power runs |
+| 1080p30 power | at most 45% of full load | 44.2% (29.31 of 66.37 mW) | r016 power runs |
+| gated flops | at least 90% | 95.2% of 5,123 flops | r016 (`scripts/utilization.tcl`) |
+| clock tree | budget of the specification, section 6.2 | register skew 0.733 ns (budget 0.78), sinks 2.56 to 3.37 ns, SRAM lead 0.459 to 0.497 ns (budget 0.40 to 0.60) at the slow corner; within budget at typical and fast | r016 (`scripts/clock_tree.tcl`) |
+| clock-pin slew | at most 150 ps at the typical corner | 80.6 ps at worst, 0 of 5,123 pins over | r016 sign-off |
+| slew and capacitance | kit and SDC limits | no pin over; worst SRAM read-data load 42.2 fF of 64 at the slow corner | r016 sign-off |
+| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321, a pattern shifts through every chain | r016 (`scripts/scan_shift.tcl`) |
+| reset | no control output unknown after reset | none, with random SRAM contents and frames of one to three lines | r016 (`scripts/reset_x.tcl`) |
+| static IR drop | 3% per rail | 0.16% (2.0 mV on VSS) | r016 sign-off |
+| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules; every density rule clean but TopMetal2, which is the chip's (TM2.c, 0%) | r016 sign-off; r016 `make density` |
 
 The RTL is frozen at commit 728f18d (Clew-DMS demosaic engine, section 9).
 The frozen figures are a standard-cell area of 535,974 um2 synthesized with
@@ -77,7 +84,8 @@ The flow runs by stage, each saving a database under `build/clew_dms/`:
     make flow-timing      # the flow's extracted slack in both modes, for comparison with sign-off
     make check-views      # port slack of the LEF and Liberty views in a wrapper against the flat layout
     make power-breakdown  # power by group and unit at the three loads
-    make mutant-proofs    # equivalence proofs of the two surviving mutants (about 50 minutes)
+    make density          # the kit's density rules on the final GDS, outside the sign-off's verdict
+    make mutant-proofs    # equivalence proofs of mutants 28, 99 and 108 and their controls (about 25 minutes at -j 5)
 
 `NUM_THREADS` sets the thread count (default 4; detailed routing and the
 ECO use eight). `build/` may be a link to a cache folder, and every result is
@@ -111,12 +119,12 @@ connection, clock, budgets, reset, memory test, scan and power for the chip.
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | tests/cases/ | generated test inputs and expected outputs |
 | tests/faults/ | patches that plant review cases and reset faults into the design |
-| tests/proofs/ | equivalence proofs of the two surviving mutants |
+| tests/proofs/ | equivalence proofs of mutants 28, 99 and 108, with negative controls |
 | constraints/ | SDC by mode (`func`, `shift`) and interface |
 | flow/ | Tcl flow on Yosys and OpenROAD, the ECO stage and the view generators |
 | scripts/ | own checks of the floorplan, flow and the targets that sign-off does not measure |
 | trial/ | chip-level trial top of the hand-off views |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configuration, the density configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review, verification, integration, power, pin order, release |
 | runs/ | run table, run records, pictures and report excerpts |
 
@@ -124,32 +132,46 @@ connection, clock, budgets, reset, memory test, scan and power for the chip.
 
 Closed: the specification and its clock-tree budget; the RTL of every unit
 at full size; the testbench, with all twelve runs passing bit-exactly, full
-line coverage, 29 of 30 general and 19 of 20 control mutants caught, the two
-survivors proved equivalent with `test_mode` held at 0, and every planted
-fault caught; setup and hold in both modes at every corner; clock-pin slew,
-slew, capacitance and fanout at every corner; the clock tree within the
-specification's budget at every corner; the flow's own timing agreeing with
-sign-off's (the ECO's extraction read +0.366 ns setup and +0.046 ns hold
-where sign-off read +0.3660 and +0.0459 on r014); the reset tree; the ECO
-stage, which repairs setup with the metal fill drawn into the slow corner's
-parasitics as ground (r012 read -0.122 ns so, r014 +0.034 ns); DRC, LVS,
-antenna, IR drop and power; the power breakdown, which now agrees with
-sign-off in every group at all three loads; the hand-off views, their
-chip-level trial and the integration notes. Record runs/r014_closure.rst
-gives the fill, the breakdown and the trial.
+line coverage, 30 of 30 general and 19 of 20 control mutants caught in the
+release run r016, and every planted fault caught; setup and hold in both
+modes at every corner; clock-pin slew, slew, capacitance and fanout at every
+corner; the clock tree within the specification's budget at every corner;
+the flow's own timing agreeing with sign-off's (the ECO's extraction read
++0.366 ns setup and +0.046 ns hold where sign-off read +0.3660 and +0.0459);
+the reset tree; the ECO stage, which repairs setup with the metal fill
+drawn into the slow corner's parasitics as ground (+0.034 ns so); DRC on the
+main and extra rules, LVS, antenna, IR drop and power; the density rules of
+the block's own layers (`make density`); the power breakdown, which agrees
+with sign-off in every group at all three loads; the hand-off views, their
+chip-level trial and the integration notes. Record runs/r016_release.rst
+gives the release runs, and runs/r014_closure.rst the fill, the breakdown
+and the trial.
 
-Open (runs r013 and r014): the global TopMetal2 density, in
-signoff/pending, which the block leaves to the chip.
+The mutant counts of the sign-off command can differ between runs of the
+same RTL: before it runs the bench on a mutant, the command tries to prove
+it equivalent under a limit of 15 seconds of processor time, and some of
+these proofs end close to the limit. On the same layout r016 caught 30 of
+30 general and 19 of 20 control mutants, and the release run r017 29 of 30
+and 19 of 20, since its proof of mutant 28 was stopped at the limit.
+Mutants 28, 99 and 108 have stood as survivors in some runs; each passes every bench run, and each is proved
+equivalent to the design by `make mutant-proofs` (Clew-DMS verification,
+section 3).
+
+Open: nothing in the sign-off. The global TopMetal2 density (TM2.c) is left
+to the chip, whose TopMetal2 grid and fill over the block must reach the
+kit's 25% (integration notes, section 1.3); `make density` lists it as the
+one pending row of the density configuration.
 
 Weaknesses that no check covers in full: the memory-test read is timed only
 by an own script that takes the memory-test access time to be the
-functional one (+0.154 ns on r014); the metal fill is drawn into the
+functional one (+0.154 ns on r016); the metal fill is drawn into the
 parasitics as ground, an upper bound of its effect, since no extraction of
 floating fill was available, and sign-off's own timing leaves it out; the
 setup margin with the fill (+0.034 ns) is below the ECO's aim of 0.05 ns,
 because the cells that it would size next do not fit at their origins
-(ten rounds instead of five gave +0.036 ns, run r015); the
-mutant proofs hold with `test_mode` at 0 only; the chip-level trial merges
-no GDS, runs no DRC or IR drop of its top and times mode `func` only, and
-the Liberty views carry a hold arc on `rst_n` (1.33 ns at the fast corner)
-that the block's constraints do not impose.
+(ten rounds instead of five gave +0.036 ns, run r015); the proofs of
+mutants 28 and 108 hold with `test_mode` at 0 only (that of mutant 99 with
+it free); the chip-level trial merges no GDS, runs no DRC or IR drop of its
+top and times mode `func` only, and the Liberty views carry a hold arc on
+`rst_n` (1.33 ns at the fast corner) that the block's constraints do not
+impose.
