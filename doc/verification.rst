@@ -101,7 +101,7 @@ logic. Each of the three mutants above passes every run of the bench
 and is proved equivalent to the design by the project's own proof in
 section 3.1, which is complete and was not cut by a time limit. The proofs
 are repeated by ``make mutant-proofs`` from the files in tests/proofs/
-(20 to 25 minutes each on one thread, outside CI). They are not part of the
+(15 to 20 minutes each on one thread, outside CI). They are not part of the
 sign-off command, so the command lists a mutant as a survivor whenever its
 own proof does not end.
 

@@ -85,7 +85,7 @@ The flow runs by stage, each saving a database under `build/clew_dms/`:
     make check-views      # port slack of the LEF and Liberty views in a wrapper against the flat layout
     make power-breakdown  # power by group and unit at the three loads
     make density          # the kit's density rules on the final GDS, outside the sign-off's verdict
-    make mutant-proofs    # equivalence proofs of mutants 28, 99 and 108 and their controls (about 25 minutes at -j 5)
+    make mutant-proofs    # equivalence proofs of mutants 28, 99 and 108 and their controls (about 20 minutes at -j 5)
 
 `NUM_THREADS` sets the thread count (default 4; detailed routing and the
 ECO use eight). `build/` may be a link to a cache folder, and every result is
