@@ -274,10 +274,17 @@ raises the ECO's hold margin to 0.10 ns, and r030 is the ECO, final and GDS
 stages of that commit rerun on r029's routed database.
 
 r030 is the ECO, final and GDS stages of commit 2a0ac7f on r029's routed
-database, at eight threads. The ECO inserted 35 hold buffers and read
-+0.311 ns of setup at the slow corner with the fill drawn in, and +0.073 ns
-of hold at the fast corner, where its margin of 0.10 ns was not reached.
-The whole sign-off command then ran on it with ``--record``:
+database, at eight threads. The ECO inserted 35 hold buffers. On its own
+extraction of the wires after the repair it read +0.311 ns of setup at the
+slow corner and +0.073 ns of hold at the fast corner, where its margin of
+0.10 ns was not reached. The worst setup path of both timers starts at
+``out_ready``. The flow counts the port's delay from
+``u_vertical_pass.green_0[11]`` (clock at 3.77 ns, slow corner) and
+sign-off from ``u_window.tag_out[3]`` (3.59 ns), so sign-off reads the path
+0.18 ns better. Sign-off's worst hold path starts at a port as well
+(``in_pixel0[2]``, +0.034 ns below), which the flow reads above its own
+worst hold path, an SRAM write-data path at +0.073 ns. The whole sign-off
+command then ran on it with ``--record``:
 
 ::
 

@@ -61,6 +61,8 @@ r028   b73630c+  1       clock tree  n/r     +0.192  0.000   +0.098  n/r       n
 r029   b73630c+  1       sign-off    n/r     +0.498  0.000   -0.006  0         n/r  664,800   r018_clock_power.rst
 r030   b73630c+  1       sign-off    38,832  +0.490  0.000   +0.034  0         0    669,283   r018_clock_power.rst
 r031   b73630c+  1       clock tree  37,895  +0.168  0.000   +0.097  n/r       n/r  n/r       r018_clock_power.rst
+r032   b73630c+  1       sign-off    38,832  +0.490  0.000   +0.034  0         0    669,283   r032_release.rst
+r033   b73630c+  1       release     38,832  +0.490  0.000   +0.034  0         0    669,283   r032_release.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -118,8 +120,14 @@ and r030 the ECO of commit 2a0ac7f rerun on r029's routed database, through
 the whole sign-off (SIGNOFF PASS), the views, the chip-level trial and the
 own checks; its layout was built in steps and is not a release. r031 reran
 r029's tree stage in a fresh clone and gave the same database byte for byte.
+r032 is ``make signoff`` from an empty folder at commit fe86abe, release
+1.5 (SIGNOFF PASS); its final DEF and netlist equal r030's byte for byte,
+and strmcmp finds no difference between the GDS files. r033 is the run with
+``--release`` on r032's layout (SIGNOFF PASS), beside ``make density``, which
+left TM2.c alone open, and ``make check-views``.
 
-runs/signoff.csv holds the main figures of run r030 as the sign-off command
-wrote them with ``--record`` (those of r014, for release 1.4, stay at
-commit da396a5) (slack, power, placement, routing, IR drop, size
-and the bench figures), for its record check to compare later runs against.
+runs/signoff.csv holds the main figures of run r030 (slack, power,
+placement, routing, IR drop, size and the bench figures) as the sign-off
+command wrote them with ``--record``, for its record check to compare later
+runs against, and r032 and r033 passed that check. The figures of r014, for
+release 1.4, stay at commit da396a5.
