@@ -198,13 +198,14 @@ needed), the slew at the ``A_CLK`` pins and along the repeater chains, and
 the power ratios. The arrivals at ``A_BIST_CLK`` were not estimated, so the
 memory-test read stays with the project's own check.
 
-The routed layout of run r030 shows the fixes: the SRAM leads lie at 0.525
-to 0.569, 0.337 to 0.364 and 0.225 to 0.232 ns at the slow, typical and
-fast corners (C1, C2), the worst register clock-pin slew at the typical
-corner is 94.4 ps (C4), and the latest sink at the slow corner 3.517 ns
-(C3). The first routed layout, r024, also showed faults that this check had
-not found, a register skew of 0.812 ns at the slow corner against its
-tree-stage 0.592 ns and a port-register skew of 0.585 ns against the 0.5 ns
-of sign-off, which the late-branch step and the narrower branch window of
-the specification's section 5.4 fix (runs/r018_clock_power.rst).
+The routed layout of run r030, which release 1.5 (run r032) equals, shows
+the fixes: the SRAM leads lie at 0.525 to 0.569, 0.337 to 0.364 and 0.225 to
+0.232 ns at the slow, typical and fast corners (C1, C2), the worst register
+clock-pin slew at the typical corner is 94.4 ps (C4), and the latest sink at
+the slow corner 3.517 ns (C3). The first routed layout, r024, also showed
+faults that this check had not found, a register skew of 0.812 ns at the
+slow corner against its tree-stage 0.592 ns and a port-register skew of
+0.585 ns against the 0.5 ns of sign-off, which the late-branch step and the
+narrower branch window of the specification's section 5.4 fix
+(runs/r018_clock_power.rst).
 

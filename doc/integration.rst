@@ -10,9 +10,10 @@ Clew-DMS integration
 Clew-DMS is delivered as one flat hard macro on IHP SG13G2, with its eight
 SRAMs inside. It runs on one clock, ``clk``, at 120 MHz, with a scan shift
 mode at 25 MHz on the same pin, and takes one 1.2 V supply. Each figure
-below names the run that gave it. Runs r013, r014 and r016 built the
-released layout (release 1.4), and the few figures that were not measured
-again on it come from run r003. The design is signed off (section 9).
+below names the run that gave it. Run r032 built the released layout
+(release 1.5), which equals that of run r030, and the few figures that were
+not measured again on it come from run r003. The design is signed off
+(section 9).
 
 1. Outline and placement
 ========================
@@ -56,17 +57,17 @@ cuts that join the supply straps (section 3.2) are the only contact.
 The block's GDS carries its own fill on Activ and on Metal1 to TopMetal1.
 The kit's density rules judge a chip's layers after the chip's fill, so the
 block's sign-off leaves them to the chip, and ``make density`` runs them on
-the block's final GDS alone. On the released layout (run r016) every
+the block's final GDS alone. On the released layout (run r032) every
 density rule passed but TM2.c, as listed below, from the deck's report.
 
 ==========  ==================  ================
 layer       inside the outline  kit's range
 ==========  ==================  ================
-Activ       38.04%              35% to 55%
-GatPoly     21.49%              at least 15%
-Metal1      42.29%              35% to 60%
-Metal2      38.73%              35% to 60%
-Metal3      41.67%              35% to 60%
+Activ       37.64%              35% to 55%
+GatPoly     21.62%              at least 15%
+Metal1      42.30%              35% to 60%
+Metal2      38.94%              35% to 60%
+Metal3      41.92%              35% to 60%
 Metal4      50.25%              35% to 60%
 Metal5      42.29%              35% to 60%
 TopMetal1   42.03%              25% to 70%
@@ -99,10 +100,10 @@ south  144   4.80       809.76 to 1,592.16      raw stream (31 pins), clock, res
 north  215   2.40       834.72 to 1,348.32      memory test, one row over the spine
 =====  ====  =========  ======================  ========================================
 
-The south row carries ``clk`` at x = 1,006.56 um. Its load is 0.26, 0.24
-and 0.22 pF at the slow, typical and fast corners (Liberty views of run
-r014), made of two buffers of the register tree and the
-heads of the four SRAM clock chains.
+The south row carries ``clk`` at x = 1,006.56 um. Its load is 0.158, 0.145
+and 0.133 pF at the slow, typical and fast corners (Liberty views of run
+r032), made of the root buffer of the register tree, the head of a
+latency-balancing chain and the heads of the four SRAM clock chains.
 
 3. Supply
 =========
@@ -139,23 +140,23 @@ TopMetal1 and TopMetal2 only.
 
 The block's drop was measured with an ideal supply along each whole strap.
 The drop along a strap between two chip straps adds to it. With the full-load
-current of about 70 mA shared by 28 straps, and TopMetal1 at 0.021 ohm per
+current of about 55 mA shared by 28 straps, and TopMetal1 at 0.021 ohm per
 square, chip straps of each net at most 200 um apart keep that addition
 under 0.1 mV. This is an estimate from the sheet resistance and was not run.
-A strap fed at one end only would drop about 18 mV (1.5%).
+A strap fed at one end only would drop about 14 mV (1.2%).
 
 3.3 IR drop inside the block
 ----------------------------
 
 The static drop inside the block, at the full-load activity of section 5 and
 with the supply ideal at the TopMetal1 straps, is listed below (sign-off,
-run r014).
+run r032).
 
 =====  =========  ======
 net    drop, mV   drop
 =====  =========  ======
-VDD    1.88       0.16%
-VSS    1.97       0.16%
+VDD    1.24       0.10%
+VSS    1.51       0.13%
 =====  =========  ======
 
 The specification allows 3% on each rail. The drops of the chip grid up to
@@ -188,28 +189,28 @@ check, nor is a change of ``scan_en`` between shift and capture.
 -------------------
 
 The insertion delay of the block at each corner is listed below (run
-r014). The sinks are the register clock pins and the SRAM clock pins,
+r032). The sinks are the register clock pins and the SRAM clock pins,
 measured from the ``clk`` pin with an ideal edge by the project's
 clock-tree check. The register mean is the figure that the port budgets of
 section 4.3 count from, which the Liberty views give as the clock tree path
 of their clock pin. Sign-off counts the budgets from the same mean with the
 sg13g2_buf_4 that the constraints assume as the chip's driver, which added
-0.31 ns at the slow corner in run r003.
+0.26 ns at the slow corner in run r032.
 
 ======  ==============  =============
 corner  sinks, ns       register mean
 ======  ==============  =============
-slow    2.56 to 3.37    3.06
-typ     1.62 to 2.18    1.98
-fast    1.12 to 1.52    1.38
+slow    2.58 to 3.52    3.15
+typ     1.61 to 2.19    1.97
+fast    1.08 to 1.46    1.32
 ======  ==============  =============
 
 The chip's registers that face the block's ports must see the clock at the
 block's mean arrival. The chip tree must therefore deliver the edge to the
 block's ``clk`` pin earlier than to those registers by the mean arrival at
-each corner, or budget the difference. The register mean moves by 1.68 ns
+each corner, or budget the difference. The register mean moves by 1.84 ns
 from the slow to the fast corner. With another driver it moves by the
-difference in the driver's delay into 0.24 pF. The budget
+difference in the driver's delay into 0.145 pF. The budget
 that the block's tree is held to is given in the specification (Clew-DMS
 demosaic engine, section 6.2).
 
@@ -248,12 +249,12 @@ Every input is timed as driven by an sg13g2_buf_4 and every output into
 20 fF. ``rst_n`` has no port budget. Inside the block it reaches every reset
 pin within 4.17 ns of the pin, counted without clock latency, and it has no
 removal check, since its release passes the reset synchronizer
-(section 4.4). In run r014
-the port registers stood at most 0.32 ns from the mean arrival at the slow
+(section 4.4). In run r032
+the port registers stood at most 0.38 ns from the mean arrival at the slow
 corner, against the 0.5 ns that sign-off allows.
 
-The Liberty views still give ``rst_n`` a hold arc against ``clk`` (1.33 ns
-at the fast corner and 2.90 ns at the slow one), since the model holds the
+The Liberty views still give ``rst_n`` a hold arc against ``clk`` (1.23 ns
+at the fast corner and 2.99 ns at the slow one), since the model holds the
 paths of both modes and keeps no exception. The block's constraints cut
 hold from ``rst_n``, because in ``func`` its release passes the
 synchronizer and in ``test_mode``, where the internal reset follows
@@ -293,7 +294,7 @@ corrupt the addressed word, which no frame reads before writing it.
 ========
 
 Power is measured at three loads from the testbench's activity at the
-typical corner (run r014), as listed below. The full load streams two pixels
+typical corner (run r032), as listed below. The full load streams two pixels
 every clock, the idle run keeps the clock running with no pixels, and the
 paced run sends twelve lines at 1080p30. The measurement and its method are
 described in the power report (Clew-DMS power).
@@ -301,14 +302,15 @@ described in the power report (Clew-DMS power).
 =====  ========  ===========  =========  ================
 load   cells mW  SRAMs mW     total mW   cells, of full
 =====  ========  ===========  =========  ================
-full   66.37     17.73        84.09      100%
-idle   8.66      0.003        8.66       13.0%
-paced  29.31     8.30         37.61      44.2%
+full   48.00     17.73        65.73      100%
+idle   4.83      0.003        4.83       10.1%
+paced  20.46     8.30         28.76      42.6%
 =====  ========  ===========  =========  ================
 
 The specification allows 15% idle and 45% paced, both counted on the
-standard cells. The activity comes from a simulation without cell delays,
-so glitch power is left out. At full load the block draws about 70 mA
+standard cells, and the standard cells of release 1.5 must draw at most
+62.0 mW at full load, 5.5 mW at idle and 25.0 mW paced. The activity comes from a simulation without cell delays,
+so glitch power is left out. At full load the block draws about 55 mA
 from ``VDD``.
 
 6. Memory test
@@ -398,7 +400,7 @@ a die 300 um larger on each side, with a chip register on every signal
 port, joins the block's straps from a TopMetal2 grid as section 3.2
 describes, builds the chip's clock, routes on Metal1 to TopMetal2 and times
 the ports with the Liberty view, one corner a session. Its results on the
-views of run r016 (equal to those of r014) are listed below.
+views of run r032 are listed below.
 
 =====================================  ==========================================
 item                                   result
@@ -408,15 +410,15 @@ block signal pins reached              359 of 359
 supply straps joined                   28 of 28 ``VDD``, 29 of 29 ``VSS``, a
                                        TopVia2 at every crossing
 chip wires below TopMetal2 over block  0
-worst setup at the block pins          +3.543 ns (slow)
-worst hold at the block pins           +0.023 ns (fast, ``rst_n``), +0.076 ns
-                                       (slow, ``out_red0[5]``)
+worst setup at the block pins          +4.039 ns (slow, ``out_ready``)
+worst hold at the block pins           +0.029 ns (fast, ``rst_n``), +0.078 ns
+                                       without ``rst_n`` (fast, ``bist_en``)
 =====================================  ==========================================
 
 The trial sets the chip clock's lead over the block's ``clk`` pin at the
 fast corner. Its buffers scale more from slow to fast than the block's tree
-does, so at the slow corner its registers lead the register mean by up to
-0.43 ns, which the budgets of section 4.3 absorb. The pins lie off the
+does, so at the slow corner its registers stand from 0.24 ns before to
+0.05 ns after the register mean, which the budgets of section 4.3 absorb. The pins lie off the
 router's Metal2 track grid and were all reached without violations. The
 trial merges no GDS, and runs no DRC, antenna, fill or IR drop check of its
 top, and it times mode ``func`` only.
@@ -425,18 +427,18 @@ top, and it times mode ``func`` only.
 =============
 
 The design is signed off: the sign-off command ended SIGNOFF PASS on the
-released layout, both on the whole run r016 and with ``--release`` (run
-r017), and the nine own checks of the layout that ``make signoff`` runs
+released layout, both on the whole run r032 and with ``--release`` (run
+r033), and the nine own checks of the layout that ``make signoff`` runs
 passed. Nothing is open in its pending list. The global TopMetal2 density
 is the chip's to meet (section 1.3).
 
-Setup is met by 0.366 ns at the slow corner and hold by 0.046 ns at the fast
-corner (run r016). Sign-off's parasitics leave out the metal fill. With
+Setup is met by 0.490 ns at the slow corner and hold by 0.034 ns at the fast
+corner (run r032). Sign-off's parasitics leave out the metal fill. With
 the fill drawn in as ground, which bounds its effect from above, setup at
-the slow corner is met by 0.034 ns (own check, run r016). A memory-test
+the slow corner is met by 0.222 ns (own check, run r032). A memory-test
 read is not timed by sign-off, because the SRAM's timing view has no arc
 from ``A_BIST_CLK`` to the read data. The project's own check times it with
-the functional access time and finds 0.154 ns at the slow corner (run
-r016). The LEF and Liberty views were read back in a wrapper, whose port
-slack agreed with the flat layout within 44 ps at the slow corner
-(run r016), and tried in the chip-level trial of section 8.
+the functional access time and finds 0.195 ns at the slow corner (run
+r032). The LEF and Liberty views were read back in a wrapper, whose port
+slack agreed with the flat layout within 48 ps at the slow corner and 13 ps
+at the fast one (run r033), and tried in the chip-level trial of section 8.

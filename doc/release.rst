@@ -1,24 +1,21 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.4 of the Clew-DMS macro
+.. Releases 1.5 and 1.4 of the Clew-DMS macro
 .. ============================================================================
 
 =========================
-Clew-DMS release 1.4
+Clew-DMS release 1.5
 =========================
 
-Release 1.4 is the hard macro built from the frozen RTL of commit 728f18d by
-the flow of commit da396a5, run r016, and it is signed off: the sign-off
+Release 1.5 is the hard macro built from the frozen RTL of commit 728f18d by
+the flow of commit fe86abe, run r032, and it is signed off: the sign-off
 command ended SIGNOFF PASS on the whole run and on the run with
-``--release``. Its layout is the one of release 1.3 (runs r013 and r014;
-strmcmp finds no difference). Release 1.4 changes the level at which the
-kit's density rules are judged: the block's sign-off runs the kit's main and
-extra rules as for a plain block, and the density rules, which judge a
-chip's layers after the chip's fill, run on the final GDS from a second
-configuration (``make density``), outside the block's verdict. Release 1.3
-had them in its sign-off and ended SIGNOFF OPEN on the global TopMetal2
-density alone, which no layout of the block can meet, since TopMetal2
-belongs to the chip (Clew-DMS demosaic engine, section 7.5).
+``--release``. It keeps the RTL, the floorplan, the pins and the power grid
+of release 1.4 and replaces its clock tree, which cuts the standard-cell
+power at full load from 66.365 to 47.998 mW, at idle from 8.660 to
+4.825 mW and at 1080p30 from 29.306 to 20.457 mW. Release 1.4 (section 7)
+stays buildable from its commit da396a5, and its records stay as they are
+at commit 8e80d56.
 
 1. Delivered
 ============
@@ -42,35 +39,66 @@ integration notes                       Clew-DMS integration
 power report                            Clew-DMS power
 ======================================  =====================================================
 
-2. Sign-off verdict
+The outline, the pin order, the supply straps and the obstructions are
+those of release 1.4. The LEF differs from it only in the antenna gate area
+of 16 input pins, whose first cells lie elsewhere in the new layout. The
+Liberty views differ in the clock's insertion delay and in the port timing
+that follows from it (Clew-DMS integration, section 4.2).
+
+2. Changes from release 1.4
+===========================
+
+The changes are in the flow's clock-tree and ECO stages, listed below with
+the section of the specification that derives them.
+
+=====================================  ==================================================  ==========================
+change                                 reason                                              specification
+=====================================  ==================================================  ==========================
+tree of sg13g2_buf_8 and sg13g2_buf_4  the tree builder took sg13g2_buf_16 for 1,676 of    section 5.4
+in place of sg13g2_buf_16              1,677 buffers, 34 of 66 mW at full load
+latency-balancing chains of            a chain drew 2.77 mW at every load in the trunk     section 5.4
+sg13g2_buf_2
+late and early branch steps            keep the register skew within budget with the       sections 5.4 and 6.2
+                                       smaller cells; early delays lie behind the gates
+SRAM clock chains of sg13g2_buf_8      keep the SRAM clock lead, 1.185 to 0.848 mW in the  sections 5.4 and 6.2
+behind a first sg13g2_buf_16           trunk
+SRAM lead aimed at 0.535 ns routed     the new chains' routed lead, derived from the       section 6.2
+                                       setup and hold budgets
+ECO hold margin 0.10 ns                sign-off picks the port reference register at its   section 5.5
+                                       own register mean, 0.055 ns apart from the ECO's
+ECO locks routed cells before hold     hold repair moved 41 routed cells in a run that     section 5.5
+repair                                 the frozen check failed
+own power check with ceilings          the targets of this release                         section 10
+=====================================  ==================================================  ==========================
+
+The candidates, the routed runs that failed and their fixes are recorded in
+runs/r018_clock_power.rst, and the review of the new structure in the
+design review (Clew-DMS design review, section 4).
+
+3. Sign-off verdict
 ===================
 
-Run r016 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
-da396a5, placed where the sign-off's lock check finds the locked limits,
-with ``build/`` a link to an empty folder, and no step by hand. It built every stage from synthesis to the GDS,
-ran the sign-off command on every check in both modes and at all three
-corners, then the views, their chip-level trial and the nine own checks,
-in 99.4 minutes. The command's last line was:
+Run r032 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
+fe86abe, placed where the sign-off's lock check finds the locked limits,
+with ``build/`` a link to an empty folder, and no step by hand. It built
+every stage from synthesis to the GDS, ran the sign-off command on every
+check in both modes and at all three corners, then the views, their
+chip-level trial and the nine own checks. The command's last line was:
 
 ::
 
     SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
 
-Setup is met by +0.366 ns at the slow corner and hold by +0.046 ns at the
-fast corner. The lock check compared the locked limits with the project's
-copy, and the record check held the main figures to runs/signoff.csv. All
-nine own checks passed, among them the clock tree (SRAM lead 0.459 to 0.497 ns at the
-slow corner, budget 0.40 to 0.60 ns), the power breakdown, which agrees
-with sign-off in every group, and setup with the metal fill drawn in as
-ground (+0.034 ns). The chip-level trial of the views passed. The checkout
-was unchanged after the run (``git status`` empty). The commits after
-da396a5 that belong to this release change only README.md,
-doc/release.rst, doc/integration.rst, doc/verification.rst and records
-under runs/ other than runs/signoff.csv,
-which no stage or check reads.
+The lock check compared the locked limits with the project's copy, and the
+record check held the main figures to runs/signoff.csv, which run r030
+wrote. The checkout was unchanged after the run (``git status`` empty).
+The commits after fe86abe that belong to this release change only
+README.md, documents under doc/ other than the pin order, records under
+runs/ other than runs/signoff.csv, and scripts/power_tables.py, which
+generates a record and which no stage or check reads.
 
-Run r017 is ``signoff run signoff/clew_dms.toml --release -j 4`` on the
-layout of r016, in the same clone, with an output folder of its own. The
+Run r033 is ``signoff run signoff/clew_dms.toml --release -j 4`` on the
+layout of r032, in the same clone, with an output folder of its own. The
 release bars allow nothing open. Its last line was:
 
 ::
@@ -78,38 +106,82 @@ release bars allow nothing open. Its last line was:
     SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
 
 As the command prints, a release of over 10,000 cells leaves out the kit's
-extra DRC rules; r016 ran them, and they passed.
+extra DRC rules; r032 ran them, and they passed.
 
-3. Density
+The main figures of release 1.5 are listed below beside those of release
+1.4.
+
+=================================  ===================  ==================  ==================
+figure                             limit                release 1.4 (r016)  release 1.5 (r032)
+=================================  ===================  ==================  ==================
+setup, slow corner                 met                  +0.366 ns           +0.490 ns
+setup, slow, fill as ground (own)  not below +0.034 ns  +0.034 ns           +0.222 ns
+hold, fast corner                  met                  +0.046 ns           +0.034 ns
+register skew, slow (own)          0.78 ns              0.733 ns            0.683 ns
+register skew, typ (own)           0.51 ns              0.467 ns            0.407 ns
+register skew, fast (own)          0.39 ns              0.338 ns            0.269 ns
+SRAM lead, slow (own)              0.40 to 0.60 ns      0.459 to 0.497 ns   0.525 to 0.569 ns
+latest sink, slow (own)            5.00 ns              3.367 ns            3.517 ns
+clock-pin slew, typ                150 ps               80.6 ps             94.4 ps
+port-register skew                 0.5 ns               0.319 ns            0.379 ns
+memory-test read (own)             met                  +0.154 ns           +0.195 ns
+IR drop, worst rail                3%                   0.16%               0.13%
+placed cells                       about 31,000         38,977              38,832
+standard-cell area                                      717,550 um2         669,283 um2
+=================================  ===================  ==================  ==================
+
+Hold at the fast corner fell from +0.046 to +0.034 ns and stays met. The ECO
+reached +0.073 ns of its 0.10 ns margin on its own extraction.
+
+4. Power
+========
+
+The standard-cell power at the typical corner, from the sign-off power check
+on the final netlist with the testbench's three runs, is listed below
+against the targets of this release (Clew-DMS demosaic engine, section 10).
+
+==============  ===============  ==================  ==================
+load            target           release 1.4 (r016)  release 1.5 (r032)
+==============  ===============  ==================  ==================
+full            at most 62.0 mW  66.365 mW           47.998 mW
+idle            at most 5.5 mW   8.660 mW, 13.0%     4.825 mW, 10.1%
+1080p30, paced  at most 25.0 mW  29.306 mW, 44.2%    20.457 mW, 42.6%
+==============  ===============  ==================  ==================
+
+The clock tree fell from 40.954 to 22.720 mW at full load and its trunk
+from 7.324 to 3.495 mW. The power report (Clew-DMS power) gives the
+breakdown of both releases by group, clock-tree level, trunk part and unit.
+
+5. Density
 ==========
 
 ``make density`` runs the drc check of signoff/clew_dms_density.toml, which
 is the block's configuration with the kit's density rules added, on the
-final GDS. On the layout of r016, after its sign-off, it ran the kit's deck
-with the density rules and ended ``SIGNOFF PARTIAL clew_dms_density (not
-signed off): 0 passed; open: drc`` with exit status 0: every density rule
-passed but TM2.c, the global TopMetal2 density, which is the density
-configuration's one pending row (runs/r016_release.rst). The global densities inside the
-outline are listed below, from the deck's own report.
+final GDS. On the layout of r032, beside r033, it ended ``SIGNOFF PARTIAL
+clew_dms_density (not signed off): 0 passed; open: drc`` with exit status 0:
+every density rule passed but TM2.c, the global TopMetal2 density, which is
+the density configuration's one pending row (runs/r032_release.rst). The
+global densities inside the outline are listed below, from the deck's own
+report.
 
-==========  ========  ================
-layer       density   kit's range
-==========  ========  ================
-Activ       38.04%    35% to 55%
-GatPoly     21.49%    at least 15%
-Metal1      42.29%    35% to 60%
-Metal2      38.73%    35% to 60%
-Metal3      41.67%    35% to 60%
-Metal4      50.25%    35% to 60%
-Metal5      42.29%    35% to 60%
-TopMetal1   42.03%    25% to 70%
-TopMetal2   0.00%     25% to 70%, left to the chip
-==========  ========  ================
+==========  ===========  ===========  ================
+layer       release 1.4  release 1.5  kit's range
+==========  ===========  ===========  ================
+Activ       38.04%       37.64%       35% to 55%
+GatPoly     21.49%       21.62%       at least 15%
+Metal1      42.29%       42.30%       35% to 60%
+Metal2      38.73%       38.94%       35% to 60%
+Metal3      41.67%       41.92%       35% to 60%
+Metal4      50.25%       50.25%       35% to 60%
+Metal5      42.29%       42.29%       35% to 60%
+TopMetal1   42.03%       42.03%       25% to 70%
+TopMetal2   0.00%        0.00%        25% to 70%, left to the chip
+==========  ===========  ===========  ================
 
 The chip's TopMetal2 grid and fill over the block must meet TM2.c and TM2.d
 at the chip's level (Clew-DMS integration, section 1.3).
 
-4. Weaknesses
+6. Weaknesses
 =============
 
 No check of the sign-off is open. The items below are not covered in full
@@ -118,29 +190,50 @@ by any check, and each stays listed with its figure and cause.
 ==============================  ===========================  ==================================================
 item                            figure                       cause
 ==============================  ===========================  ==================================================
-memory-test read                +0.154 ns at the slow        the SRAM's timing view has no read arc from
-                                corner (own check, r016)     ``A_BIST_CLK``, so sign-off does not time it; the
+memory-test read                +0.195 ns at the slow        the SRAM's timing view has no read arc from
+                                corner (own check, r032)     ``A_BIST_CLK``, so sign-off does not time it; the
                                                              own check takes the memory-test access time to
                                                              be the functional one
-metal fill in the timing        +0.034 ns setup at the slow  sign-off's parasitics leave the fill out; the own
-                                corner (own check, r016)     check draws it in as ground, an upper bound of
+metal fill in the timing        +0.222 ns setup at the slow  sign-off's parasitics leave the fill out; the own
+                                corner (own check, r032)     check draws it in as ground, an upper bound of
                                                              its effect, since no extraction of floating fill
                                                              was available
-fill margin                     +0.034 ns against the ECO's  the cells that the ECO would size next do not fit
-                                aim of 0.05 ns               at their origins; ten rounds in place of five gave
-                                                             +0.036 ns (run r015)
 mutant proofs                   mutants 28 and 108 proved    with ``test_mode`` free a stage-gate latch of the
                                 with ``test_mode`` at 0      two copies can differ for half a cycle, which their
                                 only                         implications do not allow (mutant 99 is proved
                                                              with it free)
 chip-level trial                func only, no GDS merged,    the trial checks the views' pins, supply straps
                                 no top DRC or IR drop        and port timing, not the merged chip
-Liberty hold arc on ``rst_n``   1.33 ns at the fast corner   the model writer keeps no timing exception, so the
+Liberty hold arc on ``rst_n``   at the fast corner           the model writer keeps no timing exception, so the
                                                              views carry a hold arc that the block's
                                                              constraints cut (Clew-DMS integration, section 4.3)
+tree after routing              register skew read 0.1 to    the tree stage estimates wires from placement; the
+                                0.22 ns low at the tree      branch window was narrowed for it, but the flow
+                                stage, slow corner (r024)    does not predict the spread after routing
 ==============================  ===========================  ==================================================
+
+The fill margin of release 1.4 (+0.034 ns against the ECO's aim of 0.05 ns)
+is no longer a weakness: release 1.5 keeps +0.222 ns with the fill drawn
+in.
 
 The mutant counts of the sign-off command differ between runs of the same
 RTL, because its own equivalence proofs run under a limit of processor time
-and some end close to it (Clew-DMS verification, section 3). In r016 they
-were 30 of 30 general and 19 of 20 control mutants caught, and in r017 29 of 30 and 19 of 20; mutants 28, 99 and 108 are proved equivalent by the project's own proofs.
+and some end close to it (Clew-DMS verification, section 3). In r032 and in
+r033 they were 30 of 30 general and 19 of 20 control mutants caught, with
+mutant 108 the one survivor; mutants 28, 99 and 108 are proved equivalent by
+the project's own proofs.
+
+7. Release 1.4
+==============
+
+Release 1.4 is the hard macro built from the same RTL by the flow of commit
+da396a5, run r016, with its records at commit 8e80d56. Its sign-off ended
+``SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels`` on the
+whole run r016 and with ``--release`` (run r017), and ``make density`` left
+TM2.c alone open. Its layout is the one of release 1.3 (runs r013 and
+r014). It took the kit's density rules out of the block's sign-off and into
+``make density``, since they judge a chip's layers after the chip's fill
+and TopMetal2 belongs to the chip (Clew-DMS demosaic engine, section 7.5).
+Its clock tree drew 40.954 of its 66.365 mW of standard-cell power at full
+load, and it misses the power targets of release 1.5. runs/r016_release.rst
+records its runs, and the commit da396a5 holds its release notes.

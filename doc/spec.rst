@@ -881,7 +881,7 @@ fast    0.338          0.249 to 0.264  1.116 to 1.516  1.380
 
 The tree of sg13g2_buf_8 and sg13g2_buf_4 (section 5.4), aimed at a routed
 lead of 0.535 ns, is within budget at every corner on the routed layout of
-run r030, as listed below in ns.
+release 1.5 (runs r030 and r032, which are equal), as listed below in ns.
 
 ======  =============  ==============  ==============  =============
 corner  register skew  SRAM lead       sinks           register mean
@@ -1126,18 +1126,18 @@ with its extracted parasitics and the activity of the testbench's three
 runs: the sustained workload for full load, the idle run with the clock
 running and no pixels, and the paced run at 1080p30. The SRAMs are left out.
 The ratios come from the requirements, and the three ceilings are the
-targets of the release after 1.4, set below the figures of that release
-(run r016) to recover the power of the clock tree.
+targets of release 1.5, set below the figures of release 1.4 (run r016) to
+recover the power of the clock tree.
 
-=========================  =================  ====================
-figure                     target             release 1.4 (r016)
-=========================  =================  ====================
-full load                  at most 62.0 mW    66.36 mW
-idle                       at most 5.5 mW     8.66 mW
-1080p30, paced             at most 25.0 mW    29.31 mW
-idle of full load          at most 15%        13.0%
-1080p30 of full load       at most 45%        44.2%
-=========================  =================  ====================
+=========================  =================  ====================  ====================
+figure                     target             release 1.4 (r016)    release 1.5 (r032)
+=========================  =================  ====================  ====================
+full load                  at most 62.0 mW    66.36 mW              48.00 mW
+idle                       at most 5.5 mW     8.66 mW               4.83 mW
+1080p30, paced             at most 25.0 mW    29.31 mW              20.46 mW
+idle of full load          at most 15%        13.0%                 10.1%
+1080p30 of full load       at most 45%        44.2%                 42.6%
+=========================  =================  ====================  ====================
 
 The project's power check holds each run to its ceiling and the two ratios
 to their limits, and it fails on the figures of release 1.4. The Clew-DMS

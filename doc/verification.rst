@@ -83,23 +83,24 @@ mutant      change                                              runs in which it
 ==========  ==================================================  ===================================
 28          ``u_pipeline_control.back_enable`` is never reset   r013, r017, r024 and the
             (general draw)                                      ``--release`` run on r030 (proved
-                                                                equivalent in r012, r014, r016
-                                                                and r030)
+                                                                equivalent in r012, r014, r016,
+                                                                r030, r032 and r033)
 99          the case match of ``MODE_FLUSH: available = 1'b1``  a rebuild of release 1.3 from an
             in ``pipeline_control`` stuck at 0 (control draw)   empty folder at commit bac124d
                                                                 (proved equivalent in r012, r013,
-                                                                r014 and r016)
-108         ``u_plane_buffer.tag_0`` is never reset (control    every run from r012 to r030 that
+                                                                r014, r016, r030, r032 and r033)
+108         ``u_plane_buffer.tag_0`` is never reset (control    every run from r012 to r033 that
             draw)                                               ran the mutants check
 ==========  ==================================================  ===================================
 
-In the release run r016 30 of the 30 general mutants are caught (at least
-85% must be), with 4 more proved equivalent by the command, and 19 of the 20
-control-logic mutants (at least 70%), with 2 more proved equivalent; the
-one survivor is mutant 108. The run with ``--release`` on the same layout
-(r017) caught 29 of 30 general mutants, with 3 proved equivalent, since
-its proof of mutant 28 was stopped at the limit, and 19 of 20 in control
-logic. Each of the three mutants above passes every run of the bench
+In the run r032 of release 1.5, 30 of the 30 general mutants are caught
+(at least 85% must be), with 4 more proved equivalent by the command, and
+19 of the 20 control-logic mutants (at least 70%), with 2 more proved
+equivalent; the one survivor is mutant 108. The run with ``--release`` on
+the same layout (r033) gave the same counts. In release 1.4 the run r016
+gave them too, and its run with ``--release`` (r017) caught 29 of 30
+general mutants, with 3 proved equivalent, since its proof of mutant 28 was
+stopped at the limit. Each of the three mutants above passes every run of the bench
 and is proved equivalent to the design by the project's own proof in
 section 3.1, which is complete and was not cut by a time limit. The proofs
 are repeated by ``make mutant-proofs`` from the files in tests/proofs/

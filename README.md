@@ -5,99 +5,75 @@ flat macro on IHP SG13G2. Raw Bayer pixels enter two per clock on a
 valid/ready stream, and two RGB pixels per clock leave on a matching stream,
 at 120 MHz on one clock. The block holds eight RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs (four raw line buffers, two green-plane and two color-difference line
-buffers) and 38,977 standard cells as routed (run r016), at one refinement
+buffers) and 38,832 standard cells as routed (run r032), at one refinement
 pass.
 
-![Routed layout of release 1.4, runs r014 and r016](runs/r014_final.png)
+![Routed layout of release 1.5, runs r030 and r032](runs/r030_final.png)
 
-Release 1.4 is **signed off**, and it is built from commit da396a5 (its
-records end at commit 8e80d56). The main line after it carries the clock
-tree of the next release, which cuts the standard-cell power and is **not
-signed off yet** (section Next release below). One `make signoff
-NUM_THREADS=8` in a fresh clone of commit da396a5, with its build folder begun empty, built every
-result and ended with the sign-off command's verdict `SIGNOFF PASS
-clew_dms: 32 passed; not applicable: rebuilt, levels` (run r016); the
-hand-off views, their chip-level trial and all nine own checks passed after
-it, and the checkout was left unchanged. `signoff run
-signoff/clew_dms.toml --release` on the same layout ended `SIGNOFF PASS
-clew_dms: 32 passed; not applicable: rebuilt, levels` (run r017). The
-checks include setup and hold in both modes at all three corners, clock-pin
-slew, slew, capacitance and fanout, DRC on the kit's main and extra rules,
-LVS, antenna, the ECO's frozen check, the lock and record checks, power and
-IR drop. The layout is the one of run r014 (strmcmp finds no difference).
-The kit's density rules judge a chip's layers after the chip's fill, so
-the block's sign-off leaves them to the chip: `make density` runs them on
-the final GDS, and on the release layout every density rule passed but the
-global TopMetal2 density (TM2.c, 0% against 25%), since TopMetal2 belongs to
-the chip (integration notes, section 1.3). The figures below come from the
-frozen RTL of commit 728f18d and the runs named beside them; runs/runs.rst
-lists every run, and the release notes (doc/release.rst) list what is
-delivered.
+Release 1.5 is **signed off**, and it is built from commit fe86abe. One
+`make signoff NUM_THREADS=8` in a fresh clone of that commit, with its build
+folder begun empty, built every result and ended with the sign-off
+command's verdict `SIGNOFF PASS clew_dms: 32 passed; not applicable:
+rebuilt, levels` (run r032); the hand-off views, their chip-level trial and
+all nine own checks passed after it, and the checkout was left unchanged.
+`signoff run signoff/clew_dms.toml --release` on the same layout ended
+`SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels` (run
+r033). The checks include setup and hold in both modes at all three
+corners, clock-pin slew, slew, capacitance and fanout, DRC on the kit's
+main and extra rules, LVS, antenna, the ECO's frozen check, the lock and
+record checks, power and IR drop. The layout is the one of run r030, which
+was built in steps (the final DEF and netlist are equal byte for byte, and
+strmcmp finds no difference between the GDS files). The kit's density rules
+judge a chip's layers after the chip's fill, so the block's sign-off leaves
+them to the chip: `make density` runs them on the final GDS, and on the
+release layout every density rule passed but the global TopMetal2 density
+(TM2.c, 0% against 25%), since TopMetal2 belongs to the chip (integration
+notes, section 1.3).
 
-| target | specification | measured | run |
+Release 1.5 keeps the RTL, floorplan, pins and power grid of release 1.4
+and replaces its clock tree. The tree is built of sg13g2_buf_8 and
+sg13g2_buf_4 in place of sg13g2_buf_16, with latency-balancing chains of
+sg13g2_buf_2, delays ahead of early branches, shortened chains above late
+registers, and SRAM clock chains of sg13g2_buf_8 (Clew-DMS demosaic engine,
+section 5.4). Release 1.4 (commit da396a5, records at commit 8e80d56) stays
+buildable from its commit. The figures below come from the frozen RTL of
+commit 728f18d and the runs named beside them; runs/runs.rst lists every
+run, and the release notes (doc/release.rst) list what is delivered and
+what changed.
+
+| target | specification | release 1.4 (r016) | release 1.5 (r032) |
 |---|---|---|---|
-| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.366 ns worst setup slack; +0.034 ns with the metal fill drawn in as ground | r016 sign-off; own check `fill-timing` |
-| hold | met at every corner | +0.046 ns at the fast corner, after the ECO added 45 hold buffers | r016 sign-off |
-| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | r016 bench, workload run |
-| latency | four line times plus 32 clocks | every judged frame within it | r016 bench logs (`scripts/latency.tcl`) |
-| cells | about 31,000 placed | 34,236 at placement, 38,977 routed, REFINE_PASSES = 1 | r016 |
-| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 57.4% utilization routed | r016 |
-| idle power | at most 15% of full load | 13.0% (8.66 of 66.37 mW of standard cells) | r016 power runs |
-| 1080p30 power | at most 45% of full load | 44.2% (29.31 of 66.37 mW) | r016 power runs |
-| gated flops | at least 90% | 95.2% of 5,123 flops | r016 (`scripts/utilization.tcl`) |
-| clock tree | budget of the specification, section 6.2 | register skew 0.733 ns (budget 0.78), sinks 2.56 to 3.37 ns, SRAM lead 0.459 to 0.497 ns (budget 0.40 to 0.60) at the slow corner; within budget at typical and fast | r016 (`scripts/clock_tree.tcl`) |
-| clock-pin slew | at most 150 ps at the typical corner | 80.6 ps at worst, 0 of 5,123 pins over | r016 sign-off |
-| slew and capacitance | kit and SDC limits | no pin over; worst SRAM read-data load 42.2 fF of 64 at the slow corner | r016 sign-off |
-| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321, a pattern shifts through every chain | r016 (`scripts/scan_shift.tcl`) |
-| reset | no control output unknown after reset | none, with random SRAM contents and frames of one to three lines | r016 (`scripts/reset_x.tcl`) |
-| static IR drop | 3% per rail | 0.16% (2.0 mV on VSS) | r016 sign-off |
-| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules; every density rule clean but TopMetal2, which is the chip's (TM2.c, 0%) | r016 sign-off; r016 `make density` |
-
-## Next release
-
-The next release keeps the RTL and cuts the standard-cell power to at most
-62.0 mW at full load, 5.5 mW at idle and 25.0 mW at 1080p30 (Clew-DMS
-demosaic engine, section 10), which release 1.4 misses (66.36, 8.66 and
-29.31 mW; the own power check fails on them). Its clock tree is built of
-sg13g2_buf_8 and sg13g2_buf_4 in place of sg13g2_buf_16, with
-latency-balancing chains of sg13g2_buf_2, delays ahead of early branches,
-shortened chains above late registers, and SRAM clock chains of
-sg13g2_buf_8 (Clew-DMS demosaic engine, section 5.4). The power document
-gives the breakdown of release 1.4 made by today's script, and
-runs/r018_clock_power.rst the candidates.
-
-| figure | target | release 1.4 (r016) | run r030 |
-|---|---|---|---|
+| core clock | 8.333 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.366 ns worst setup slack | +0.490 ns |
+| setup with the metal fill drawn in as ground (own check `fill-timing`) | not below release 1.4 | +0.034 ns | +0.222 ns |
+| hold | met at every corner | +0.046 ns at the fast corner | +0.034 ns, after the ECO added 35 hold buffers |
+| throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | 2.0000 (bench, workload run) |
+| latency | four line times plus 32 clocks | every judged frame within it | every judged frame within it (`scripts/latency.tcl`) |
 | full-load power, standard cells | at most 62.0 mW | 66.365 mW | 47.998 mW |
-| idle power | at most 5.5 mW and 15% | 8.660 mW, 13.0% | 4.825 mW, 10.1% |
-| 1080p30 power | at most 25.0 mW and 45% | 29.306 mW, 44.2% | 20.457 mW, 42.6% |
+| idle power | at most 5.5 mW and 15% of full load | 8.660 mW, 13.0% | 4.825 mW, 10.1% |
+| 1080p30 power | at most 25.0 mW and 45% of full load | 29.306 mW, 44.2% | 20.457 mW, 42.6% |
 | clock tree, full load | | 40.954 mW | 22.720 mW |
-| setup, slow corner | met | +0.366 ns | +0.490 ns |
-| setup with the fill drawn in as ground (own) | not below +0.034 ns | +0.034 ns | +0.222 ns |
-| hold, fast corner | met | +0.046 ns | +0.034 ns |
+| cells | about 31,000 placed | 34,236 placed, 38,977 routed | 34,236 placed, 38,832 routed, REFINE_PASSES = 1 |
+| outline | 1.4:1, long side south, 52% starting utilization | 2,185.9 x 1,564.9 um die, 57.4% routed | the same die, 56.0% routed |
+| gated flops | at least 90% | 95.2% of 5,123 flops | 95.2% of 5,123 flops (`scripts/utilization.tcl`) |
 | register skew, slow / typ / fast (own) | 0.78 / 0.51 / 0.39 ns | 0.733 / 0.467 / 0.338 ns | 0.683 / 0.407 / 0.269 ns |
 | SRAM lead, slow / typ / fast (own) | 0.40-0.60 / 0.26-0.39 / 0.20-0.30 ns | 0.459-0.497 / 0.334-0.361 / 0.248-0.264 ns | 0.525-0.569 / 0.337-0.364 / 0.225-0.232 ns |
 | latest sink, slow (own) | 5.00 ns | 3.367 ns | 3.517 ns |
-| clock-pin slew, typ | at most 150 ps | 80.6 ps | 94.4 ps |
-| port-register skew (sign-off) | 0.5 ns | 0.319 ns | 0.379 ns |
+| clock-pin slew | at most 150 ps at the typical corner | 80.6 ps | 94.4 ps, 0 of 5,123 pins over |
+| port-register skew | 0.5 ns | 0.319 ns | 0.379 ns |
+| slew and capacitance | kit and SDC limits | no pin over | no pin over |
+| scan | 16 chains of at most 400 flops | 16 chains of 320 to 321 | 16 chains of 320 to 321, a pattern shifts through every chain (`scripts/scan_shift.tcl`) |
+| reset | no control output unknown after reset | none | none, with random SRAM contents and frames of one to three lines (`scripts/reset_x.tcl`) |
 | memory-test read (own) | met | +0.154 ns | +0.195 ns |
-| IR drop, worst rail | 3% | 0.16% | 0.13% |
-| standard-cell area | | 717,550 um2 | 669,283 um2 |
+| static IR drop | 3% per rail | 0.16% | 0.13% (1.5 mV on VSS) |
+| DRC and LVS | clean, no waiver | clean; density clean but TM2.c | LVS clean; DRC clean on the main and extra rules; every density rule clean but TopMetal2, which is the chip's (TM2.c, 0%) |
 
-Run r030 ended `SIGNOFF PASS clew_dms: 31 passed; not applicable: rebuilt,
-levels, record` (its `--record` run wrote runs/signoff.csv), and its views,
-chip-level trial and all nine own checks passed. `--release` on it ended
-`SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels`, and
-`make density` left TM2.c alone open, as in release 1.4. Its layout was built in
-steps, from r016's scan database through r029's tree and routing to the
-ECO of commit 2a0ac7f rerun, so it is **not a release**. The next release is
-one `make signoff NUM_THREADS=8` from an empty folder at this commit, whose
-layout must equal r030's, then `--release` and `make density` on it. The
-first routed layout of the new tree, r024, failed sign-off on the
-port-register skew (0.585 ns) and on the ECO's frozen check, and its
-clock-tree check on the slow corner's skew (0.812 ns); runs/r018_clock_power.rst
-gives the candidates, the routed runs and the fixes, and runs/r030_power.rst
-the breakdown against release 1.4.
+The figures of release 1.5 are those of sign-off and of the own checks in
+run r032, `make density` beside run r033, and the power runs of `make
+own-checks` in r032; the own checks are marked. runs/r032_release.rst
+records the release runs, runs/r018_clock_power.rst the candidate trees,
+the routed runs that failed and their fixes, and runs/r032_power.rst the
+power breakdown of both releases, from which the power report (Clew-DMS
+power) is written.
 
 The RTL is frozen at commit 728f18d (Clew-DMS demosaic engine, section 9).
 The frozen figures are a standard-cell area of 535,974 um2 synthesized with
@@ -136,6 +112,11 @@ The flow runs by stage, each saving a database under `build/clew_dms/`:
     make power-estimate   # the same tables on a tree or global-route database, on placement estimates
     make density          # the kit's density rules on the final GDS, outside the sign-off's verdict
     make mutant-proofs    # equivalence proofs of mutants 28, 99 and 108 and their controls (about 20 minutes at -j 5)
+
+The power tables of runs/ are generated from the own checks' folders of one
+or more runs, for example:
+
+    python3 scripts/power_tables.py --out runs/r032_power.rst r016=OWN_CHECKS_OF_R016 r032=build/own_checks
 
 `NUM_THREADS` sets the thread count (default 4; detailed routing and the
 ECO use eight). `build/` may be a link to a cache folder, and every result is
@@ -183,48 +164,53 @@ connection, clock, budgets, reset, memory test, scan and power for the chip.
 Closed: the specification and its clock-tree budget; the RTL of every unit
 at full size; the testbench, with all twelve runs passing bit-exactly, full
 line coverage, 30 of 30 general and 19 of 20 control mutants caught in the
-release run r016, and every planted fault caught; setup and hold in both
+release run r032, and every planted fault caught; setup and hold in both
 modes at every corner; clock-pin slew, slew, capacitance and fanout at every
 corner; the clock tree within the specification's budget at every corner;
-the flow's own timing agreeing with sign-off's (the ECO's extraction read
-+0.366 ns setup and +0.046 ns hold where sign-off read +0.3660 and +0.0459);
-the reset tree; the ECO stage, which repairs setup with the metal fill
-drawn into the slow corner's parasitics as ground (+0.034 ns so); DRC on the
-main and extra rules, LVS, antenna, IR drop and power; the density rules of
-the block's own layers (`make density`); the power breakdown, which agrees
-with sign-off in every group at all three loads; the hand-off views, their
-chip-level trial and the integration notes. Record runs/r016_release.rst
-gives the release runs, and runs/r014_closure.rst the fill, the breakdown
-and the trial.
+the power targets of release 1.5 at all three loads; the reset tree; the
+ECO stage, which repairs setup with the metal fill drawn into the slow
+corner's parasitics as ground (+0.222 ns so) and hold with a margin of
+0.10 ns; DRC on the main and extra rules, LVS, antenna, IR drop and power;
+the density rules of the block's own layers (`make density`); the power
+breakdown, which agrees with sign-off in every group at all three loads;
+the hand-off views, their chip-level trial and the integration notes.
+Record runs/r032_release.rst gives the release runs, runs/r018_clock_power.rst
+the clock tree's candidates and fixes, and runs/r014_closure.rst the fill,
+the breakdown and the trial.
+
+The flow's own timing reads a port path from its own reference register,
+which is picked at the register mean of its own extraction: on the layout
+of release 1.5 the ECO read +0.311 ns of setup and +0.073 ns of hold where
+sign-off read +0.490 and +0.034 ns, since the two timers count the input
+delay of `out_ready` from clocks 0.18 ns apart (runs/r018_clock_power.rst).
+The ECO's hold margin was raised to 0.10 ns for that difference
+(Clew-DMS demosaic engine, section 5.5).
 
 The mutant counts of the sign-off command can differ between runs of the
 same RTL: before it runs the bench on a mutant, the command tries to prove
 it equivalent under a limit of 15 seconds of processor time, and some of
-these proofs end close to the limit. On the same layout r016 caught 30 of
-30 general and 19 of 20 control mutants, and the release run r017 29 of 30
-and 19 of 20, since its proof of mutant 28 was stopped at the limit.
-Mutants 28, 99 and 108 have stood as survivors in some runs; each passes every bench run, and each is proved
-equivalent to the design by `make mutant-proofs` (Clew-DMS verification,
-section 3).
+these proofs end close to the limit. On the layout of release 1.5, r032
+and the release run r033 each caught 30 of 30 general and 19 of 20 control
+mutants, with mutant 108 the one survivor; on the same layout the release
+run of r030 had caught 29 of 30, since its proof of mutant 28 was stopped at
+the limit. Mutants 28, 99 and 108 have stood as survivors in some runs; each passes every bench run, and each is proved equivalent to the
+design by `make mutant-proofs` (Clew-DMS verification, section 3).
 
-Open: nothing in the sign-off of release 1.4. For the next release, the one
-`make signoff` from an empty folder at the main line's last commit, and the
-`--release` and density runs after it, are still to run; until then the main
-line's layout is signed off only as run r030, built in steps. The global
-TopMetal2 density (TM2.c) is left to the chip, whose TopMetal2 grid and fill over the block must reach the
-kit's 25% (integration notes, section 1.3); `make density` lists it as the
-one pending row of the density configuration.
+Open: nothing in the sign-off of release 1.5. The global TopMetal2 density
+(TM2.c) is left to the chip, whose TopMetal2 grid and fill over the block
+must reach the kit's 25% (integration notes, section 1.3); `make density`
+lists it as the one pending row of the density configuration.
 
 Weaknesses that no check covers in full: the memory-test read is timed only
 by an own script that takes the memory-test access time to be the
-functional one (+0.154 ns on r016); the metal fill is drawn into the
+functional one (+0.195 ns on r032); the metal fill is drawn into the
 parasitics as ground, an upper bound of its effect, since no extraction of
 floating fill was available, and sign-off's own timing leaves it out; the
-setup margin with the fill (+0.034 ns) is below the ECO's aim of 0.05 ns,
-because the cells that it would size next do not fit at their origins
-(ten rounds instead of five gave +0.036 ns, run r015); the proofs of
-mutants 28 and 108 hold with `test_mode` at 0 only (that of mutant 99 with
-it free); the chip-level trial merges no GDS, runs no DRC or IR drop of its
-top and times mode `func` only, and the Liberty views carry a hold arc on
-`rst_n` (1.33 ns at the fast corner) that the block's constraints do not
-impose.
+proofs of mutants 28 and 108 hold with `test_mode` at 0 only (that of
+mutant 99 with it free); the chip-level trial merges no GDS, runs no DRC or
+IR drop of its top and times mode `func` only; the Liberty views carry a
+hold arc on `rst_n` (1.23 ns at the fast corner) that the block's
+constraints do not impose; and the tree stage, which estimates wires from
+placement, read the register skew 0.1 to 0.22 ns below the routed figure at
+the slow corner (run r024), so the spread after routing is not predicted by
+the flow.
