@@ -218,5 +218,30 @@ Not run
 
 The mutant proofs of ``make mutant-proofs`` were not run again for this
 release, since the RTL and the proof files are those of release 1.4
-(Clew-DMS verification, section 3.1), and ``make flow-timing`` was not run
-on r032.
+(Clew-DMS verification, section 3.1).
+
+Flow timing
+===========
+
+``make flow-timing NUM_THREADS=4`` on r032's final database, after r033,
+gave the flow's extracted slack listed below against sign-off's, in ns.
+
+=====  ======  ==========  ==========  =========  =========
+mode   corner  flow setup  sign-off    flow hold  sign-off
+                           setup                  hold
+=====  ======  ==========  ==========  =========  =========
+func   slow    +0.311      +0.490      +0.203     +0.103
+func   typ     +1.860      +1.975      +0.142     +0.071
+func   fast    +2.729      +2.801      +0.073     +0.034
+shift  slow    +16.781     +16.781     +0.230     +0.103
+shift  typ     +18.042     +18.042     +0.154     +0.071
+shift  fast    +18.743     +18.743     +0.094     +0.034
+=====  ======  ==========  ==========  =========  =========
+
+In mode ``shift`` the setup figures agree. Sign-off's worst setup path in
+``func`` and its worst hold path at the fast corner start at ports
+(``out_ready`` and ``in_pixel0[2]``), whose input delay each timer counts
+from its own reference register (runs/r018_clock_power.rst). The worst hold
+paths at the slow and typical corners were not compared path by path. The
+flow reads hold higher than sign-off at every corner, so its own hold figure
+does not stand in for sign-off's.
