@@ -974,6 +974,9 @@ logic placed in the pin bands                                   124    124
 total                                                           454    464
 ==============================================================  =====  =====
 
+Placement keeps each channel free of logic outside two pin bands, 35 um deep
+along the two SRAM pin rows, which hold the registers under the pins.
+
 A net that reaches both channels of a column, or a channel and the south
 band, is split at placement, so that a buffer in the spine drives each part
 and every net crosses one mouth at most once. The memory-test data and mask
@@ -1143,3 +1146,211 @@ The project's power check holds each run to its ceiling and the two ratios
 to their limits, and it fails on the figures of release 1.4. The Clew-DMS
 power document gives the breakdown of each load by group, clock-tree level
 and unit.
+
+11. Spare cells
+===============
+
+From release 1.6 the layout carries clusters of spare cells in its base
+layers, so that a logic fix after the base layers are made needs new metal
+and via masks only. Section 11.5 gives the flow stage that makes such a fix.
+
+11.1 Cluster contents
+---------------------
+
+The functions of a cluster are those most used in the synthesized netlist of
+the frozen RTL (run r032), which a fix of the same logic would need again.
+Each cluster holds two flops and two MUX2, so that a new register with an
+enable of its own fits one cluster, the strong buffer drives a repair wire
+across the spine or along a channel, the delay cell repairs the hold of a
+new register pair or SRAM input, and the antenna diode protects a long
+repair wire, since an ECO adds no cell. Each cluster holds the cells below,
+31 cells of 413.7 um2.
+
+========================  =====  ==========================================  ==============
+cell                      count  use in the synthesized netlist              area, um2
+========================  =====  ==========================================  ==============
+``sg13g2_nand2_1``        3      5,952 (7,607 with the 2X drive)             7.26 each
+``sg13g2_inv_1``          2      2,853                                       5.44 each
+``sg13g2_o21ai_1``        2      2,494                                       9.07 each
+``sg13g2_nor2_1``         2      2,312                                       7.26 each
+``sg13g2_a21oi_1``        2      1,775                                       9.07 each
+``sg13g2_nand3_1``        1      1,513                                       9.07
+``sg13g2_xnor2_1``        2      1,348                                       14.52 each
+``sg13g2_xor2_1``         1      464                                         14.52
+``sg13g2_a22oi_1``        1      324                                         10.89
+``sg13g2_mux2_1``         2      167, and the hold loop of a new enable      18.14 each
+``sg13g2_buf_8``          1      235, the repair buffer                      23.59
+``sg13g2_dlygate4sd3_1``  1      the hold cell of placement and the ECO      16.33
+``sg13g2_antennanp``      1      the antenna diode of routing                5.44
+``sg13g2_sdfrbpq_1``      2      5,123, every register                       63.50 each
+``sg13g2_tielo``          7      ties of the inputs                          7.26 each
+``sg13g2_tiehi``          1      tie of the flops' resets                    7.26
+========================  =====  ==========================================  ==============
+
+The kit's fanout limit of 8 holds for a tie cell too, so the 54 tied inputs
+of a cluster are spread over seven tie-low cells, each serving whole cells,
+and one tie-high cell holds both flop resets inactive. No tie cell serves
+another cluster, and a fix that cuts one tie connection leaves every other
+spare tied. A constant 1 for a fix comes from a spare inverter on a tie-low
+net.
+
+The clusters hold no clock gate. A new register with an enable of its own is
+made with a spare MUX2 as a hold loop on an existing leaf of the gated clock
+whose enable contains it, since a new gate would add a branch that the tree
+was never balanced for (section 5.4). The flop resets to 0 only, so a
+register that resets to 1 takes an inverter on each side.
+
+11.2 Placement
+--------------
+
+The clusters are placed at placement, ahead of the logic, as fixed instances
+on a grid of centres. Each cluster fills three adjoining rows, about 42 um
+long, with one free site between cells. The grid is densest where the data
+path runs. Its centres are given in die coordinates, whose core starts at
+x = 10.08 and y = 11.34 um.
+
+==============  ========  ==========================================  ============
+region          clusters  centres (um)                                worst reach
+==============  ========  ==========================================  ============
+south band      26        x = 360 to 2,120 every 220 at y = 80 and    179 um
+                          420, x = 470 to 2,010 every 220 at y = 250
+central column  18        x = 900, 1,093 and 1,286 at y = 590 to      186 um
+                          1,490 every 180
+channels        12        three in each of the four channels, at      190 um
+                          x = 140.8, 402.3 and 663.8 um (west) and
+                          1,521.8, 1,783.3 and 2,044.8 um (east),
+                          halfway between the channel's pin bands
+total           56        1,736 cells, 23,166 um2
+==============  ========  ==========================================  ============
+
+The worst reach of a region is the largest distance (x plus y) from any
+point where its logic can sit to the nearest cluster centre: the south band
+from x = 350 to 2,060 um, the central column from 10 um beside the SRAMs,
+and both pin bands of every channel over its whole length. The south band
+west of x = 350 um and east of x = 2,060 um holds no logic in the layouts of
+releases 1.5 and 1.6 and gets no cluster. A register placed there would fail
+the reach target below. The channel clusters stand in the middle of the
+channel, which the placement keeps free of logic (the keep-out between the
+pin bands of section 7.3), and the keep-out is opened around each of them.
+
+The targets of the spares, measured by the project's own check on the final
+layout of a release, are listed below. A cluster is complete while none of
+its cells is used, so the reach target holds for a release layout and is
+reported, not required, after an ECO.
+
+======================================================  ==================
+figure                                                  target
+======================================================  ==================
+reach, each register to the centre of a complete        at most 200 um
+cluster (x plus y)
+spare area of the placed standard-cell area             at least 1.5%
+spares in the final netlist                             every one
+======================================================  ==================
+
+11.3 Tie-off and protection
+---------------------------
+
+Every spare input is tied through a tie cell of its own cluster, never to a
+rail. Outputs are left open. The spare flops' clock, data, scan enable and
+scan input are tied low and their reset high, so they are on no scan chain
+and on no leaf of the clock tree, and draw leakage only.
+
+The spares are fixed and marked do-not-touch in the database, with their tie
+nets. Electrical and timing repair, the placement's port buffers, reset tree
+and fanout trees, the clock tree, the hold ECO and the scan stitching then
+neither move, resize, remove nor use them. The reset tree is built from the
+loads of the synchronized reset alone, which the spare resets are not, and
+the scan stage leaves the spare flops off the chains.
+
+11.4 Counting
+-------------
+
+The project's own checks count the spares apart from the design's cells. The
+gated-flop figure of section 5.1 counts the 112 spare flops as not gated, and
+the flow's setup check lists their tied clocks apart from unclocked
+registers. The final netlist holds every spare cell. Where sign-off's
+structure check reads an open spare output or a tied spare input as a fault,
+its allow list names the spare cells and gives the reason.
+
+11.5 Metal-only ECO
+-------------------
+
+A fix after the base layers is made by a scripted stage on the released
+layout, in metal and vias alone. Its input is a change of the RTL, kept as a
+patch that the stage applies to a copy, with a list of the netlist points
+that the change touches: registers whose next state changes, new registers
+with the register whose clock and reset they share, and changed outputs.
+
+1. The cone of each point is rebuilt from its stop points (registers,
+   primary inputs and macro outputs) by synthesis onto the cluster's cell
+   kinds alone. The cone is rebuilt whole, so a point whose cone reaches
+   deep logic must be listed nearer to the change.
+2. Each gate of the patch is mapped onto a free spare of its kind near the
+   pins that it connects. The stage fails when no free spare of a kind lies
+   within 400 um (x plus y) of those pins. A new register takes a spare flop,
+   whose clock joins the nearest leaf of its reference register's clock that
+   drives fewer than eight pins, and whose reset joins the nearest branch of
+   that register's reset with fewer than eight pins, so that no net exceeds
+   the kit's fanout limit.
+3. The D pin of each changed register and the input of each changed
+   output's port buffer are cut from their old nets and joined to the patch,
+   the spare pins in use are cut from their ties, and nothing else is
+   disconnected. The old drivers stay in place with their inputs driven. No
+   instance moves, is resized, added or removed. The changed nets are routed
+   again incrementally, with the router's own antenna repair by layer.
+4. The GDS is streamed again. Fill below Metal1 (Activ) depends on the cell
+   outlines alone and is unchanged, while the metal fill is redrawn around
+   the changed wires.
+5. The patched netlist is proved equivalent to the changed RTL, with
+   ``scan_en`` and ``test_mode`` held at 0. Every register of the RTL must
+   match one flop of the netlist, and only unused spare flops may stay
+   unmatched. Each register's next state, clock and reset, every output and
+   every SRAM input are compared. A proof that does not finish fails, and a
+   patch with one wrong connection must fail it.
+6. The ECO's GDS is compared with the base release for every layer below
+   Metal1, and any XOR area fails.
+7. The ECO has its own sign-off configuration with the same limits and a
+   frozen table against the release, which allows the rewired pins only. Its
+   layout checks, timing at every corner and the project's clock-tree check
+   are run on the patched layout.
+
+A new register stays off the scan chains, at the cost of its own scan
+coverage, since the spare flops keep their scan input and enable tied.
+Stitching it in would cut a chain net in metal and is not part of the stage.
+The layers of step 6 are those that the kit's layer table places below
+Metal1. Section 11.6 lists them.
+
+11.6 Base layers
+----------------
+
+The base-layer comparison of section 11.5 splits the kit's layers by number
+into two groups, read from the kit's layer properties and connectivity at
+every run and committed as a generated list. The metal group is Metal1 and
+every via and metal above it, 13 layer numbers. Every other layer of the
+kit is a base layer and is compared with all its datatypes, 112 layer
+numbers with 261 defined layer and datatype pairs. This is wider than the
+front-end layers alone, since it also holds the kit's markers and its upper
+layers that are not routed, none of which a metal-only change may alter. A
+layer number in neither group fails the comparison.
+
+The base layers that hold shapes in the release layout are listed below.
+
+===============  ======  ==============================================
+layer            number  content
+===============  ======  ==============================================
+Activ            1/0     cell diffusion
+Activ fill       1/22    fill, drawn from the cell outlines alone
+GatPoly          5/0     cell gates
+Cont             6/0     contacts
+pSD              14/0    p+ implant
+DigiBnd          16/0    digital boundary of the cells
+SRAM             25/0    SRAM marker of the macros
+NWell            31/0    n-well
+TEXT             63/0    labels, compared by string and position
+Recog            99/31   recognition marker of the macros
+prBoundary       189/4   cell boundaries
+===============  ======  ==============================================
+
+The XOR compares merged shapes, so a base shape that is duplicated or cut
+in another way with the same outline is not seen, and labels are compared
+by string, orientation and position only.

@@ -317,14 +317,18 @@ if {$routed} {
     puts "SKIPPED: signal wire layers, since nothing is routed yet"
 }
 
-# Scan: every register is the scan cell, chains within their limits
+# Scan: every register is the scan cell, chains within their limits. The
+# spare flops stay off the chains.
 set registers {}
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set name [$master getName]
     if {[regexp {^sg13g2_(s?df|dl)} $name]} {
-        if {$name ne $scan_cell} {
+        if {[string match spare_* [$inst getName]]} {
+            dict set spare_flops [$inst getName] 1
+        } elseif {$name ne $scan_cell} {
             fail "register [$inst getName] is $name, not $scan_cell"
         } else {
             lappend registers $inst
@@ -337,6 +341,8 @@ if {[llength $registers] > $capacity} {
 } else {
     pass "[llength $registers] registers are $scan_cell, within $scan_chains chains of $scan_chain_length"
 }
+puts "spares: [dict size $spare_flops] spare flops, not counted as registers"
+
 
 # A register whose scan input is its own output, through buffers at most, is
 # not on a chain yet.
@@ -384,7 +390,9 @@ if {$stitched == 0} {
                 set master [[$inst getMaster] getName]
                 if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL"} {
                     set pin [[$iterm getMTerm] getName]
-                    if {$master eq $scan_cell && $pin eq "SCD" && ![dict exists $visited [$inst getName]]} {
+                    if {$pin eq "SCD" && [dict exists $spare_flops [$inst getName]]} {
+                        fail "scan chain $chain reaches spare flop [$inst getName]"
+                    } elseif {$master eq $scan_cell && $pin eq "SCD" && ![dict exists $visited [$inst getName]]} {
                         dict set visited [$inst getName] 1
                         incr length
                         set next [[$inst findITerm Q] getNet]

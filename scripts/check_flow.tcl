@@ -72,6 +72,7 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
 set report [string trim [utl::teeStringEnd]]
 set faults {}
 set section ""
+set tied_spares 0
 foreach line [split $report "\n"] {
     if {[regexp {^Warning: (.*)$} $line -> section]} {
         continue
@@ -79,8 +80,20 @@ foreach line [split $report "\n"] {
     set name [string trim $line]
     if {$name eq ""} continue
     if {[string match "*missing set_input_delay*" $section] && $name in $asynchronous_inputs} continue
+
+    # A spare flop has its clock tied low by a tie cell of its own cluster
+    if {[string match "*unclocked register*" $section] && [regexp {^(spare_c\d+)_[^/]+/CLK$} $name -> cluster]} {
+        set net [[$block findITerm $name] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver ne "NULL" && [string match ${cluster}_tielo* [[$driver getInst] getName]]} {
+            incr tied_spares
+            continue
+        }
+    }
     lappend faults "$section $name"
 }
+puts "spares: $tied_spares spare flops with the clock tied low, not counted as faults"
+
 if {[llength $faults]} {
     foreach fault [lrange $faults 0 20] {
         puts "      $fault"
