@@ -27,13 +27,12 @@ CONSTRAINTS      := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_ready.v
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl \
                     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(CONSTRAINTS)
-PLACE_INPUTS     := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/spares.tcl \
-                    $(FLOW_DIR)/place.tcl $(CONSTRAINTS)
+PLACE_INPUTS     := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/place.tcl $(CONSTRAINTS)
 SCAN_INPUTS      := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(CONSTRAINTS)
 CTS_INPUTS       := $(BUILD_DIR)/3_scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/global_route.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(CONSTRAINTS)
-ECO_INPUTS       := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
+ECO_INPUTS       := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/eco.tcl \
                     $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/fill_boxes.py $(CONSTRAINTS)
 FINAL_INPUTS     := $(BUILD_DIR)/5_3_eco.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINTS)
 GDS_INPUTS       := $(BUILD_DIR)/final.def $(FLOW_DIR)/stream_gds.py
@@ -201,7 +200,8 @@ SCAN_CHAINS   ?= $(BUILD_DIR)/reports/scan_chains.txt
 LATENCY_LOGS  ?= $(SIGNOFF_RUN)/bench
 POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 RESET_SEED    ?= 1
-OWN_CHECKS    := scan-shift reset-x clock-tree utilization latency power power-breakdown bist-read fill-timing
+ECO_USED      ?= 0
+OWN_CHECKS    := scan-shift reset-x clock-tree utilization spares latency power power-breakdown bist-read fill-timing
 
 .PHONY: own-checks own-check-faults own-bench-run power-runs power-load power-idle power-paced \
         $(addprefix own-check-,$(OWN_CHECKS))
@@ -259,6 +259,10 @@ own-check-fill-timing:
 own-check-utilization:
 	FINAL_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/utilization.tcl
 
+# ECO_USED=1 on a layout that an ECO has changed
+own-check-spares:
+	FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) ECO_USED=$(ECO_USED) $(OPENROAD) -exit scripts/spare_cells.tcl
+
 own-check-latency:
 	LATENCY_LOGS="$(LATENCY_LOGS)" tclsh scripts/latency.tcl
 
@@ -314,6 +318,8 @@ own-check-faults:
 	@$(call own_expect_fail,CORNER=slow CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(SPEF_DIR) FAULT=unclocked \
 	    $(OPENROAD) -exit scripts/clock_tree.tcl,unclocked,has no clock)
 	@$(call own_expect_fail,FINAL_DB=$(FINAL_DB) FAULT=ungated $(OPENROAD) -exit scripts/utilization.tcl,ungated,target at least 90%)
+	@$(call own_expect_fail,FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) ECO_USED=0 FAULT=lost_clusters \
+	    $(OPENROAD) -exit scripts/spare_cells.tcl,lost_clusters,register reach)
 	@$(call own_expect_fail,LATENCY_LOGS="$(LATENCY_LOGS)" FAULT=over_bound tclsh scripts/latency.tcl,over_bound,exceeds)
 	@$(call own_expect_fail,POWER_LOAD=$(OWN_DIR)/power_load/report.json POWER_IDLE=$(OWN_DIR)/power_idle/report.json \
 	    POWER_PACED=$(OWN_DIR)/power_paced/report.json FAULT=idle_full tclsh scripts/power_ratios.tcl,idle_full,of full load$(comma) limit 15%)

@@ -210,6 +210,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Into the sites that closure left free, after every repair, fixed, tied and
+# kept from later changes (Clew-DMS demosaic engine, section 11). Their tie
+# nets are new and are routed with the repaired nets below.
+source $::env(FLOW_DIR)/spares.tcl
+check_placement -verbose
+
 # Nets on a new or resized cell lose their wires and are routed again
 set rerouted [dict create]
 foreach inst $changed {

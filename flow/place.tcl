@@ -22,16 +22,7 @@ source $::env(FLOW_DIR)/channels.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_antennanp}
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-# Fixed, tied and kept from every repair before the logic is placed around
-# them (Clew-DMS demosaic engine, section on spare cells)
-set dbu [$block getDbUnitsPerMicron]
-source $::env(FLOW_DIR)/spares.tcl
-
-# ----------------------------------------------------------------------------
-# Routing estimates and keep-outs
+# Global placement
 # ----------------------------------------------------------------------------
 
 # Metal2 is the cells' own pin layer and fills first. The placer reads these
@@ -47,6 +38,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 # of 35 um along each pin row stays open, for the capture, pack, address and
 # memory-test pin registers that sit under the pins.
 set pin_band 35.0
+set dbu      [$block getDbUnitsPerMicron]
 set die      [$block getDieArea]
 set columns  {west {} east {}}
 foreach inst [$block getInsts] {
@@ -58,41 +50,11 @@ foreach inst [$block getInsts] {
 dict for {side macros} $columns {
     set macros [lsort -integer -index 0 $macros]
     foreach {lower upper} {0 1 2 3} {
-        set x0 [lindex $macros $lower 2]
-        set x1 [lindex $macros $lower 3]
         set y0 [expr {[lindex $macros $lower 1] + round($pin_band * $dbu)}]
         set y1 [expr {[lindex $macros $upper 0] - round($pin_band * $dbu)}]
-
-        # The spare clusters in the channel stay open, since legalization
-        # refuses a cell on a blocked site, fixed or not.
-        set gaps {}
-        foreach box $spare_boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
-                lappend gaps $box
-            }
-        }
-        if {[llength $gaps] == 0} {
-            odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-            continue
-        }
-        set gaps [lsort -integer -index 0 $gaps]
-        set band_y0 [tcl::mathfunc::min {*}[lmap box $gaps {lindex $box 1}]]
-        set band_y1 [tcl::mathfunc::max {*}[lmap box $gaps {lindex $box 3}]]
-        odb::dbBlockage_create $block $x0 $y0 $x1 $band_y0
-        odb::dbBlockage_create $block $x0 $band_y1 $x1 $y1
-        set left $x0
-        foreach box $gaps {
-            odb::dbBlockage_create $block $left $band_y0 [lindex $box 0] $band_y1
-            set left [lindex $box 2]
-        }
-        odb::dbBlockage_create $block $left $band_y0 $x1 $band_y1
+        odb::dbBlockage_create $block [lindex $macros $lower 2] $y0 [lindex $macros $lower 3] $y1
     }
 }
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
 
 set density 0.60
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1

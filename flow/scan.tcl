@@ -28,7 +28,7 @@ set port_buffer [$db findMaster sg13g2_buf_4]
 # the SRAMs block Metal1 to Metal4 and Metal5 runs east to west only.
 set registers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_cell || [string match spare_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne $scan_cell} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -1,9 +1,18 @@
 # ============================================================================
 # spares.tcl
-# Spare-cell clusters placed ahead of the logic
+# Spare-cell clusters in the sites left free after closure
 # ============================================================================
 
-# Sourced by place.tcl ahead of global placement, with block, db and dbu set.
+# Sourced by eco.tcl after hold repair, with block set. Placed ahead of the
+# logic (run r034), the clusters moved the tree builder's clock gates and
+# spread the register clock over 0.89 ns at the slow corner against 0.68 ns
+# without them. Placed after the tree (run r035), they took free sites that
+# the repairs of global routing had used, and the hold repair then needed
+# 297 buffers against 35, whose routing stopped on an SRAM pin without an
+# access point. They therefore go into the sites that closure left free.
+
+set db  [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Cluster contents
@@ -161,7 +170,7 @@ foreach {region centre_x centre_y} $spare_sites {
         foreach inst $insts {
             $inst setOrient [dict get $row_orient $y]
             $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
+            $inst setPlacementStatus PLACED
             set master [$inst getMaster]
             set x [expr {$x + [$master getWidth] + $site_width}]
             set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -175,6 +184,74 @@ foreach {region centre_x centre_y} $spare_sites {
     lappend spare_nets {*}$low_nets $high_net
     incr cluster
 }
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# The channel keep-outs are opened under the channel clusters, since the
+# legalizer refuses a blocked site.
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set gaps {}
+    foreach target $spare_boxes {
+        lassign $target bx0 by0 bx1 by1
+        if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+            lappend gaps [list [expr {max($bx0, $x0)}] [expr {max($by0, $y0)}] [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}]]
+        }
+    }
+    if {[llength $gaps] == 0} continue
+    odb::dbBlockage_destroy $blockage
+    set gaps [lsort -integer -index 0 $gaps]
+    set band_y0 [tcl::mathfunc::min {*}[lmap gap $gaps {lindex $gap 1}]]
+    set band_y1 [tcl::mathfunc::max {*}[lmap gap $gaps {lindex $gap 3}]]
+    if {$band_y0 > $y0} {
+        odb::dbBlockage_create $block $x0 $y0 $x1 $band_y0
+    }
+    if {$band_y1 < $y1} {
+        odb::dbBlockage_create $block $x0 $band_y1 $x1 $y1
+    }
+    set left $x0
+    foreach gap $gaps {
+        if {[lindex $gap 0] > $left} {
+            odb::dbBlockage_create $block $left $band_y0 [lindex $gap 0] $band_y1
+        }
+        set left [lindex $gap 2]
+    }
+    if {$left < $x1} {
+        odb::dbBlockage_create $block $left $band_y0 $x1 $band_y1
+    }
+}
+
+# Every cell of the tree's database is locked, so that only the spares move,
+# each to the nearest free sites of its grid place.
+set targets [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        dict set targets [$inst getName] [$inst getLocation]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set displacement 0
+foreach inst [$block getInsts] {
+    if {![dict exists $targets [$inst getName]]} continue
+    lassign [dict get $targets [$inst getName]] x y
+    lassign [$inst getLocation] new_x new_y
+    set displacement [expr {max($displacement, abs($new_x - $x) + abs($new_y - $y))}]
+    $inst setPlacementStatus FIRM
+}
+puts [format "spares: legalized within %.1f um of their grid places" [expr {double($displacement) / $dbu}]]
 
 # Supplies first, since global_connect skips an instance kept from changes
 global_connect

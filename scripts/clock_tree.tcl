@@ -81,6 +81,7 @@ if {$spef_dir ne ""} {
 
 set block [ord::get_db_block]
 set groups [dict create registers {} gates {} A_CLK {} A_BIST_CLK {}]
+set spare_flops {}
 set tree_cells 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -88,6 +89,8 @@ foreach inst [$block getInsts] {
         foreach pin {A_CLK A_BIST_CLK} {
             dict lappend groups $pin "[$inst getName]/$pin"
         }
+    } elseif {[regexp {^sg13g2_(s?df|dl[hl])} $master] && [string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
     } elseif {[regexp {^sg13g2_(s?df|dl[hl])} $master]} {
         dict lappend groups registers "[$inst getName]/[expr {[string match sg13g2_dl* $master] ? "GATE" : "CLK"}]"
     } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
@@ -131,6 +134,28 @@ if {$fault eq "unclocked"} {
 # edge. Only the clock and case analysis of func.sdc are read, so no derate
 # and no port driver apply.
 set failures 0
+
+# Spare flops stay off the tree, with the clock pin on a tie-low cell
+set spare_clocked 0
+foreach inst $spare_flops {
+    set name "[$inst getName]/CLK"
+    set pin [get_pins -quiet $name]
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    set tie [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"}]
+    if {!$tie || ($pin ne "" && [llength [get_property $pin clocks]])} {
+        incr spare_clocked
+        if {$spare_clocked <= 5} {
+            puts "FAIL: spare flop $name is on [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}], not tied low"
+        }
+    }
+}
+puts "spare flops: [llength $spare_flops], left out of the registers, $spare_clocked of them not tied low"
+if {$spare_clocked} {
+    puts "FAIL: $spare_clocked of [llength $spare_flops] spare flops have a clock or no tie on CLK"
+    incr failures
+}
+
 set arrivals [dict create]
 set slews [dict create]
 foreach group {registers gates A_CLK A_BIST_CLK} {

@@ -214,8 +214,12 @@ set scene [sta::cmd_scene]
 # A cell belongs to the top-level instance that its name starts with. Cells
 # that the flow added at the top take their name without digits instead
 # (place, hold, channel_data_east), and synthesis leaves its logic unnamed.
+# The spare clusters form one unit.
 proc unit_of {name} {
     set name [string map {\\ {}} $name]
+    if {[string match spare_* $name]} {
+        return "spare cells"
+    }
     if {[regexp {^(u_[A-Za-z0-9_]+|g_[A-Za-z0-9_]+\[[0-9]+\])\.} $name -> unit]} {
         return $unit
     }
@@ -323,8 +327,10 @@ proc accumulate {name values} {
 }
 
 # A tree cell's switching power is that of the clock net it drives, so it is
-# counted as the clock nets.
-foreach group {clock_buffers clock_gates clock_nets registers logic buffers sram} {
+# counted as the clock nets. The spare cells, which only leak, are a group of
+# their own, and their flops are added back to the registers for the
+# comparison with sign-off, which counts them as sequential.
+foreach group {clock_buffers clock_gates clock_nets registers logic buffers spares spare_registers sram} {
     set group_power($group) {0.0 0.0 0.0}
 }
 set instances 0
@@ -352,6 +358,13 @@ foreach inst [sta::network_leaf_instances] {
             set role [unit_of $name]
             set trunk_power($role) [expr {[info exists trunk_power($role)] ? $trunk_power($role) + $total : $total}]
             incr trunk_cells($role)
+        }
+    } elseif {[string match spare_* $name]} {
+        accumulate group_power(spares) [list $internal $switching $leakage]
+        set column logic
+        if {[info exists register($name)]} {
+            accumulate group_power(spare_registers) [list $internal $switching $leakage]
+            set column registers
         }
     } elseif {[info exists register($name)]} {
         accumulate group_power(registers) [list $internal $switching $leakage]
@@ -405,11 +418,13 @@ proc milliwatts {values} {
 }
 set clock_mw [expr {[milliwatts $group_power(clock_buffers)] + [milliwatts $group_power(clock_gates)] \
                     + [milliwatts $group_power(clock_nets)]}]
-set registers_mw [milliwatts $group_power(registers)]
-set logic_mw     [expr {[milliwatts $group_power(logic)] + [milliwatts $group_power(buffers)]}]
-set sram_mw      [milliwatts $group_power(sram)]
-set cells_mw     [expr {$clock_mw + $registers_mw + $logic_mw}]
-set total_mw     [expr {$cells_mw + $sram_mw}]
+set spare_flops_mw [milliwatts $group_power(spare_registers)]
+set registers_mw   [expr {[milliwatts $group_power(registers)] + $spare_flops_mw}]
+set logic_mw       [expr {[milliwatts $group_power(logic)] + [milliwatts $group_power(buffers)] \
+                          + [milliwatts $group_power(spares)] - $spare_flops_mw}]
+set sram_mw        [milliwatts $group_power(sram)]
+set cells_mw       [expr {$clock_mw + $registers_mw + $logic_mw}]
+set total_mw       [expr {$cells_mw + $sram_mw}]
 if {$cells_mw <= 0} {
     give_up "standard-cell power of $load is $cells_mw mW"
 }
@@ -434,6 +449,7 @@ set labels {
     registers     "registers"
     logic         "logic"
     buffers       "buffers and delay cells"
+    spares        "spare cells"
     sram          "SRAM"
 }
 set table [open $out_dir/groups.tsv w]

@@ -161,9 +161,11 @@ max    = 1564.93
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# The ECO stage adds hold buffers only. Its start is the routed database
-# with the channel repeaters' nets renamed apart from their instances, which
-# Verilog requires.
+# The ECO stage adds hold buffers and, after them, the spare cells. Its
+# start is the routed database with the channel repeaters' nets renamed
+# apart from their instances, which Verilog requires.
 [frozen]
 start  = "build/clew_dms/eco/start.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["spare*"]
+reason = "the spare cells are placed by the ECO stage into the sites that its hold repair left free, tied and connected to nothing of the design (Clew-DMS demosaic engine, section 11)"
