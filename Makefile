@@ -632,3 +632,158 @@ proof-control proof-control99: proof-%:
 	grep -q 'returned FAIL for' $(PROOF_DIR)/$*/$*_prove/logfile.txt \
 	    || { tail -n 5 $(PROOF_DIR)/$*/sby.log; echo "FAIL: $*: the proof stopped without a failed engine"; exit 1; }
 	@echo "PASS: $*: the proof fails on the copy with $(PROOF_CHANGE_$*)"
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# An RTL patch and its points file on a released layout, in metal only: the
+# patch goes onto a copy of the RTL in ECO_DIR, its logic is mapped onto
+# spare kinds, placed on free spares and routed on the released database,
+# and the result is streamed, proved against the changed RTL (with a copy
+# carrying one swapped patch pin, which must fail) and compared with the
+# release below Metal1.
+ECO_PATCH   ?=
+ECO_POINTS  ?=
+ECO_BASE    ?= build/$(DESIGN)
+ECO_DIR     ?= build/eco
+PYTHON_EXE  ?= python3
+ECO_RTL      = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_LAYOUT_INPUTS = $(ECO_BASE)/final.odb $(ECO_DIR)/patch/patch.json $(ECO_POINTS) eco/metal_eco.tcl \
+                    $(FLOW_DIR)/setup.tcl $(CONSTRAINTS)
+ECO_PROOF_INPUTS  = $(ECO_DIR)/final.v $(ECO_DIR)/register_map.txt $(ECO_RTL) \
+                    $(wildcard eco/equivalence.tcl eco/match_registers.py eco/split_miter.py eco/cells.v eco/registers.v)
+ECO_PROOF_ENV     = RTL_FILES="$(ECO_RTL)" REGISTER_MAP=$(ECO_DIR)/register_map.txt
+
+# $(1) step, $(2) inputs, $(3) output, $(4) command; skipped as the flow's
+# stages are, on the hash of the inputs and the command
+define eco_step
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@for input in $(2); do test -f $$input || { echo "FAIL: $(1): missing input $$input"; exit 1; }; done
+	@hash=$$( { cat $(2); echo '$(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(ECO_DIR)/$(1).hash 2>/dev/null)" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(ECO_DIR)/$(1).hash; \
+	    echo "$(1): running, log in $(ECO_DIR)/logs/$(1).log"; \
+	    start=$$(date +%s); \
+	    $(4) > $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(ECO_DIR)/logs/$(1).log; echo "FAIL: $(1)"; exit 1; }; \
+	    echo "$(1): done in $$(($$(date +%s) - start)) s"; \
+	    echo $$hash > $(ECO_DIR)/$(1).hash; \
+	fi
+endef
+
+.PHONY: metal-eco eco-rehearsal eco-rtl eco-patch eco-layout eco-gds eco-timing eco-equivalence eco-control eco-base-layers eco-signoff-inputs eco-signoff eco-own-checks
+
+metal-eco: eco-base-layers eco-equivalence eco-control eco-timing
+	@cat $(ECO_DIR)/reports/eco_report.txt $(ECO_DIR)/reports/flow_timing.txt
+	@grep -h '^PASS\|^FAIL' $(ECO_DIR)/equivalence/report.txt $(ECO_DIR)/control/verdict.txt $(ECO_DIR)/reports/base_layers.txt
+	@echo "metal-eco: $(ECO_DIR) holds final.odb, final.def, final.v, final.gds and final_*.spef"
+
+# The rehearsal from its committed patch and points on the release build
+eco-rehearsal:
+	$(MAKE) metal-eco ECO_PATCH=eco/rehearsal.patch ECO_POINTS=eco/rehearsal_points.txt \
+	    ECO_BASE=build/$(DESIGN) ECO_DIR=build/eco_rehearsal
+
+# The patch goes onto a fresh copy each time; rtl/ is never touched
+eco-rtl:
+	@test -n "$(ECO_PATCH)" -a -n "$(ECO_POINTS)" || { echo "FAIL: metal-eco needs ECO_PATCH and ECO_POINTS"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "FAIL: metal-eco: no RTL files"; exit 1; }
+	@for input in $(ECO_PATCH) $(ECO_POINTS) $(addprefix $(ECO_BASE)/,final.odb final.v final.gds); do \
+	    test -f $$input || { echo "FAIL: metal-eco: missing input $$input"; exit 1; }; done
+	@rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
+	@cp --parents $(RTL_FILES) $(ECO_DIR)/src
+	@patch -s -p1 -d $(ECO_DIR)/src < $(ECO_PATCH) || { echo "FAIL: metal-eco: $(ECO_PATCH) does not apply to rtl/"; exit 1; }
+	@echo "eco-rtl: $(ECO_PATCH) applied to the copy in $(ECO_DIR)/src"
+
+eco-patch: eco-rtl
+	$(call eco_step,eco_patch,$(ECO_RTL) $(ECO_POINTS) $(ECO_BASE)/final.v eco/patch_logic.tcl eco/patch_cone.py,$(ECO_DIR)/patch/patch.json,\
+	    RTL_FILES="$(ECO_RTL)" POINTS=$(ECO_POINTS) NETLIST=$(ECO_BASE)/final.v LIBERTY=$(ECO_LIBERTY) OUT=$(ECO_DIR)/patch \
+	    $(YOSYS) -c eco/patch_logic.tcl)
+	@grep -h '^PASS\|^FAIL' $(ECO_DIR)/logs/eco_patch.log | sed 's/^/eco-patch: /'
+
+# Detailed routing on ROUTE_THREADS, everything else on NUM_THREADS
+eco-layout: eco-patch
+	$(call eco_step,eco_layout,$(ECO_LAYOUT_INPUTS),$(ECO_DIR)/final.odb,\
+	    BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_PATCH_JSON=$(ECO_DIR)/patch/patch.json ECO_POINTS=$(ECO_POINTS) \
+	    ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit eco/metal_eco.tcl)
+
+eco-gds: eco-layout
+	$(call eco_step,eco_gds,$(ECO_DIR)/final.def $(FLOW_DIR)/stream_gds.py,$(ECO_DIR)/final.gds,\
+	    klayout -zz -r $(FLOW_DIR)/stream_gds.py -rd layout=$(ECO_DIR)/final.def -rd gds=$(ECO_DIR)/final.gds)
+
+# The flow's own extracted timing of the patched layout in both modes
+eco-timing: eco-layout
+	@rm -f $(ECO_DIR)/reports/flow_timing.txt
+	@for mode in func shift; do \
+	    BUILD_DIR=$(ECO_DIR) TIMING_DB=$(ECO_DIR)/final.odb SPEF=$(ECO_DIR)/final.spef MODE=$$mode LABEL=eco \
+	        REPORT=$(ECO_DIR)/reports/flow_timing.txt $(OPENROAD) -exit scripts/flow_timing.tcl \
+	        > $(ECO_DIR)/logs/flow_timing_$$mode.log 2>&1 \
+	        || { tail -n 5 $(ECO_DIR)/logs/flow_timing_$$mode.log; echo "FAIL: eco-timing in $$mode"; exit 1; }; \
+	done
+
+eco-equivalence: eco-layout
+	@test -f eco/equivalence.tcl || { echo "FAIL: eco-equivalence: eco/equivalence.tcl is missing, so the proof did not run"; exit 1; }
+	$(call eco_step,eco_equivalence,$(ECO_PROOF_INPUTS),$(ECO_DIR)/equivalence/report.txt,\
+	    $(ECO_PROOF_ENV) NETLIST=$(ECO_DIR)/final.v REPORT=$(ECO_DIR)/equivalence/report.txt $(YOSYS) -q -c eco/equivalence.tcl)
+
+# One mapped spare gate with two of its pins swapped must fail the proof at
+# a compared point, not by a crash or a time-out
+eco-control: eco-layout
+	@test -f eco/equivalence.tcl || { echo "FAIL: eco-control: eco/equivalence.tcl is missing, so the control did not run"; exit 1; }
+	@rm -rf $(ECO_DIR)/control && mkdir -p $(ECO_DIR)/control
+	@python3 eco/negative_control.py swap $(ECO_DIR)/final.v $(ECO_DIR)/control/final.v --scope eco_ \
+	    > $(ECO_DIR)/control/change.txt || { cat $(ECO_DIR)/control/change.txt; echo "FAIL: eco-control: no patch gate to swap"; exit 1; }
+	@$(ECO_PROOF_ENV) NETLIST=$(ECO_DIR)/control/final.v REPORT=$(ECO_DIR)/control/report.txt \
+	    $(YOSYS) -q -c eco/equivalence.tcl > $(ECO_DIR)/control/console.txt 2>&1 \
+	    && { echo "FAIL: eco-control: the proof passed the copy with $$(cat $(ECO_DIR)/control/change.txt)" | tee $(ECO_DIR)/control/verdict.txt; exit 1; }; \
+	grep -q 'compared point differs' $(ECO_DIR)/control/report.txt \
+	    || { tail -n 5 $(ECO_DIR)/control/console.txt; echo "FAIL: eco-control: the proof stopped without naming a differing point" | tee $(ECO_DIR)/control/verdict.txt; exit 1; }; \
+	echo "PASS: eco-control: the proof fails on the copy, $$(grep -m 1 'compared point differs' $(ECO_DIR)/control/report.txt | sed 's/^ *//')" \
+	    | tee $(ECO_DIR)/control/verdict.txt; \
+	sed 's/^/eco-control: /' $(ECO_DIR)/control/change.txt
+
+eco-base-layers: eco-gds
+	@test -f eco/base_layers.py || { echo "FAIL: eco-base-layers: eco/base_layers.py is missing, so the comparison did not run"; exit 1; }
+	$(call eco_step,eco_base_layers,$(ECO_BASE)/final.gds $(ECO_DIR)/final.gds $(wildcard eco/base_layers.py eco/base_layer_list.py eco/base_layers.txt),$(ECO_DIR)/reports/base_layers.txt,\
+	    $(PYTHON_EXE) eco/base_layers.py --base $(ECO_BASE)/final.gds --eco $(ECO_DIR)/final.gds \
+	    --report $(ECO_DIR)/reports/base_layers.txt --threads $(NUM_THREADS))
+
+# Inputs of the ECO's own sign-off configuration: a design file that names
+# the changed copy of the RTL, and that copy synthesized by the flow's script
+eco-signoff-inputs: eco-rtl
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(ECO_DIR)/src/" + f for f in d["files"]]; json.dump(d, open("$(ECO_DIR)/design.json", "w"), indent=2)'
+	$(call eco_step,eco_synth,$(ECO_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_ready.v,$(ECO_DIR)/1_synth.v,\
+	    BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+# Sign-off of the patched layout, one run for each group of checks with its
+# own folder. The function checks are left out, since the bench compares
+# the outputs with the expected outputs of the released behavior.
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_RUNS   := layout=drc,lvs,antenna,routing,grid \
+                      timing=corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
+                      logic=equiv,rtl,structure,crossings,frozen,placement,goals
+eco-signoff: eco-signoff-inputs
+	@status=0; \
+	for run in $(ECO_SIGNOFF_RUNS); do \
+	    name=$${run%%=*}; checks=$${run#*=}; \
+	    $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $$checks -D eco_dir=$(ECO_DIR) -D base_dir=$(ECO_BASE) \
+	        -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/eco_$$name > $(ECO_DIR)/logs/signoff_$$name.log 2>&1 || status=1; \
+	    tail -n 1 $(ECO_DIR)/logs/signoff_$$name.log | sed "s/^/eco-signoff $$name: /"; \
+	done; \
+	exit $$status
+
+# The project's clock-tree check at each corner on the sign-off parasitics
+# of the patched layout, and the spare-cell check with the used spares listed
+eco-own-checks:
+	@failed=""; \
+	for corner in slow typ fast; do \
+	    CORNER=$$corner CLOCK_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/eco_timing/parasitics \
+	        $(OPENROAD) -exit scripts/clock_tree.tcl > $(ECO_DIR)/logs/clock_tree_$$corner.log 2>&1 || failed="$$failed clock-tree/$$corner"; \
+	    grep -E '^(PASS|FAIL)' $(ECO_DIR)/logs/clock_tree_$$corner.log; \
+	done; \
+	FINAL_DB=$(ECO_DIR)/final.odb FINAL_NETLIST=$(ECO_DIR)/final.v ECO_USED=1 \
+	    $(OPENROAD) -exit scripts/spare_cells.tcl > $(ECO_DIR)/logs/spare_cells.log 2>&1 || failed="$$failed spares"; \
+	grep -E '^(PASS|FAIL)' $(ECO_DIR)/logs/spare_cells.log; \
+	if [ -n "$$failed" ]; then echo "FAIL: eco-own-checks:$$failed"; exit 1; fi
