@@ -218,20 +218,20 @@ section 11) were checked once before they were built, by reading the
 requirements and the specification alone and working concrete fixes through
 the plan, with the reach of the grid recomputed over the floorplan of
 section 7. The findings are listed below with the fix now in the
-specification and the run that covers it. Run r035 is the first full
-release run with spares, and run r037 the rehearsal of the ECO stage.
+specification and the run that covers it. Run r037 is the full release run
+with spares, and run r039 the rehearsal of the ECO stage.
 
 ===  ========================================  ========  ========================================  ====================================
 id   failing case                              severity  fix, or reason for none                   covered by
 ===  ========================================  ========  ========================================  ====================================
 E1   A fix that changes the next state of an   high      Step 3 cuts the D pin of each changed     The rehearsal, which rewires four
      existing register must cut that                     register and the input of each changed    register D pins and the port buffer
-     register's D pin from its old net, but              output's port buffer, and nothing else.   of ``out_sof`` (run r037)
+     register's D pin from its old net, but              output's port buffer, and nothing else.   of ``out_sof`` (run r039)
      the method cut tie connections only, so             The old drivers stay in place.
      no real fix could be made.
 E2   A new register of 12 bits or an           high      Each cluster holds two flops, two MUX2    The spare-cell check on the release
-     arithmetic cone needs about 12 flops,               and two XNOR2, so that a register with    layout (run r035); the stage's
-     MUX2 or XOR cells, and only about two               its own enable fits one cluster, and the  distance limit in run r037
+     arithmetic cone needs about 12 flops,               and two XNOR2, so that a register with    layout (run r037); the stage's
+     MUX2 or XOR cells, and only about two               its own enable fits one cluster, and the  distance limit in run r039
      clusters lie within 200 um of a point,              stage fails when no free spare of a kind
      each with one flop and one MUX2.                    lies within 400 um. A wide register or
                                                          an adder stays beyond the spares and
@@ -240,45 +240,47 @@ E2   A new register of 12 bits or an           high      Each cluster holds two 
 E3   A new register joined as a ninth sink to  high      The new clock joins the nearest leaf of   Clock-leaf and reset-branch loads in
      a clock leaf or reset branch of eight               its reference register's clock with       the stage's report, and the
      pins breaks the kit's fanout limit, and             fewer than eight pins, the reset the      project's clock-tree check on the
-     nothing rechecked the clock budgets.                nearest such reset branch, and the        rehearsed layout (run r037)
+     nothing rechecked the clock budgets.                nearest such reset branch, and the        rehearsed layout (run r039)
                                                          clock-tree check and timing at every
                                                          corner run on the patched layout.
 E4   A new register on a spare flop is on no   medium    None in metal. The spare flops keep       Listed in section 11.5 and in the
-     scan chain, so its own faults lose scan             their scan pins tied, and stitching one   rehearsal record (run r037)
+     scan chain, so its own faults lose scan             their scan pins tied, and stitching one   rehearsal record (run r039)
      coverage without any check failing.                 in would cut a chain net. The loss is
                                                          listed with each ECO.
 E5   The south band west of x = 350 um and     medium    The plan states the area that the grid    The reach figure of the spare-cell
      east of x = 2,060 um lies over 200 um               covers and that no logic sits outside     check on every release layout (run
-     from every cluster, and the stated worst            it, and the check measures the reach of   r035)
+     from every cluster, and the stated worst            it, and the check measures the reach of   r037)
      reaches used other coordinates.                     every register on the final layout. The
                                                          worst reaches are recomputed in die
                                                          coordinates.
 E6   A new register pair or a rewired SRAM     medium    Each cluster holds one delay cell         The hold of the rehearsed layout at
-     input can miss hold at the fast corner,             (sg13g2_dlygate4sd3_1).                   every corner (run r037)
+     input can miss hold at the fast corner,             (sg13g2_dlygate4sd3_1).                   every corner (run r039)
      and the clusters held no delay cell.
 E7   A new flop on a leaf of the wrong gated   medium    The proof compares each register's next   The negative controls of the
-     clock or reset, or a spare left                     state, clock and reset, matches every     equivalence proof (run r037)
+     clock or reset, or a spare left                     state, clock and reset, matches every     equivalence proof (run r039)
      unmatched in place of an RTL register,              RTL register to one flop, and leaves
      would pass a proof that abstracts clocks            only unused spare flops unmatched.
      and allows unmatched registers.
-E8   The method had no timing, layout or       medium    The ECO has its own sign-off              The ECO's sign-off runs (run r037)
+E8   The method had no timing, layout or       medium    The ECO has its own sign-off              The ECO's sign-off runs (run r039)
      sign-off step, and an antenna fault on a            configuration with the same limits and
      long repair wire could not be fixed by a            a frozen table. Each cluster holds an
      new diode.                                          antenna diode.
 E9   After the first fix near an edge, the     low       The reach target holds for a release      The spare-cell check on the
-     nearest complete cluster of some                    layout and is reported, not required,     rehearsed layout (run r037)
+     nearest complete cluster of some                    layout and is reported, not required,     rehearsed layout (run r039)
      registers is over 300 um away, so the               after an ECO.
      target fails on every ECO layout.
 E10  The list of layers below Metal1 for the   low       The list is derived from the kit's        Section 11.6 and the base-layer
-     base-layer comparison was not given, and            layer table and written in the            comparison of run r037
+     base-layer comparison was not given, and            layer table and written in the            comparison of run r039
      a list by layer number alone would miss             specification, with every datatype.
      wells and implants.
-E11  The placement's reset tree and fanout     low       The plan names them, and the spare-cell   The spare-cell check (run r035)
-     trees were missing from the protection              check confirms that every spare input
-     list, and the check saw only the                    is on a tie net of its own cluster with
-     presence of the spares in the netlist.              at most eight loads.
+E11  The placement's reset tree and fanout     low       The spares are placed after every         The spare-cell check (run r037)
+     trees were missing from the protection              repair, so placement's trees, the scan
+     list, and the check saw only the                    chains and the tree never see them, and
+     presence of the spares in the netlist.              the spare-cell check confirms that every
+                                                         spare input is on a tie net of its own
+                                                         cluster with at most eight loads.
 E12  The unclocked spare flops meet the        low       The flow's setup check counts them apart  The landing checks and the release
-     flow's rule that fails on an                        when their clock is tied by their own     run (run r035)
+     flow's rule that fails on an                        when their clock is tied by their own     run (run r037)
      unclocked register, and the plan had                cluster, and sign-off's findings on them
      count and wording errors.                           are listed in the sign-off
                                                          configuration. The wording and counts

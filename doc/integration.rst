@@ -13,7 +13,7 @@ mode at 25 MHz on the same pin, and takes one 1.2 V supply. Each figure
 below names the run that gave it. Run r032 built the released layout
 (release 1.5), which equals that of run r030, and the few figures that were
 not measured again on it come from run r003. The design is signed off
-(section 9).
+(section 10).
 
 1. Outline and placement
 ========================
@@ -423,8 +423,41 @@ router's Metal2 track grid and were all reached without violations. The
 trial merges no GDS, and runs no DRC, antenna, fill or IR drop check of its
 top, and it times mode ``func`` only.
 
-9. Open items
-=============
+9. Fixes in metal
+=================
+
+From release 1.6 the macro carries 56 clusters of spare cells in its base
+layers (Clew-DMS demosaic engine, section 11), so that a logic fix found
+after the chip's base masks are made can be made in metal and vias alone.
+Each cluster holds two scan flops, two MUX2, 17 logic gates, a strong
+buffer, a delay cell and an antenna diode, and every register of the macro
+has a complete cluster within 200 um.
+
+The chip requests such a fix as a change of the macro's RTL, with the
+registers and outputs whose behavior it changes. The block's metal-only ECO
+stage (``make metal-eco``) maps the change onto free spares near the logic
+that it touches and routes it on the released layout. It delivers a new GDS,
+netlist, SPEF and Liberty views with the same outline, pins and LEF, and
+records the equivalence proof against the changed RTL, the base-layer
+comparison and the sign-off runs of the patched layout. A fix whose logic
+reaches deep into the data path, or which needs more spares of one kind than
+the clusters near it hold, cannot be made in metal and is reported as such.
+A new register made on a spare flop is on no scan chain.
+
+The layers that such a fix changes and those that it leaves as released are
+listed below. TopMetal2 carries nothing of the block in either case.
+
+==========================================  ==========================================
+changed by a fix                            unchanged, checked by XOR against the release
+==========================================  ==========================================
+Metal1 to Metal5 and TopMetal1, with their  every layer below Metal1 (wells, Activ and
+fill                                        its fill, GatPoly, implants, Cont), and the
+                                            kit's markers and unrouted upper layers
+Via1 to Via4 and TopVia1
+==========================================  ==========================================
+
+10. Open items
+==============
 
 The design is signed off: the sign-off command ended SIGNOFF PASS on the
 released layout, both on the whole run r032 and with ``--release`` (run

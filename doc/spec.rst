@@ -1203,11 +1203,21 @@ register that resets to 1 takes an inverter on each side.
 11.2 Placement
 --------------
 
-The clusters are placed at placement, ahead of the logic, as fixed instances
-on a grid of centres. Each cluster fills three adjoining rows, about 42 um
-long, with one free site between cells. The grid is densest where the data
-path runs. Its centres are given in die coordinates, whose core starts at
-x = 10.08 and y = 11.34 um.
+The clusters are placed in the ECO stage, after the hold repair and ahead
+of its last routing, on a grid of centres. Each cluster is drawn as three
+adjoining rows, about 42 um long, with one free site between cells, and
+every other cell is locked while the spares are legalized into the free
+sites nearest their places. The spares are then fixed, and their tie nets
+are routed with the nets of the hold repair. Placed ahead of the logic, the
+clusters moved the tree builder's clock gates and spread the register clock
+arrivals over 0.89 ns at the slow corner, against the budget of 0.78 ns
+(run r034). Placed after the clock tree, they took free sites that the
+repairs of global routing had used, and the hold repair then needed 297
+buffers against 35, whose routing stopped on an SRAM pin without an access
+point (run r035). Placement, the clock tree, routing and every repair are
+therefore built without them. The grid is densest where the
+data path runs. Its centres are given in die coordinates, whose core starts
+at x = 10.08 and y = 11.34 um.
 
 ==============  ========  ==========================================  ============
 region          clusters  centres (um)                                worst reach
@@ -1231,7 +1241,8 @@ west of x = 350 um and east of x = 2,060 um holds no logic in the layouts of
 releases 1.5 and 1.6 and gets no cluster. A register placed there would fail
 the reach target below. The channel clusters stand in the middle of the
 channel, which the placement keeps free of logic (the keep-out between the
-pin bands of section 7.3), and the keep-out is opened around each of them.
+pin bands of section 7.3), and the keep-out is opened under each of them
+before they are legalized, so they keep their drawn shape.
 
 The targets of the spares, measured by the project's own check on the final
 layout of a release, are listed below. A cluster is complete while none of
@@ -1256,11 +1267,10 @@ scan input are tied low and their reset high, so they are on no scan chain
 and on no leaf of the clock tree, and draw leakage only.
 
 The spares are fixed and marked do-not-touch in the database, with their tie
-nets. Electrical and timing repair, the placement's port buffers, reset tree
-and fanout trees, the clock tree, the hold ECO and the scan stitching then
-neither move, resize, remove nor use them. The reset tree is built from the
-loads of the synchronized reset alone, which the spare resets are not, and
-the scan stage leaves the spare flops off the chains.
+nets. Every repair of the flow, the scan stitching and the clock tree run
+before the spares exist, so the chains, the reset tree and the clock tree
+reach no spare, and the do-not-touch marks keep later repairs, such as a
+metal-only ECO's own, from moving, resizing or using them.
 
 11.4 Counting
 -------------
@@ -1296,8 +1306,10 @@ with the register whose clock and reset they share, and changed outputs.
    output's port buffer are cut from their old nets and joined to the patch,
    the spare pins in use are cut from their ties, and nothing else is
    disconnected. The old drivers stay in place with their inputs driven. No
-   instance moves, is resized, added or removed. The changed nets are routed
-   again incrementally, with the router's own antenna repair by layer.
+   instance moves, is resized, added or removed. The changed nets, and the
+   existing nets that the patch taps, are routed again incrementally, with
+   the router's own antenna repair by layer, and a spare antenna diode joins
+   a net that this repair leaves open.
 4. The GDS is streamed again. Fill below Metal1 (Activ) depends on the cell
    outlines alone and is unchanged, while the metal fill is redrawn around
    the changed wires.
