@@ -58,7 +58,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place scan cts grt route eco final gds image check-floorplan check-flow check-faults flow-timing clean
+.PHONY: synth floorplan place scan cts grt route eco final gds image spare-image check-floorplan check-flow check-faults flow-timing clean
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json files or RTL_FILES)"; exit 1; }
@@ -97,6 +97,10 @@ gds: final
 
 image: place
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd layout=$(BUILD_DIR)/3_place.def -rd image=$(BUILD_DIR)/3_place.png
+
+# The final layout with each spare cluster marked
+spare-image: gds
+	klayout -zz -r scripts/spare_image.py -rd layout=$(BUILD_DIR)/final.def -rd image=$(BUILD_DIR)/final_spares.png
 
 # ----------------------------------------------------------------------------
 # Own checks

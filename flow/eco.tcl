@@ -256,7 +256,10 @@ set route_args [list \
     -verbose 1]
 detailed_route {*}$route_args
 
-for {set round 1} {$round <= 2} {incr round} {
+# Two rounds left one net over the ratio by 3% after the spares took free
+# sites (sram_bist_bm[3], run r036), so the repair runs until the check is
+# clean, four rounds at most.
+for {set round 1} {$round <= 4} {incr round} {
     if {[check_antennas -report_file $build/reports/eco_antennas_$round.txt] == 0} break
     remove_fillers
     # The diodes' nets are routed again globally on the same usage as the
