@@ -7,16 +7,16 @@ clew_dms,bench_load_start_ns,58.3
 clew_dms,bench_paced_end_ns,359987
 clew_dms,bench_paced_start_ns,58.3
 clew_dms,bench_pixels_per_clock,2
-clew_dms,cell_area_um2,669283
+clew_dms,cell_area_um2,692509
 clew_dms,core_area_um2,3.34012e+06
 clew_dms,die_area_um2,3.42079e+06
 clew_dms,excepted_endpoints,10254
 clew_dms,exceptions,6
-clew_dms,hold_slack_ns,0.034309
+clew_dms,hold_slack_ns,0.036675
 clew_dms,max_delays_ns,24.1665
 clew_dms,period_ns,8.333
-clew_dms,power_mw,65.7271
-clew_dms,setup_slack_ns,0.490239
+clew_dms,power_mw,65.7456
+clew_dms,setup_slack_ns,0.494393
 clew_dms,synth_cells,30197
 clew_dms,timed_endpoints,33012
-clew_dms,wire_length_um,3.23167e+06
+clew_dms,wire_length_um,3.25248e+06
