@@ -678,17 +678,26 @@ define eco_step
 	fi
 endef
 
-.PHONY: metal-eco eco-rehearsal eco-rtl eco-patch eco-layout eco-gds eco-timing eco-equivalence eco-control eco-base-layers eco-signoff-inputs eco-signoff eco-own-checks
+.PHONY: metal-eco eco-rehearsal eco-rtl eco-patch eco-layout eco-gds eco-timing eco-equivalence eco-control eco-base-layers eco-signoff-inputs eco-signoff eco-own-checks eco-base-layers-fault eco-rehearsal-checks
 
 metal-eco: eco-base-layers eco-equivalence eco-control eco-timing
 	@cat $(ECO_DIR)/reports/eco_report.txt $(ECO_DIR)/reports/flow_timing.txt
 	@grep -h '^PASS\|^FAIL' $(ECO_DIR)/equivalence/report.txt $(ECO_DIR)/control/verdict.txt $(ECO_DIR)/reports/base_layers.txt
 	@echo "metal-eco: $(ECO_DIR) holds final.odb, final.def, final.v, final.gds and final_*.spef"
 
-# The rehearsal from its committed patch and points on the release build
+# The rehearsal from its committed patch and points on the release build,
+# then its sign-off, its own checks and the base-layer check's fault
+ECO_REHEARSAL = ECO_PATCH=eco/rehearsal.patch ECO_POINTS=eco/rehearsal_points.txt \
+                ECO_BASE=build/$(DESIGN) ECO_DIR=build/eco_rehearsal
 eco-rehearsal:
-	$(MAKE) metal-eco ECO_PATCH=eco/rehearsal.patch ECO_POINTS=eco/rehearsal_points.txt \
-	    ECO_BASE=build/$(DESIGN) ECO_DIR=build/eco_rehearsal
+	$(MAKE) metal-eco $(ECO_REHEARSAL)
+
+eco-rehearsal-checks:
+	@status=0; \
+	$(MAKE) eco-signoff $(ECO_REHEARSAL) || status=1; \
+	$(MAKE) eco-own-checks $(ECO_REHEARSAL) || status=1; \
+	$(MAKE) eco-base-layers-fault $(ECO_REHEARSAL) || status=1; \
+	exit $$status
 
 # The patch goes onto a fresh copy each time; rtl/ is never touched
 eco-rtl:
@@ -783,7 +792,7 @@ eco-signoff: eco-signoff-inputs
 eco-own-checks:
 	@failed=""; \
 	for corner in slow typ fast; do \
-	    CORNER=$$corner CLOCK_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/eco_timing/parasitics \
+	    CORNER=$$corner CLOCK_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/eco_timing/parasitics ECO_USED=1 \
 	        $(OPENROAD) -exit scripts/clock_tree.tcl > $(ECO_DIR)/logs/clock_tree_$$corner.log 2>&1 || failed="$$failed clock-tree/$$corner"; \
 	    grep -E '^(PASS|FAIL)' $(ECO_DIR)/logs/clock_tree_$$corner.log; \
 	done; \
@@ -791,3 +800,18 @@ eco-own-checks:
 	    $(OPENROAD) -exit scripts/spare_cells.tcl > $(ECO_DIR)/logs/spare_cells.log 2>&1 || failed="$$failed spares"; \
 	grep -E '^(PASS|FAIL)' $(ECO_DIR)/logs/spare_cells.log; \
 	if [ -n "$$failed" ]; then echo "FAIL: eco-own-checks:$$failed"; exit 1; fi
+
+# The base-layer comparison must fail on a copy of the ECO's GDS with one
+# standard cell moved by one site
+ECO_MOVED_CELL ?= spare_c00_nand2_1_0
+eco-base-layers-fault:
+	@test -f $(ECO_DIR)/final.gds || { echo "FAIL: eco-base-layers-fault: no $(ECO_DIR)/final.gds"; exit 1; }
+	@mkdir -p $(ECO_DIR)/faults
+	@$(PYTHON_EXE) eco/edit_layout.py $(ECO_DIR)/final.gds $(ECO_DIR)/faults/moved.gds --move $(ECO_MOVED_CELL) 0.48 0 \
+	    > $(ECO_DIR)/faults/moved.log 2>&1 || { cat $(ECO_DIR)/faults/moved.log; echo "FAIL: eco-base-layers-fault: no moved copy"; exit 1; }
+	@$(PYTHON_EXE) eco/base_layers.py --base $(ECO_BASE)/final.gds --eco $(ECO_DIR)/faults/moved.gds \
+	    --report $(ECO_DIR)/faults/base_layers.txt --threads $(NUM_THREADS) > $(ECO_DIR)/faults/base_layers.log 2>&1 \
+	    && { echo "FAIL: eco-base-layers-fault: the comparison passed a copy with $(ECO_MOVED_CELL) moved"; exit 1; }; \
+	grep -q '^FAIL: base layers differ' $(ECO_DIR)/faults/base_layers.txt \
+	    || { tail -n 3 $(ECO_DIR)/faults/base_layers.txt; echo "FAIL: eco-base-layers-fault: the comparison failed without naming a layer"; exit 1; }; \
+	echo "PASS: eco-base-layers-fault: $$(tail -n 1 $(ECO_DIR)/faults/base_layers.txt)"

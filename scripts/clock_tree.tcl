@@ -81,6 +81,18 @@ if {$spef_dir ne ""} {
 
 set block [ord::get_db_block]
 set groups [dict create registers {} gates {} A_CLK {} A_BIST_CLK {}]
+
+# ECO_USED=1 on a layout that an ECO has changed: a spare flop whose clock no
+# tie cell drives is a register of the fix and is judged as one
+set eco_used [expr {[info exists ::env(ECO_USED)] && $::env(ECO_USED) eq "1"}]
+proc spare_in_use {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
 set spare_flops {}
 set tree_cells 0
 foreach inst [$block getInsts] {
@@ -89,7 +101,8 @@ foreach inst [$block getInsts] {
         foreach pin {A_CLK A_BIST_CLK} {
             dict lappend groups $pin "[$inst getName]/$pin"
         }
-    } elseif {[regexp {^sg13g2_(s?df|dl[hl])} $master] && [string match spare_* [$inst getName]]} {
+    } elseif {[regexp {^sg13g2_(s?df|dl[hl])} $master] && [string match spare_* [$inst getName]]
+              && !($eco_used && [spare_in_use $inst])} {
         lappend spare_flops $inst
     } elseif {[regexp {^sg13g2_(s?df|dl[hl])} $master]} {
         dict lappend groups registers "[$inst getName]/[expr {[string match sg13g2_dl* $master] ? "GATE" : "CLK"}]"
@@ -151,6 +164,13 @@ foreach inst $spare_flops {
     }
 }
 puts "spare flops: [llength $spare_flops], left out of the registers, $spare_clocked of them not tied low"
+if {$eco_used} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && [spare_in_use $inst]} {
+            puts "spare flop [$inst getName] is a register of the ECO and is judged with the registers"
+        }
+    }
+}
 if {$spare_clocked} {
     puts "FAIL: $spare_clocked of [llength $spare_flops] spare flops have a clock or no tie on CLK"
     incr failures
