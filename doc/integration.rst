@@ -10,9 +10,10 @@ Clew-DMS integration
 Clew-DMS is delivered as one flat hard macro on IHP SG13G2, with its eight
 SRAMs inside. It runs on one clock, ``clk``, at 120 MHz, with a scan shift
 mode at 25 MHz on the same pin, and takes one 1.2 V supply. Each figure
-below names the run that gave it. Run r032 built the released layout
-(release 1.5), which equals that of run r030, and the few figures that were
-not measured again on it come from run r003. The design is signed off
+below names the run that gave it. Run r037 built the released layout
+(release 1.6), which keeps release 1.5's (run r032) up to the hold repair
+and adds the spare cells of section 9, and the few figures that were not
+measured again come from run r032 or r003. The design is signed off
 (section 10).
 
 1. Outline and placement
@@ -400,7 +401,10 @@ a die 300 um larger on each side, with a chip register on every signal
 port, joins the block's straps from a TopMetal2 grid as section 3.2
 describes, builds the chip's clock, routes on Metal1 to TopMetal2 and times
 the ports with the Liberty view, one corner a session. Its results on the
-views of run r032 are listed below.
+views of run r032 (release 1.5) are listed below; on the views of run r037
+(release 1.6) it gave +3.930 ns of setup (slow, ``out_ready``) and
++0.075 ns of hold (fast, ``rst_n``; +0.078 ns without it, at ``bist_en``),
+with the same counts of pins, straps and violations.
 
 =====================================  ==========================================
 item                                   result
@@ -442,7 +446,12 @@ records the equivalence proof against the changed RTL, the base-layer
 comparison and the sign-off runs of the patched layout. A fix whose logic
 reaches deep into the data path, or which needs more spares of one kind than
 the clusters near it hold, cannot be made in metal and is reported as such.
-A new register made on a spare flop is on no scan chain.
+A new register made on a spare flop is on no scan chain. The stage was
+rehearsed on the release layout with a change of two registers and 13
+gates in two units far apart (run r039): it used 15 spares, changed no
+instance, left the base layers equal to the release's, and the patched
+layout passed the ECO's sign-off configuration with +0.388 ns of setup at
+the slow corner and +0.037 ns of hold at the fast one.
 
 The layers that such a fix changes and those that it leaves as released are
 listed below. TopMetal2 carries nothing of the block in either case.
@@ -460,18 +469,18 @@ Via1 to Via4 and TopVia1
 ==============
 
 The design is signed off: the sign-off command ended SIGNOFF PASS on the
-released layout, both on the whole run r032 and with ``--release`` (run
-r033), and the nine own checks of the layout that ``make signoff`` runs
+released layout, both on the whole run r037 and with ``--release`` (run
+r038), and the ten own checks of the layout that ``make signoff`` runs
 passed. Nothing is open in its pending list. The global TopMetal2 density
 is the chip's to meet (section 1.3).
 
-Setup is met by 0.490 ns at the slow corner and hold by 0.034 ns at the fast
-corner (run r032). Sign-off's parasitics leave out the metal fill. With
+Setup is met by 0.494 ns at the slow corner and hold by 0.037 ns at the fast
+corner (run r037). Sign-off's parasitics leave out the metal fill. With
 the fill drawn in as ground, which bounds its effect from above, setup at
-the slow corner is met by 0.222 ns (own check, run r032). A memory-test
+the slow corner is met by 0.230 ns (own check, run r037). A memory-test
 read is not timed by sign-off, because the SRAM's timing view has no arc
 from ``A_BIST_CLK`` to the read data. The project's own check times it with
 the functional access time and finds 0.195 ns at the slow corner (run
-r032). The LEF and Liberty views were read back in a wrapper, whose port
+r037). The LEF and Liberty views were read back in a wrapper, whose port
 slack agreed with the flat layout within 48 ps at the slow corner and 13 ps
-at the fast one (run r033), and tried in the chip-level trial of section 8.
+at the fast one on release 1.5 (run r033, not repeated on release 1.6), and tried in the chip-level trial of section 8.

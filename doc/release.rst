@@ -1,24 +1,260 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.5 and 1.4 of the Clew-DMS macro
+.. Releases 1.6, 1.5 and 1.4 of the Clew-DMS macro
 .. ============================================================================
 
 =========================
-Clew-DMS release 1.5
+Clew-DMS release 1.6
 =========================
 
-Release 1.5 is the hard macro built from the frozen RTL of commit 728f18d by
-the flow of commit fe86abe, run r032, and it is signed off: the sign-off
+Release 1.6 is the hard macro built from the frozen RTL of commit 728f18d by
+the flow of commit 377e58c, run r037, and it is signed off: the sign-off
 command ended SIGNOFF PASS on the whole run and on the run with
-``--release``. It keeps the RTL, the floorplan, the pins and the power grid
-of release 1.4 and replaces its clock tree, which cuts the standard-cell
-power at full load from 66.365 to 47.998 mW, at idle from 8.660 to
-4.825 mW and at 1080p30 from 29.306 to 20.457 mW. Release 1.4 (section 7)
-stays buildable from its commit da396a5, and its records stay as they are
-at commit 8e80d56.
+``--release`` (run r038). It keeps the layout of release 1.5 up to the hold
+repair and adds 56 clusters of spare cells in its base layers, so that a
+logic fix after the base masks can be made in metal and vias alone, with
+the flow stage that makes such a fix and its rehearsal (run r039). Release
+1.5 (section 8) stays buildable from its commit fe86abe, and its records
+stay as they are at commit 503b259. Release 1.4 (section 9) stays
+buildable from its commit da396a5, with its records at commit 8e80d56.
 
 1. Delivered
 ============
+
+The views are built by ``make views`` from the final layout, and ``make
+signoff`` builds them too. Only their generators are kept in the
+repository. They are those of release 1.5 (section 8.1) in content, and
+the netlist holds the 1,736 spare cells, which the GDS carries in the base
+layers.
+
+======================================  =====================================================
+item                                    content
+======================================  =====================================================
+GDS                                     the routed, filled layout that sign-off checked, with
+                                        the spare cells
+LEF                                     abstract with every signal pin on Metal2, supply
+                                        straps on TopMetal1, obstructions up to TopMetal1
+Liberty                                 slow (1.08 V, 125 C), typical and fast (1.32 V,
+                                        -40 C), each written with one corner loaded
+netlist and SPEF                        the final netlist, and parasitics at each corner
+SDC                                     one for each mode (``func``, ``shift``)
+pin order                               Clew-DMS pin order, generated from the final DEF
+metal-only ECO stage                    ``make metal-eco``, its proof, base-layer check and
+                                        sign-off configuration (Clew-DMS integration,
+                                        section 9)
+integration notes                       Clew-DMS integration
+power report                            Clew-DMS power
+======================================  =====================================================
+
+The outline, the pin order, the supply straps and the obstructions are
+those of release 1.5.
+
+2. Changes from release 1.5
+===========================
+
+=====================================  ==================================================  ==========================
+change                                 reason                                              specification
+=====================================  ==================================================  ==========================
+56 spare clusters of 31 cells, placed  a logic fix after the base masks in metal and vias  section 11
+by the ECO stage after hold repair     alone; placed earlier they moved the clock tree
+                                       (run r034) or the hold repair (run r035)
+ECO antenna repair until clean, four   two rounds left one net 3% over its ratio (r036)    section 5.5
+rounds at most
+frozen check leaves the spares out     they are new cells of the ECO stage, connected to   section 11
+                                       nothing of the design
+own check of the spares, spares        the plan's counting and reach targets               section 11.4
+counted apart by the other checks
+metal-only ECO stage, rehearsal and    the fix in metal, rehearsed on the release          sections 11.5 and 11.6
+sign-off configuration
+=====================================  ==================================================  ==========================
+
+The plan of the spares and of the ECO method was reviewed once before it was
+built (Clew-DMS design review, section 5), and runs/r034_spares.rst records
+where the spares enter the flow.
+
+3. Sign-off verdict
+===================
+
+Run r037 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
+377e58c, placed where the sign-off's lock check finds the locked limits,
+with ``build/`` a link to an empty folder, and no step by hand. It built
+every stage from synthesis to the GDS, ran the sign-off command on every
+check in both modes and at all three corners, then the views, their
+chip-level trial and the ten own checks. The command's last line was:
+
+::
+
+    SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
+
+Run r038 is ``signoff run signoff/clew_dms.toml --release -j 4`` on the
+layout of r037, in the same clone, with an output folder of its own. The
+release bars allow nothing open. Its last line was:
+
+::
+
+    SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
+
+The commits after 377e58c that belong to this release change only the
+Makefile's ECO targets, README.md, documents under doc/ other than the pin
+order, and records under runs/ other than runs/signoff.csv; no stage of the
+release and no check of ``make signoff`` reads them. The main figures of
+release 1.6 are listed below beside those of release 1.5.
+
+=================================  ===================  ==================  ==================
+figure                             limit                release 1.5 (r032)  release 1.6 (r037)
+=================================  ===================  ==================  ==================
+setup, slow corner                 met                  +0.490 ns           +0.494 ns
+setup, slow, fill as ground (own)  at least +0.05 ns    +0.222 ns           +0.230 ns
+hold, fast corner                  met                  +0.034 ns           +0.037 ns
+register skew, slow (own)          0.78 ns              0.683 ns            0.681 ns
+register skew, typ (own)           0.51 ns              0.407 ns            0.404 ns
+register skew, fast (own)          0.39 ns              0.269 ns            0.268 ns
+SRAM lead, slow (own)              0.40 to 0.60 ns      0.525 to 0.569 ns   0.529 to 0.573 ns
+SRAM lead, typ (own)               0.26 to 0.39 ns      0.337 to 0.364 ns   0.340 to 0.367 ns
+SRAM lead, fast (own)              0.20 to 0.30 ns      0.225 to 0.232 ns   0.227 to 0.234 ns
+latest sink, slow (own)            5.00 ns              3.517 ns            3.517 ns
+clock-pin slew, typ                150 ps               94.4 ps             94.4 ps
+port-register skew                 0.5 ns               0.379 ns            0.371 ns
+memory-test read (own)             met                  +0.195 ns           +0.195 ns
+IR drop, worst rail                3%                   0.13%               0.13% (1.51 mV)
+gated flops (own)                  at least 90%         95.2% of 5,123      93.1% of 5,235, the
+                                                                            112 spare flops
+                                                                            counted as ungated
+placed cells                       62,000 at most       38,832              40,579, of them
+                                                                            1,736 spares
+standard-cell area                                      669,283 um2         692,509 um2
+utilization                                             56.0%               56.7%
+chip trial, setup / hold at the                         +4.039 / +0.029 ns  +3.930 / +0.075 ns
+block pins
+=================================  ===================  ==================  ==================
+
+The mutant counts were 30 of 30 general (4 equivalent) and 19 of 20 control
+mutants (2 equivalent, 108 the survivor that ``make mutant-proofs`` proves
+equivalent) in r037 and in r038. As the command prints, a release of over
+10,000 cells leaves out the kit's extra DRC rules; r037 ran them, and they
+passed. ``make density`` beside r038 ended ``SIGNOFF PARTIAL
+clew_dms_density (not signed off): 0 passed; open: drc`` with exit status
+0, every density rule passing but TM2.c, the global TopMetal2 density,
+which the chip meets (section 8.5). The global densities were Activ
+37.57%, GatPoly 21.53%, Metal1 42.21%, Metal2 38.81%, Metal3 41.80%, Metal4
+50.17%, Metal5 42.28%, TopMetal1 42.03% and TopMetal2 0.00%.
+
+4. Power
+========
+
+The standard-cell power at the typical corner, from the sign-off power check
+on the final netlist with the testbench's three runs, is listed below.
+
+==============  ===============  ==================  ==================
+load            target           release 1.5 (r032)  release 1.6 (r037)
+==============  ===============  ==================  ==================
+full            at most 62.0 mW  47.998 mW           48.017 mW
+idle            at most 5.5 mW   4.825 mW, 10.1%     4.828 mW, 10.1%
+1080p30, paced  at most 25.0 mW  20.457 mW, 42.6%    20.466 mW, 42.6%
+==============  ===============  ==================  ==================
+
+The spares draw 0.0003 mW of leakage at every load (the breakdown's group
+of spare cells), so the rise of 0.019 mW at full load is mostly switching:
+the ECO routed the hold buffers' nets again among the spares, and added 11
+antenna diodes more than release 1.5, whose capacitance the switched nets
+now carry (total switching power 14.129 against 14.111 mW). The clock tree
+draws 22.734 mW against 22.720 mW.
+
+5. Spare cells
+==============
+
+The spare-cell check on the final layout of r037 found the figures below
+(Clew-DMS demosaic engine, section 11). The picture runs/r037_spares.png
+shows the layout with each cluster marked.
+
+==========================================  ==========================================
+figure                                      release 1.6 (r037)
+==========================================  ==========================================
+clusters                                    56, each of the 31 cells of section 11.1
+spares by kind                              112 sg13g2_sdfrbpq_1, 112 sg13g2_mux2_1,
+                                            168 sg13g2_nand2_1, 112 each of inv_1,
+                                            o21ai_1, nor2_1, a21oi_1 and xnor2_1, 56
+                                            each of nand3_1, xor2_1, a22oi_1, buf_8,
+                                            dlygate4sd3_1 and antennanp, 392 tielo and
+                                            56 tiehi, 1,736 in all
+area                                        23,166 um2, 3.35% of the 692,509 um2 of
+                                            placed standard cells (target 1.5%)
+worst reach, register to complete cluster   187.2 um, ``u_plane_buffer.sram_wdata[187]``
+                                            to ``spare_c37`` (target 200 um)
+legalization                                within 55.0 um of the grid places
+ties, fixing, clocks and scan               every input on a tie cell of its cluster, at
+                                            most 8 loads a tie, 112 flops on no clock
+                                            or chain, every spare fixed and do-not-touch
+spares in the final netlist                 1,736 of 1,736
+==========================================  ==========================================
+
+6. Metal-only ECO rehearsal
+===========================
+
+Run r039 made a change of two registers and 13 gates in the direction unit
+and the stream output on the layout of r037 (whose final DEF and netlist it
+shares with run r036) by ``make eco-rehearsal``. It used 15 spares of four
+clusters and one spare diode, rerouted 49 nets and changed no instance. The
+patched netlist was proved equal to the changed RTL on 17,875 points, its
+negative control failed, and the base-layer XOR against the release was
+empty. The ECO's own sign-off configuration passed DRC, LVS, antenna,
+routing, grid, timing at every corner (setup +0.388 ns at the slow corner,
+hold +0.037 ns at the fast one), equivalence, rtl, structure, crossings,
+frozen (base layers included) and placement; the throughput goal needs the
+bench, which the rehearsal does not run, since the bench compares with the
+expected outputs of the released behavior. runs/r039_eco_rehearsal.rst
+gives the spares used, the wires and every figure.
+
+7. Weaknesses
+=============
+
+No check of the sign-off is open. The items below are not covered in full
+by any check, and each stays listed with its figure and cause. The first
+six are those of release 1.5 (section 8.6), with the figures of r037.
+
+==============================  ===========================  ==================================================
+item                            figure                       cause
+==============================  ===========================  ==================================================
+memory-test read                +0.195 ns at the slow        the SRAM's timing view has no read arc from
+                                corner (own check, r037)     ``A_BIST_CLK``; the own check takes the
+                                                             memory-test access time to be the functional one
+metal fill in the timing        +0.230 ns setup at the slow  sign-off's parasitics leave the fill out; the own
+                                corner (own check, r037)     check draws it in as ground, an upper bound
+mutant proofs                   mutants 28 and 108 proved    with ``test_mode`` free a stage-gate latch of the
+                                with ``test_mode`` at 0      two copies can differ for half a cycle
+                                only
+chip-level trial                func only, no GDS merged,    the trial checks the views' pins, supply straps
+                                no top DRC or IR drop        and port timing, not the merged chip
+Liberty hold arc on ``rst_n``   at the fast corner           the model writer keeps no timing exception
+tree after routing              register skew read 0.1 to    the tree stage estimates wires from placement
+                                0.22 ns low at the tree
+                                stage (r024)
+spare reach after a fix         315.7 um after the           a cluster counts as complete only while no cell of
+                                rehearsal (own check, r039)  it is used, so the 200 um reach holds for a
+                                                             release layout only
+new registers and scan          2 flops of the rehearsal     a spare flop keeps its scan pins tied, so a new
+                                off the chains               register loses its own scan coverage
+cone of a fix                   rebuilt whole from its       a fix whose cone reaches deep logic needs points
+                                stop points                  nearer to the change, or more spares than a
+                                                             region holds
+spare legalization              up to 55.0 um from the       in the dense spine and south band the clusters'
+                                grid places (r036)           cells are spread over the nearest free sites
+ECO proof front end             the RTL side runs the        a fault of those Yosys passes would sit on both
+                                flow's generic synthesis     sides of the own proof; sign-off's rtl check on
+                                                             the rehearsed layout judges it apart
+base-layer comparison           merged shapes, labels by     a base shape duplicated or cut anew with the same
+                                string and place             outline is not seen
+==============================  ===========================  ==================================================
+
+8. Release 1.5
+==============
+
+Release 1.5 is the hard macro built from the same RTL by the flow of commit
+fe86abe, run r032, with its records at commit 503b259. Its own notes follow,
+as they stood.
+
+8.1 Delivered
+-------------
 
 The views below are built by ``make views`` from the final layout, and
 ``make signoff`` builds them too. Only their generators are kept in the
@@ -45,8 +281,8 @@ of 16 input pins, whose first cells lie elsewhere in the new layout. The
 Liberty views differ in the clock's insertion delay and in the port timing
 that follows from it (Clew-DMS integration, section 4.2).
 
-2. Changes from release 1.4
-===========================
+8.2 Changes from release 1.4
+----------------------------
 
 The changes are in the flow's clock-tree and ECO stages, listed below with
 the section of the specification that derives them.
@@ -75,8 +311,8 @@ The candidates, the routed runs that failed and their fixes are recorded in
 runs/r018_clock_power.rst, and the review of the new structure in the
 design review (Clew-DMS design review, section 4).
 
-3. Sign-off verdict
-===================
+8.3 Sign-off verdict
+--------------------
 
 Run r032 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
 fe86abe, placed where the sign-off's lock check finds the locked limits,
@@ -133,8 +369,8 @@ standard-cell area                                      717,550 um2         669,
 Hold at the fast corner fell from +0.046 to +0.034 ns and stays met. The ECO
 reached +0.073 ns of its 0.10 ns margin on its own extraction.
 
-4. Power
-========
+8.4 Power
+---------
 
 The standard-cell power at the typical corner, from the sign-off power check
 on the final netlist with the testbench's three runs, is listed below
@@ -152,8 +388,8 @@ The clock tree fell from 40.954 to 22.720 mW at full load and its trunk
 from 7.324 to 3.495 mW. The power report (Clew-DMS power) gives the
 breakdown of both releases by group, clock-tree level, trunk part and unit.
 
-5. Density
-==========
+8.5 Density
+-----------
 
 ``make density`` runs the drc check of signoff/clew_dms_density.toml, which
 is the block's configuration with the kit's density rules added, on the
@@ -181,8 +417,8 @@ TopMetal2   0.00%        0.00%        25% to 70%, left to the chip
 The chip's TopMetal2 grid and fill over the block must meet TM2.c and TM2.d
 at the chip's level (Clew-DMS integration, section 1.3).
 
-6. Weaknesses
-=============
+8.6 Weaknesses
+--------------
 
 No check of the sign-off is open. The items below are not covered in full
 by any check, and each stays listed with its figure and cause.
@@ -223,7 +459,7 @@ r033 they were 30 of 30 general and 19 of 20 control mutants caught, with
 mutant 108 the one survivor; mutants 28, 99 and 108 are proved equivalent by
 the project's own proofs.
 
-7. Release 1.4
+9. Release 1.4
 ==============
 
 Release 1.4 is the hard macro built from the same RTL by the flow of commit

@@ -1130,17 +1130,17 @@ runs: the sustained workload for full load, the idle run with the clock
 running and no pixels, and the paced run at 1080p30. The SRAMs are left out.
 The ratios come from the requirements, and the three ceilings are the
 targets of release 1.5, set below the figures of release 1.4 (run r016) to
-recover the power of the clock tree.
+recover the power of the clock tree, and they hold for release 1.6.
 
-=========================  =================  ====================  ====================
-figure                     target             release 1.4 (r016)    release 1.5 (r032)
-=========================  =================  ====================  ====================
-full load                  at most 62.0 mW    66.36 mW              48.00 mW
-idle                       at most 5.5 mW     8.66 mW               4.83 mW
-1080p30, paced             at most 25.0 mW    29.31 mW              20.46 mW
-idle of full load          at most 15%        13.0%                 10.1%
-1080p30 of full load       at most 45%        44.2%                 42.6%
-=========================  =================  ====================  ====================
+=========================  =================  ==================  ==================  ==================
+figure                     target             release 1.4 (r016)  release 1.5 (r032)  release 1.6 (r037)
+=========================  =================  ==================  ==================  ==================
+full load                  at most 62.0 mW    66.36 mW            48.00 mW            48.02 mW
+idle                       at most 5.5 mW     8.66 mW             4.83 mW             4.83 mW
+1080p30, paced             at most 25.0 mW    29.31 mW            20.46 mW            20.47 mW
+idle of full load          at most 15%        13.0%               10.1%               10.1%
+1080p30 of full load       at most 45%        44.2%               42.6%               42.6%
+=========================  =================  ==================  ==================  ==================
 
 The project's power check holds each run to its ceiling and the two ratios
 to their limits, and it fails on the figures of release 1.4. The Clew-DMS

@@ -131,3 +131,31 @@ on r032's routed database, and routes their tie nets with the repaired
 nets. Every stage before the ECO is release 1.5's, taken by its content
 hash. The hold repair inserted the same 35 buffers as release 1.5, and the
 detailed routing ended with 0 violations.
+
+===================================  ===============  ====================
+figure                               release 1.5      r036
+                                     (r032)
+===================================  ===============  ====================
+ECO hold buffers                     35               35
+ECO, setup at slow (flow)            +0.311 ns        +0.318 ns
+ECO, hold at fast (flow)             +0.073 ns        +0.072 ns
+antenna diodes of the ECO            5                16, in three rounds
+register skew, slow / typ / fast     0.683 / 0.407 /  0.681 / 0.404 /
+(own check, flow's extraction)       0.269 ns         0.268 ns
+SRAM lead, slow                      0.525-0.569 ns   0.529-0.573 ns
+spares legalized within              n/a              55.0 um of their
+                                                      places
+===================================  ===============  ====================
+
+The first sign-off run on r036 ended ``SIGNOFF FAIL clew_dms (not signed
+off): 30 passed; failed: antenna`` with ``sram_bist_bm[3] on Metal4 at
+channel_data_west_2_330/A (ratio 206.35, at most 200.00)``: the ECO's two
+rounds of antenna repair had left that net, which the flow's own check also
+listed in eco_antennas.txt. The repair now runs until the check is clean,
+four rounds at most, and a third round with one diode cleared it. Sign-off
+on the final layout then passed antenna, placement, grid, routing, power,
+IR drop, slack, clocks, electrical, constrained, exceptions, sdc, corners,
+parasitics, size, equivalence, structure and frozen (18 checks, with the
+record's figures written to runs/signoff.csv, and the goals left without
+the bench's figures). DRC and LVS had passed in the first run and were not
+run again on r036.

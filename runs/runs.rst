@@ -63,6 +63,12 @@ r030   b73630c+  1       sign-off    38,832  +0.490  0.000   +0.034  0         0
 r031   b73630c+  1       clock tree  37,895  +0.168  0.000   +0.097  n/r       n/r  n/r       r018_clock_power.rst
 r032   b73630c+  1       sign-off    38,832  +0.490  0.000   +0.034  0         0    669,283   r032_release.rst
 r033   b73630c+  1       release     38,832  +0.490  0.000   +0.034  0         0    669,283   r032_release.rst
+r034   b73630c+  1       flow ECO    40,367  +0.354  0.000   +0.087  0         n/r  690,900   r034_spares.rst
+r035   b73630c+  1       global rte  n/r     +0.175  0.000   -0.047  0         n/r  n/r       r034_spares.rst
+r036   b73630c+  1       sign-off    40,579  +0.494  0.000   +0.037  0         n/r  692,509   r034_spares.rst
+r037   b73630c+  1       sign-off    40,579  +0.494  0.000   +0.037  0         0    692,509   r037_release.rst
+r038   b73630c+  1       release     40,579  +0.494  0.000   +0.037  0         0    692,509   r037_release.rst
+r039   b73630c+  1       metal ECO   40,579  +0.388  0.000   +0.037  0         0    692,509   r039_eco_rehearsal.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -126,8 +132,21 @@ and strmcmp finds no difference between the GDS files. r033 is the run with
 ``--release`` on r032's layout (SIGNOFF PASS), beside ``make density``, which
 left TM2.c alone open, and ``make check-views``.
 
-runs/signoff.csv holds the main figures of run r030 (slack, power,
+r034 to r036 place the spare cells of release 1.6 at three points of the
+flow (runs/r034_spares.rst). r034 placed them ahead of the logic and was
+built to GDS; its WNS and hold columns are the ECO's own extraction, and
+the project's clock-tree check failed its register skew (0.892 ns at the
+slow corner). r035 placed them after the clock tree; its columns are those
+of global routing, and its hold ECO could not be routed. r036 places them
+in the ECO stage after the hold repair, on r032's routed database; its WNS
+and hold are sign-off's, and its DRC was not run after the last antenna
+round. r037 is ``make signoff`` from an empty folder at commit 377e58c,
+release 1.6, and r038 the run with ``--release`` on its layout, beside
+``make density``. r039 is the metal-only ECO rehearsal on the layout of
+release 1.6, with the WNS and hold of the ECO configuration's sign-off.
+
+runs/signoff.csv holds the main figures of run r036 (slack, power,
 placement, routing, IR drop, size and the bench figures) as the sign-off
 command wrote them with ``--record``, for its record check to compare later
-runs against, and r032 and r033 passed that check. The figures of r014, for
-release 1.4, stay at commit da396a5.
+runs against. The figures of r030, for release 1.5, stay at commit 503b259,
+and those of r014, for release 1.4, at commit da396a5.
