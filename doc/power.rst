@@ -10,6 +10,14 @@ Clew-DMS power
 1. Power at three loads
 =======================
 
+Clew-DMS release 1.6 (run r037) draws 65.746 mW at full load at the
+typical corner, of which 48.017 mW in the standard cells, and 4.828 and
+20.466 mW of standard-cell power at idle and at 1080p30. Its 1,736 spare
+cells draw 0.0003 mW of leakage, and runs/r037_power.rst gives its tables
+beside those of release 1.5. Release 1.6 keeps the clock tree and the
+logic of release 1.5, whose breakdown below differs from it by at most
+0.02 mW in any group.
+
 Clew-DMS release 1.5 draws 65.727 mW at full load at the typical corner
 (1.20 V, 25 C), of which 47.998 mW is drawn by the standard cells and
 17.729 mW by the eight SRAMs. Release 1.4 drew 84.094 mW, of which

@@ -95,9 +95,11 @@ release bars allow nothing open. Its last line was:
     SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
 
 The commits after 377e58c that belong to this release change only the
-Makefile's ECO targets, README.md, documents under doc/ other than the pin
-order, and records under runs/ other than runs/signoff.csv; no stage of the
-release and no check of ``make signoff`` reads them. The main figures of
+Makefile's ECO targets, an ``ECO_USED`` option of the clock-tree check that
+only the ECO's own checks set, README.md, documents under doc/ other than
+the pin order, and records under runs/ other than runs/signoff.csv; no
+stage of the release reads them, and ``make signoff`` runs the clock-tree
+check as before. The main figures of
 release 1.6 are listed below beside those of release 1.5.
 
 =================================  ===================  ==================  ==================
