@@ -9,11 +9,20 @@ PDK_ROOT        ?= /opt/pdk
 BUILD_DIR       := build/$(DESIGN)
 FLOW_DIR        := flow
 NUM_THREADS     ?= 4
-CLOCK_PERIOD_NS ?= 8.333
+# Functional period of each speed grade (Clew-DMS demosaic engine, section
+# 12). One layout serves both grades and is closed at the faster one's
+# period, which every flow stage reads; the own checks and sign-off runs
+# take the grade's period from PERIOD_NS, and the functional SDC reads
+# either from FUNC_PERIOD_NS.
+PERIOD_120_NS   := 8.333
+PERIOD_133_NS   := 7.5
+FLOW_PERIOD_NS  ?= $(PERIOD_133_NS)
+PERIOD_NS       ?= $(PERIOD_120_NS)
 REFINE_PASSES   ?=
 RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-export FLOW_HOME PDK_ROOT DESIGN BUILD_DIR FLOW_DIR NUM_THREADS CLOCK_PERIOD_NS REFINE_PASSES RTL_FILES
+export FLOW_HOME PDK_ROOT DESIGN BUILD_DIR FLOW_DIR NUM_THREADS REFINE_PASSES RTL_FILES
+export FUNC_PERIOD_NS := $(PERIOD_NS)
 export OMP_NUM_THREADS := $(NUM_THREADS)
 
 YOSYS    ?= yosys
@@ -39,11 +48,13 @@ GDS_INPUTS       := $(BUILD_DIR)/final.def $(FLOW_DIR)/stream_gds.py
 
 # A stage runs again only when the hash of its inputs' content and of the
 # settings that reach it differs from the one stored by its last good run.
+# Every stage times at the flow's period, which is one of those settings.
 # $(1) stage, $(2) inputs, $(3) output, $(4) settings, $(5) command
 define stage
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@for input in $(2); do test -f $$input || { echo "$(1): missing input $$input"; exit 1; }; done
-	@hash=$$( { cat $(2); echo '$(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	@export FUNC_PERIOD_NS=$(FLOW_PERIOD_NS); \
+	hash=$$( { cat $(2); echo '$(4) period $(FLOW_PERIOD_NS)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(BUILD_DIR)/$(1).hash 2>/dev/null)" ]; then \
 	    echo "$(1): up to date"; \
 	else \
@@ -62,7 +73,7 @@ endef
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json files or RTL_FILES)"; exit 1; }
-	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD_DIR)/1_synth.v,$(CLOCK_PERIOD_NS) $(REFINE_PASSES),$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+	$(call stage,synth,$(SYNTH_INPUTS),$(BUILD_DIR)/1_synth.v,$(REFINE_PASSES),$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/2_floorplan.odb,,$(OPENROAD) -exit $(FLOW_DIR)/floorplan.tcl)
@@ -164,12 +175,25 @@ test:
 # Every check of the sign-off on the rebuilt layout, the hand-off views with
 # their chip-level trial, and the own checks, each run whatever the one
 # before it found
+# Both speed grades (Clew-DMS demosaic engine, section 12) judge the one
+# layout: the two sign-off runs side by side on half the threads each, then
+# the chip-level trial and the own checks at each grade's period.
+SIGNOFF_133_CONFIG := signoff/$(DESIGN)_133.toml
+HALF_THREADS       := $(shell echo $$(( ($(NUM_THREADS) + 1) / 2 )))
+GRADE_133_ARGS      = PERIOD_NS=$(PERIOD_133_NS) SIGNOFF_CONFIG=$(SIGNOFF_133_CONFIG) \
+                      SIGNOFF_RUN=$(SIGNOFF_OUT)/$(DESIGN)_133 OWN_DIR=build/own_checks_133
+
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(HALF_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT).$(DESIGN).log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_133_CONFIG) -j $(HALF_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_133 > $(SIGNOFF_OUT).$(DESIGN)_133.log 2>&1 & second=$$!; \
+	wait $$first || status=1; cat $(SIGNOFF_OUT).$(DESIGN).log; \
+	wait $$second || status=1; cat $(SIGNOFF_OUT).$(DESIGN)_133.log; \
 	$(MAKE) views || status=1; \
 	$(MAKE) chip-trial || status=1; \
+	$(MAKE) chip-trial PERIOD_NS=$(PERIOD_133_NS) TRIAL_DIR=build/chip_trial_133 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks $(GRADE_133_ARGS) OWN_CHECKS="$(GRADE_CHECKS)" || status=1; \
 	exit $$status
 
 # The kit's density rules on the final GDS, outside the block's verdict. The
@@ -205,9 +229,12 @@ LATENCY_LOGS  ?= $(SIGNOFF_RUN)/bench
 POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 RESET_SEED    ?= 1
 ECO_USED      ?= 0
-OWN_CHECKS    := scan-shift reset-x clock-tree utilization spares latency power power-breakdown bist-read fill-timing
+OWN_CHECKS    ?= scan-shift reset-x clock-tree utilization spares latency power power-breakdown bist-read fill-timing \
+                 bist-read-fill
+# The checks whose figures follow the period, run again at the 133 MHz grade
+GRADE_CHECKS  := clock-tree latency power power-breakdown bist-read fill-timing bist-read-fill
 
-.PHONY: own-checks own-check-faults own-bench-run power-runs power-load power-idle power-paced \
+.PHONY: own-checks own-check-faults own-bench-run power-runs power-load power-idle power-paced own-check-bist-read-fill \
         $(addprefix own-check-,$(OWN_CHECKS))
 
 own-checks:
@@ -237,20 +264,37 @@ own-check-bist-read:
 	FAULT=$(BIST_READ_FAULT) TIMING_DB=$(FINAL_DB) SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef WORK_DIR=$(OWN_DIR)/bist_read \
 	    $(OPENROAD) -exit scripts/bist_read_timing.tcl
 
+# The same reads on the extraction with the fill that own-check-fill-timing
+# leaves, held to 0.05 ns
+own-check-bist-read-fill:
+	@test -f $(FILL_TIMING_DIR)/func_slow.spef || { echo "FAIL: memory-test read with fill: no $(FILL_TIMING_DIR)/func_slow.spef, run own-check-fill-timing first"; exit 1; }
+	MIN_SLACK=0.05 TIMING_DB=$(FINAL_DB) SPEF=$(FILL_TIMING_DIR)/func_slow.spef WORK_DIR=$(OWN_DIR)/bist_read_fill \
+	    $(OPENROAD) -exit scripts/bist_read_timing.tcl
+
 # Setup at the slow corner with the GDS's metal fill drawn in as ground,
 # which sign-off's extraction leaves out, and hold at the fast corner
 FINAL_GDS       ?= $(BUILD_DIR)/final.gds
 FINAL_SPEF      ?= $(BUILD_DIR)/final.spef
 FILL_TIMING_DIR ?= $(OWN_DIR)/fill_timing
-FILL_TIMING_ENV  = TIMING_DB=$(FINAL_DB) FILL_SPEF=$(FILL_TIMING_DIR)/final_fill.spef WIRE_SPEF=$(FINAL_SPEF)
+# The extraction with the fill is made once for a database and GDS, kept
+# with the hash of both, and serves both grades
+FILL_EXTRACT_DIR ?= build/own_checks/fill_extract
+FILL_TIMING_ENV  = TIMING_DB=$(FINAL_DB) FILL_SPEF=$(FILL_EXTRACT_DIR)/final_fill.spef WIRE_SPEF=$(FINAL_SPEF)
 
 own-check-fill-timing:
-	@mkdir -p $(FILL_TIMING_DIR)
-	@klayout -zz -r $(FLOW_DIR)/fill_boxes.py -rd gds=$(FINAL_GDS) -rd boxes=$(FILL_TIMING_DIR)/fill_boxes.txt \
-	    > $(FILL_TIMING_DIR)/fill_boxes.log 2>&1 || { cat $(FILL_TIMING_DIR)/fill_boxes.log; echo "FAIL: fill timing: no fill read from $(FINAL_GDS)"; exit 1; }
-	@EXTRACT_DB=$(FINAL_DB) FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt EXTRACT_SPEF=$(FILL_TIMING_DIR)/final_fill.spef \
-	    $(OPENROAD) -exit $(FLOW_DIR)/extract.tcl > $(FILL_TIMING_DIR)/extract.log 2>&1 \
-	    || { tail -n 5 $(FILL_TIMING_DIR)/extract.log; echo "FAIL: fill timing: extraction with the fill stopped"; exit 1; }
+	@mkdir -p $(FILL_TIMING_DIR) $(FILL_EXTRACT_DIR)
+	@hash=$$(cat $(FINAL_DB) $(FINAL_GDS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FILL_EXTRACT_DIR)/final_fill.spef ] && [ "$$hash" = "$$(cat $(FILL_EXTRACT_DIR)/layout.hash 2>/dev/null)" ]; then \
+	    echo "fill timing: the extraction with the fill of this layout is up to date"; \
+	else \
+	    rm -f $(FILL_EXTRACT_DIR)/layout.hash; \
+	    klayout -zz -r $(FLOW_DIR)/fill_boxes.py -rd gds=$(FINAL_GDS) -rd boxes=$(FILL_EXTRACT_DIR)/fill_boxes.txt \
+	        > $(FILL_EXTRACT_DIR)/fill_boxes.log 2>&1 || { cat $(FILL_EXTRACT_DIR)/fill_boxes.log; echo "FAIL: fill timing: no fill read from $(FINAL_GDS)"; exit 1; }; \
+	    EXTRACT_DB=$(FINAL_DB) FILL_BOXES=$(FILL_EXTRACT_DIR)/fill_boxes.txt EXTRACT_SPEF=$(FILL_EXTRACT_DIR)/final_fill.spef \
+	        $(OPENROAD) -exit $(FLOW_DIR)/extract.tcl > $(FILL_EXTRACT_DIR)/extract.log 2>&1 \
+	        || { tail -n 5 $(FILL_EXTRACT_DIR)/extract.log; echo "FAIL: fill timing: extraction with the fill stopped"; exit 1; }; \
+	    echo $$hash > $(FILL_EXTRACT_DIR)/layout.hash; \
+	fi
 	@failed=""; \
 	for mode in func shift; do \
 	    $(FILL_TIMING_ENV) MODE=$$mode WORK_DIR=$(FILL_TIMING_DIR) $(OPENROAD) -exit scripts/fill_timing.tcl \
@@ -329,6 +373,8 @@ own-check-faults:
 	    POWER_PACED=$(OWN_DIR)/power_paced/report.json FAULT=idle_full tclsh scripts/power_ratios.tcl,idle_full,of full load$(comma) limit 15%)
 	@$(call own_expect_fail,CORNER=slow CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(SPEF_DIR) FAULT=late_sram_clock \
 	    $(OPENROAD) -exit scripts/clock_tree.tcl,late_sram_clock,lead)
+	@$(call own_expect_fail,FUNC_PERIOD_NS=$(PERIOD_133_NS) CORNER=slow CLOCK_DB=$(CLOCK_DB) SPEF_DIR=$(SPEF_DIR) FAULT=early_capture \
+	    $(OPENROAD) -exit scripts/clock_tree.tcl,early_capture,capture offset)
 	@$(call own_expect_fail,FAULT=slow_access TIMING_DB=$(FINAL_DB) SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef \
 	    WORK_DIR=$(OWN_FAULT_DIR)/bist_read $(OPENROAD) -exit scripts/bist_read_timing.tcl,slow_access,memory-test read setup)
 	@$(call own_expect_fail,$(FILL_TIMING_ENV) MODE=func WORK_DIR=$(OWN_FAULT_DIR)/fill_timing FAULT=heavy_fill \

@@ -7,7 +7,15 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 8.333 [get_ports clk]
+# The period of the speed grade (Clew-DMS demosaic engine, section 12):
+# 8.333 ns for the 120 MHz grade unless the session's FUNC_PERIOD_NS sets
+# another, such as 7.5 ns for the 133 MHz grade.
+if {[info exists ::env(FUNC_PERIOD_NS)] && $::env(FUNC_PERIOD_NS) ne ""} {
+    set func_period $::env(FUNC_PERIOD_NS)
+} else {
+    set func_period 8.333
+}
+create_clock -name clk -period $func_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 

@@ -63,7 +63,7 @@ setundef -zero
 
 # The stock delay-oriented map suits IHP better than the area script:
 # logic near 7 ns missed its clock by over a nanosecond with the latter.
-set period_ps [expr {int($::env(CLOCK_PERIOD_NS) * 1000)}]
+set period_ps [expr {int($::env(FUNC_PERIOD_NS) * 1000)}]
 set constraints $build/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"

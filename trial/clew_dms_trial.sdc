@@ -7,7 +7,14 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 8.333 [get_ports clk]
+# The block's speed grade: 8.333 ns unless FUNC_PERIOD_NS sets another, such
+# as 7.5 ns for the 133 MHz grade
+if {[info exists ::env(FUNC_PERIOD_NS)] && $::env(FUNC_PERIOD_NS) ne ""} {
+    set trial_period $::env(FUNC_PERIOD_NS)
+} else {
+    set trial_period 8.333
+}
+create_clock -name clk -period $trial_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
