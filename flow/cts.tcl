@@ -697,6 +697,92 @@ for {set round 0} {$round < 8} {incr round} {
 puts "clock tree: $delays branch delay buffers"
 
 # ----------------------------------------------------------------------------
+# Capture offset
+# ----------------------------------------------------------------------------
+
+# The 64 capture registers of each SRAM read sit below its u_capture_gate.
+# At 7.5 ns a read from A_CLK keeps 0.05 + L - S - 0.10 I, below zero with
+# this tree, and a memory-test read, which A_BIST_CLK launches 0.57 to
+# 0.65 ns after A_CLK, keeps about 0.6 ns less (run r040). The capture
+# offset of an SRAM is its earliest capture register's clock arrival less
+# the later of its A_CLK and A_BIST_CLK arrivals, at the slow corner. Its
+# gate's output gets a chain of sg13g2_buf_2 ahead of its branch, one a
+# round, until the offset reaches the aim (Clew-DMS demosaic engine,
+# section 12.3). The A_CLK chains are built after this, against the
+# register mean that the later capture registers have moved, so A_BIST_CLK
+# is the later launch here.
+set capture_aim    0.85
+set capture_master [$db findMaster sg13g2_buf_2]
+set capture_roles  {raw0 raw1 raw2 raw3 green0 green1 cdiff0 cdiff1}
+
+proc capture_offset {role} {
+    global block
+    sta::worst_slack_cmd max
+    set earliest ""
+    foreach inst [$block getInsts] {
+        if {![string match "u_$role.rdata*" [$inst getName]]} continue
+        set time [clock_arrival [$inst getName]/CLK]
+        if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
+        }
+    }
+    if {$earliest eq ""} {
+        error "cts: no capture register of u_$role"
+    }
+    set launch [clock_arrival u_$role.u_macro/A_BIST_CLK]
+    set sram [$block findInst u_$role.u_macro]
+    set clock_net [[$sram findITerm A_CLK] getNet]
+    if {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL"} {
+        set launch [expr {max($launch, [clock_arrival u_$role.u_macro/A_CLK])}]
+    }
+    return [expr {$earliest - $launch}]
+}
+
+proc delay_capture {role serial} {
+    global block capture_master
+    set gate [$block findInst u_$role.u_capture_gate.u_cell]
+    if {$gate eq "NULL"} {
+        error "cts: no capture gate u_$role.u_capture_gate.u_cell"
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] x y
+    set name "capture_delay_${role}_$serial"
+    set inst [odb::dbInst_create $block $capture_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $branch
+}
+
+set capture_report [open $build/reports/cts_capture_offset.txt w]
+set capture_buffers 0
+for {set round 0} {$round < 16} {incr round} {
+    set added 0
+    foreach role $capture_roles {
+        set offset [capture_offset $role]
+        puts $capture_report [format "round %2d  u_%-7s  capture offset %.3f ns  aim %.3f ns" $round $role $offset $capture_aim]
+        if {$offset < $capture_aim} {
+            delay_capture $role $round
+            incr added
+        }
+    }
+    if {!$added} break
+    incr capture_buffers $added
+    detailed_placement
+    estimate_parasitics -placement
+}
+close $capture_report
+puts [exec cat $build/reports/cts_capture_offset.txt]
+puts "clock tree: $capture_buffers capture delay buffers"
+
+# ----------------------------------------------------------------------------
 # Early SRAM clock
 # ----------------------------------------------------------------------------
 
@@ -896,6 +982,14 @@ foreach entry $heads {
 }
 close $lead_report
 puts [exec cat $build/reports/cts_sram_clock.txt]
+
+# The capture offsets against the later of both launches, now that A_CLK
+# has its chain
+set capture_report [open $build/reports/cts_capture_offset.txt a]
+foreach role $capture_roles {
+    puts $capture_report [format "final     u_%-7s  capture offset %.3f ns  aim %.3f ns" $role [capture_offset $role] $capture_aim]
+}
+close $capture_report
 
 # Any tree net that still reaches two parts of a column is split again.
 puts "channels: [buffer_channel_crossings tree] clock repeaters after the tree"

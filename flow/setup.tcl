@@ -29,6 +29,7 @@ proc read_physical_views {} {
 # The SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which stops
 # the resizer (RSZ-0169). The flow reads a copy under build/ with the 0.064 pF
 # that the delay tables reach, and the SDC holds those pins to the same limit.
+# The copy also carries the memory-test read arc below.
 proc sram_view {corner} {
     global platform sram build
     set handle [open $platform/lib/${sram}_$corner.lib r]
@@ -37,6 +38,22 @@ proc sram_view {corner} {
     if {[regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text] == 0} {
         error "setup: $sram $corner view no longer has the A_DOUT limit that the flow mends"
     }
+    # The view gives A_DOUT arcs from A_CLK only, so a memory-test read,
+    # which A_BIST_CLK launches, would go untimed. The copy gives A_DOUT the
+    # same arc from A_BIST_CLK, with the functional access time, so that the
+    # tree's capture offset and every repair see both reads (Clew-DMS
+    # demosaic engine, section 12.3).
+    set start [string first "bus(A_DOUT)" $text]
+    set arc_start [string first "timing()" $text $start]
+    set arc_end [string first "\n\t\}\n\}" $text $arc_start]
+    if {$start < 0 || $arc_start < 0 || $arc_end < 0} {
+        error "setup: no A_DOUT timing arc found in the $sram $corner view"
+    }
+    set arc [string range $text $arc_start [expr {$arc_end + 2}]]
+    if {[regsub {related_pin\s*:\s*"A_CLK"} $arc {related_pin   : "A_BIST_CLK"} bist_arc] != 1} {
+        error "setup: the A_DOUT arc of the $sram $corner view is not related to A_CLK"
+    }
+    set text [string replace $text $arc_start [expr {$arc_end + 2}] "$arc\n\t   $bist_arc"]
     file mkdir $build/kit
     set handle [open $build/kit/${sram}_$corner.lib w]
     puts -nonewline $handle $text

@@ -14,6 +14,9 @@ set work      [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "build/c
 set timing_db $::env(TIMING_DB)
 set spef      $::env(SPEF)
 set fault     [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+# The least slack that passes: 0 on the wires alone, 0.05 ns on the
+# extraction with the fill drawn in (Clew-DMS demosaic engine, section 12.6)
+set min_slack [expr {[info exists ::env(MIN_SLACK)] ? $::env(MIN_SLACK) : 0.0}]
 file mkdir $work
 set report    $work/bist_read_paths.txt
 
@@ -89,9 +92,10 @@ foreach path $paths {
 report_checks -from [get_pins *.u_macro/A_BIST_CLK] -path_delay max -format full_clock_expanded \
     -fields {slew cap} -digits 3 > $report
 
-set line [format "memory-test read setup %.3f ns at the slow corner on %d endpoints, worst %s" \
-    $worst [llength $paths] $worst_end]
-if {$worst < 0} {
+set period [get_property [get_clocks clk] period]
+set line [format "memory-test read setup %.3f ns (estimate: functional access time assumed) at the slow corner, period %.3f ns, on %d endpoints, worst %s, limit %.3f ns, parasitics %s" \
+    $worst $period [llength $paths] $worst_end $min_slack [file tail $spef]]
+if {$worst < $min_slack} {
     puts "FAIL: $line"
     exit 1
 }
