@@ -1366,3 +1366,178 @@ prBoundary       189/4   cell boundaries
 The XOR compares merged shapes, so a base shape that is duplicated or cut
 in another way with the same outline is not seen, and labels are compared
 by string, orientation and position only.
+
+12. Speed grades
+================
+
+12.1 Grades
+-----------
+
+The macro has two speed grades on one layout, with the same outline, pins,
+pin order and hand-off views. The chip sets the grade by the clock it
+drives into ``clk``. The layout is closed at the faster grade's period and
+signed off at both, and the functional SDC reads the period of the grade
+from ``FUNC_PERIOD_NS``, which defaults to 8.333 ns.
+
+=======  ==========  =============  ================  ==========================
+grade    period, ns  pixel rate     video carried     sign-off configuration
+=======  ==========  =============  ================  ==========================
+120 MHz  8.333       240 Mpixel/s   up to 1080p100    clew_dms
+133 MHz  7.5         266 Mpixel/s   1080p120 at 94%   clew_dms_133
+=======  ==========  =============  ================  ==========================
+
+The stream and memory-test ports keep their budgets in ns at both grades.
+The budgets that the SDC takes from the period are listed below for the
+133 MHz grade. The shift mode keeps its 40 ns period.
+
+===============================  ==================  ==================
+budget                           120 MHz             133 MHz
+===============================  ==================  ==================
+scan chain ports, 40% each way   3.33 ns             3.00 ns
+``rst_n`` to every reset pin     4.17 ns             3.75 ns
+===============================  ==================  ==================
+
+The interface is the same at both grades: the stream protocol at both
+ports, the memory-test read latency of six cycles, the latency bound of
+four line times plus 32 clocks and two pixels a clock. No register is
+added near a port.
+
+12.2 Release 1.6 at 7.5 ns
+--------------------------
+
+Release 1.6's layout, timed at 7.5 ns before any change (run r040), fails
+setup on 63 endpoints at the slow corner, by class as below. The
+memory-test read has no arc in the SRAM view and is timed by the project's
+own script, with the functional access time assumed.
+
+======================================  =========  ===========
+class                                   endpoints  worst, ns
+======================================  =========  ===========
+functional SRAM read                    25         -0.257
+memory-test read                        512        -0.638
+``out_ready`` to the FIFO read side     34         -0.339
+clock-gate enables                      0          +3.331
+direction vote loop                     0          +5.176
+port paths                              0          +0.902
+remaining register paths                4          -0.261
+======================================  =========  ===========
+
+No class calls for a change of the RTL, which stays at its freeze of
+section 9. The reads are fixed in the clock tree, and the other paths by
+the repair that the faster period asks of every stage of the flow.
+
+12.3 Path budgets at 7.5 ns
+---------------------------
+
+As in section 6.1, the budgets apply at the slow corner with a 5% derate.
+The period less the setup uncertainty leaves 7.25 ns. The capture offset
+``C`` of an SRAM is the clock arrival of its earliest capture register less
+the later of its ``A_CLK`` and ``A_BIST_CLK`` arrivals, from the ``clk`` pin
+with an ideal edge. The read of section 6.2 keeps ``0.05 + L - S - 0.10 I``
+at 7.5 ns, where ``L - S`` is the offset of the worst capture register from
+``A_CLK``, and this goes negative with release 1.6's tree. In r040 the
+memory-test read kept ``-0.61 + 0.95 C`` on each SRAM's worst bit, with the
+read wires of that layout (up to 0.65 ns and three sg13g2_buf_4 between
+``A_DOUT`` and the register), and the functional read about 0.6 ns more.
+The table lists the budgets at 7.5 ns.
+
+===================================  =========  ========================================  ==========
+path                                 limit, ns  estimate at 7.5 ns                        margin, ns
+===================================  =========  ========================================  ==========
+memory-test read                     7.25       ``-0.61 + 0.95 C`` of slack, C = 0.85     +0.20
+SRAM read from ``A_CLK``             7.25       as above, ``A_CLK`` 0.62 ns earlier       +0.79
+``out_ready`` to the FIFO read side  2.72 from  3.06 in r040, of which 1.68 in five       -0.34, fixed
+                                     the pin    sg13g2_buf_1/2 and 0.59 hold delay        by repair
+capture register to its loads        7.25       1.16 ns left in r040, less the offset     +0.16, before
+                                                added (about 1.0 ns)                      repair
+advance and gate enables             7.25       ``7.25 - 2.3 - 1.05 I``, I at most 4.6    +0.12
+direction vote loop                  7.25       1.5                                       5.75
+BIST read-back, about 1.6 mm         7.25       2.5 after the later capture clock         3.7
+===================================  =========  ========================================  ==========
+
+The reads are therefore captured late by design. Each SRAM's capture gate
+(``u_capture_gate``) drives its 64 registers through a chain of
+sg13g2_buf_2, which the tree stage adds one buffer at a time after the
+branch balancing and before the ``A_CLK`` chains, until ``C`` reaches
+0.85 ns at the slow corner on placement estimates. The later launch at
+that point is ``A_BIST_CLK``, so the offset is sized on the memory-test
+read, which binds, and the functional read gains about 0.6 ns more. The
+capture registers' hold is not at risk, since ``A_DOUT`` changes no
+earlier than 2.32 ns after ``A_CLK`` at the fast corner. The memory-test
+read keeps its six cycles, because the capture clock stays within the
+cycle after the read. The flow's copy of the SRAM view carries an
+``A_DOUT`` arc from ``A_BIST_CLK`` equal to the one from ``A_CLK``, so its
+repairs and its ECO stage time the memory-test read, with the fill too.
+
+``out_ready`` stays combinational into the output registers' enables
+(design review R1), so the fix lies in its fanout. The flow times at
+7.5 ns from placement on, and its setup repair then rebuilds the tree of
+weak buffers toward the enables. The output registers took their clock
+0.45 ns ahead of the port budget's reference in r040, within the 0.5 ns
+that sign-off allows. The remaining register paths are high-fanout
+selects built of sg13g2_buf_1 by placement's repair, which the same repair
+takes up.
+
+12.4 Clock-tree budgets at 7.5 ns
+---------------------------------
+
+The lead and skew budgets of section 6.2 stand at both grades. The lead
+comes from the SRAM input hold, which the period does not change, and the
+skew is taken without the capture registers, which are clocked apart by
+design and have a row of their own. The latest sink binds the gate
+enables at ``7.25 - 2.3 - 1.05 I``, positive up to ``I = 4.69`` ns, so the
+budget is 4.60 ns at the slow corner, scaled by 0.65 and 0.50 at the
+typical and fast corners as in section 6.2. The capture offset holds the
+memory-test read at the slow corner from below and the capture registers'
+loads from above. At the typical and fast corners the reads keep over
+2 ns, so only the upper bound stands there. The budgets are listed below
+in ns, with those of the 120 MHz grade where they differ.
+
+======  =============  ============  ============  ==============  ==============
+corner  register skew  SRAM lead     latest sink   capture offset  capture offset
+                                                   at 133 MHz      at 120 MHz
+======  =============  ============  ============  ==============  ==============
+slow    0.78           0.40 to 0.60  4.60 (5.00)   0.70 to 1.10    -0.30 to 1.10
+typ     0.51           0.26 to 0.39  3.00 (3.25)   0.00 to 1.10    -0.30 to 1.10
+fast    0.39           0.20 to 0.30  2.30 (2.50)   0.00 to 1.10    -0.30 to 1.10
+======  =============  ============  ============  ==============  ==============
+
+The lower bound at 120 MHz follows release 1.6, whose offsets lay between
+-0.22 and +0.14 ns at the slow corner with the memory-test read at
++0.195 ns (run r037). The 512 later capture registers move the register
+mean by about a tenth of their offset. The ``A_CLK`` chains are aimed after
+the capture chains, against the moved mean, so the routed typical lead
+stays below the ceiling of 0.39 ns that both grades hold. The project's
+clock-tree check takes the grade from the SDC's period and holds each
+figure at every corner.
+
+12.5 Targets
+------------
+
+At 133 MHz the targets are those of the 120 MHz grade at 7.5 ns: sign-off
+pass of ``clew_dms_133``, setup of at least +0.05 ns with the fill drawn
+in, the memory-test read at least +0.05 ns with the fill drawn in (an
+estimate, with the functional access time assumed), hold at every corner,
+the clock tree of section 12.4, port-register skew of at most 0.5 ns and
+clock-pin slew of at most 150 ps at the typical corner. The same layout
+keeps every target of release 1.6 at 120 MHz.
+
+Power scales with the clock. At 133 MHz release 1.6's figures (run r037)
+give about 53.3 mW at full load, 5.4 mW idle and 22.7 mW paced. The paced
+run keeps its clocks per pixel, so at 133 MHz it stands for about
+1080p33, a heavier load than 1080p30. The power targets of each grade are
+listed below, standard cells at the typical corner.
+
+=========================  ==================  ==================
+figure                     120 MHz             133 MHz
+=========================  ==================  ==================
+full load                  at most 62.0 mW     at most 62.0 mW
+idle                       at most 5.5 mW      at most 6.0 mW
+paced                      at most 25.0 mW     at most 27.5 mW
+idle of full load          at most 15%         at most 15%
+paced of full load         at most 45%         at most 45%
+=========================  ==================  ==================
+
+Both grades keep IR drop of at most 3%, at least 90% of the flops gated
+with the spare flops counted as ungated, the spare cells of section 11 and
+at most 62,000 cells.
