@@ -765,8 +765,8 @@ eco-patch: eco-rtl
 # Detailed routing on ROUTE_THREADS, everything else on NUM_THREADS
 eco-layout: eco-patch
 	$(call eco_step,eco_layout,$(ECO_LAYOUT_INPUTS),$(ECO_DIR)/final.odb,\
-	    BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_PATCH_JSON=$(ECO_DIR)/patch/patch.json ECO_POINTS=$(ECO_POINTS) \
-	    ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit eco/metal_eco.tcl)
+	    FUNC_PERIOD_NS=$(FLOW_PERIOD_NS) BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_PATCH_JSON=$(ECO_DIR)/patch/patch.json \
+	    ECO_POINTS=$(ECO_POINTS) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit eco/metal_eco.tcl)
 
 eco-gds: eco-layout
 	$(call eco_step,eco_gds,$(ECO_DIR)/final.def $(FLOW_DIR)/stream_gds.py,$(ECO_DIR)/final.gds,\
@@ -776,7 +776,7 @@ eco-gds: eco-layout
 eco-timing: eco-layout
 	@rm -f $(ECO_DIR)/reports/flow_timing.txt
 	@for mode in func shift; do \
-	    BUILD_DIR=$(ECO_DIR) TIMING_DB=$(ECO_DIR)/final.odb SPEF=$(ECO_DIR)/final.spef MODE=$$mode LABEL=eco \
+	    FUNC_PERIOD_NS=$(FLOW_PERIOD_NS) BUILD_DIR=$(ECO_DIR) TIMING_DB=$(ECO_DIR)/final.odb SPEF=$(ECO_DIR)/final.spef MODE=$$mode LABEL=eco \
 	        REPORT=$(ECO_DIR)/reports/flow_timing.txt $(OPENROAD) -exit scripts/flow_timing.tcl \
 	        > $(ECO_DIR)/logs/flow_timing_$$mode.log 2>&1 \
 	        || { tail -n 5 $(ECO_DIR)/logs/flow_timing_$$mode.log; echo "FAIL: eco-timing in $$mode"; exit 1; }; \
@@ -812,22 +812,27 @@ eco-base-layers: eco-gds
 # Inputs of the ECO's own sign-off configuration: a design file that names
 # the changed copy of the RTL, and that copy synthesized by the flow's script
 eco-signoff-inputs: eco-rtl
-	@python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(ECO_DIR)/src/" + f for f in d["files"]]; json.dump(d, open("$(ECO_DIR)/design.json", "w"), indent=2)'
+	@for design in design.json designs/$(DESIGN)_133.json; do \
+	    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = ["$(ECO_DIR)/src/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	        $$design $(ECO_DIR)/$$(basename $$design | sed 's/^$(DESIGN)_133/design_133/'); \
+	done
 	$(call eco_step,eco_synth,$(ECO_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/scan_ready.v,$(ECO_DIR)/1_synth.v,\
-	    BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+	    FUNC_PERIOD_NS=$(FLOW_PERIOD_NS) BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
 # Sign-off of the patched layout, one run for each group of checks with its
-# own folder. The function checks are left out, since the bench compares
-# the outputs with the expected outputs of the released behavior.
+# own folder, and the timing again at the 133 MHz grade. The function checks
+# are left out, since the bench compares the outputs with the expected
+# outputs of the released behavior.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_SIGNOFF_RUNS   := layout=drc,lvs,antenna,routing,grid \
-                      timing=corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
-                      logic=equiv,rtl,structure,crossings,frozen,placement,goals
+ECO_SIGNOFF_RUNS   := layout=$(DESIGN)_eco:drc,lvs,antenna,routing,grid \
+                      timing=$(DESIGN)_eco:corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
+                      timing_133=$(DESIGN)_eco_133:corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
+                      logic=$(DESIGN)_eco:equiv,rtl,structure,crossings,frozen,placement,goals
 eco-signoff: eco-signoff-inputs
 	@status=0; \
 	for run in $(ECO_SIGNOFF_RUNS); do \
-	    name=$${run%%=*}; checks=$${run#*=}; \
-	    $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $$checks -D eco_dir=$(ECO_DIR) -D base_dir=$(ECO_BASE) \
+	    name=$${run%%=*}; rest=$${run#*=}; config=$${rest%%:*}; checks=$${rest#*:}; \
+	    $(SIGNOFF) run signoff/$$config.toml --only $$checks -D eco_dir=$(ECO_DIR) -D base_dir=$(ECO_BASE) \
 	        -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/eco_$$name > $(ECO_DIR)/logs/signoff_$$name.log 2>&1 || status=1; \
 	    tail -n 1 $(ECO_DIR)/logs/signoff_$$name.log | sed "s/^/eco-signoff $$name: /"; \
 	done; \
@@ -837,10 +842,13 @@ eco-signoff: eco-signoff-inputs
 # of the patched layout, and the spare-cell check with the used spares listed
 eco-own-checks:
 	@failed=""; \
-	for corner in slow typ fast; do \
-	    CORNER=$$corner CLOCK_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/eco_timing/parasitics ECO_USED=1 \
-	        $(OPENROAD) -exit scripts/clock_tree.tcl > $(ECO_DIR)/logs/clock_tree_$$corner.log 2>&1 || failed="$$failed clock-tree/$$corner"; \
-	    grep -E '^(PASS|FAIL)' $(ECO_DIR)/logs/clock_tree_$$corner.log; \
+	for period in $(PERIOD_120_NS) $(PERIOD_133_NS); do \
+	    for corner in slow typ fast; do \
+	        FUNC_PERIOD_NS=$$period CORNER=$$corner CLOCK_DB=$(ECO_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/eco_timing/parasitics ECO_USED=1 \
+	            $(OPENROAD) -exit scripts/clock_tree.tcl > $(ECO_DIR)/logs/clock_tree_$${period}_$$corner.log 2>&1 \
+	            || failed="$$failed clock-tree/$$period/$$corner"; \
+	        grep -E '^(PASS|FAIL)' $(ECO_DIR)/logs/clock_tree_$${period}_$$corner.log; \
+	    done; \
 	done; \
 	FINAL_DB=$(ECO_DIR)/final.odb FINAL_NETLIST=$(ECO_DIR)/final.v ECO_USED=1 \
 	    $(OPENROAD) -exit scripts/spare_cells.tcl > $(ECO_DIR)/logs/spare_cells.log 2>&1 || failed="$$failed spares"; \

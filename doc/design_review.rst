@@ -294,3 +294,52 @@ gated, the power of unused spares (leakage only), the Activ fill, which
 depends on the cell outlines alone, the reset of a new register behind the
 same synchronizer, and the SRAM lead and insertion, which one added sink
 hardly moves.
+
+6. The 133 MHz speed grade
+==========================
+
+The plan of the 133 MHz grade (Clew-DMS demosaic engine, section 12) was
+read against the path budgets before it was built, and once more by
+reading the requirements and the specification alone and working cases
+through the plan. The findings of the first reading are V1 to V5 and those
+of the second W1 onward, each with the fix now in the specification and
+the test or run that covers it.
+
+===  ========================================  ========  ========================================  ====================================
+id   failing case                              severity  fix, or reason for none                   covered by
+===  ========================================  ========  ========================================  ====================================
+V1   A skid buffer on ``out_ready`` cannot     high      ``out_ready`` stays combinational into    ``+test=backpressure`` and the
+     serve the output registers, which must              the output register enables (R1). A       workload at 1.999 pixels a clock or
+     see it in the cycle that takes the beat             registered copy may serve only the        more; sign-off timing of
+     (R1): the beat taken at edge k is                   stages upstream. The fix is the fanout    ``out_ready`` at 7.5 ns
+     offered again at k+1, or the stream                 tree, the hold delay on the port input
+     falls to one beat in two. At 7.5 ns the             and the output registers' place, which
+     path needs 3.06 ns after the pin against            the setup repair at 7.5 ns rebuilds.
+     2.72 ns, 1.68 ns of it in five
+     sg13g2_buf_1 and sg13g2_buf_2.
+V2   The capture registers also take the       high      The capture offset is sized on the later  The memory-test read check with the
+     memory-test read, which ``A_BIST_CLK``              launch and has its own budget row at      fill at both periods; the clock-tree
+     launches 0.57 to 0.65 ns after                      every corner; the ``A_CLK`` chains are    check at both grades and every corner
+     ``A_CLK``. An offset sized on ``A_CLK``             aimed after the capture chains, against
+     alone leaves that read near -0.64 ns,               the moved mean (section 12.4).
+     and 512 later registers move the
+     register mean and the typical lead
+     toward its 0.39 ns ceiling.
+V3   The period is fixed at 8.333 ns in the    medium    The period is a variable of the           Run r040 and the sdc check of both
+     functional SDC, the workload run and the            functional mode with 8.333 ns as its      configurations
+     own scripts, so a 7.5 ns configuration              default, read by the flow, the own
+     would time and measure power at                     scripts and the bench's workload; the
+     8.333 ns; the scan ports, budgeted as               scan ports' 7.5 ns figures are in
+     40% of the period, change with it.                  section 12.1.
+V4   The record check holds each               medium    Both records are renewed with             The record check of the clean run in
+     configuration to the committed record. A            ``--record`` on the final layout and      both configurations
+     layout closed at 7.5 ns gains about                 committed before the clean run.
+     0.8 ns of setup at 8.333 ns, beyond the
+     2% band of release 1.6, and the new
+     configuration has no rows.
+V5   A memory-test read target of 0 ns by the  medium    At least +0.05 ns with the fill drawn     The memory-test read check with the
+     own script is kinder than every other               in, at both periods, marked as an         fill at both periods
+     path: the script assumes the access time            estimate.
+     and times without the fill, which cost
+     the worst path 0.26 ns in release 1.6.
+===  ========================================  ========  ========================================  ====================================

@@ -18,8 +18,14 @@ set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
 # Largest share of full-load standard-cell power
 set limits {idle 15.0 paced 45.0}
 
-# Largest standard-cell power of each load, in mW
-set ceilings {load 62.0 idle 5.5 paced 25.0}
+# Largest standard-cell power of each load, in mW, for each speed grade.
+# The runs' configuration names the grade, and the period that the session
+# sets must be that grade's.
+set grade_ceilings {
+    clew_dms     {period 8.333  ceilings {load 62.0 idle 5.5 paced 25.0}}
+    clew_dms_133 {period 7.5    ceilings {load 62.0 idle 6.0 paced 27.5}}
+}
+set period [expr {[info exists ::env(FUNC_PERIOD_NS)] && $::env(FUNC_PERIOD_NS) ne "" ? $::env(FUNC_PERIOD_NS) : 8.333}]
 
 proc give_up {message} {
     puts "FAIL: $message"
@@ -49,6 +55,11 @@ dict for {load path} $reports {
     if {$status ne "pass"} {
         give_up "power check of $path is $status"
     }
+    set name [dict get $report name]
+    if {![dict exists $grade_ceilings $name]} {
+        give_up "$path is a run of $name, which is no speed grade"
+    }
+    dict set grades $name 1
     set figures [dict get $report figures]
     foreach name {power_mw macro_power_mw pad_power_mw workload_ns} {
         if {![dict exists $figures $name] || ![string is double -strict [dict get $figures $name]]} {
@@ -57,6 +68,15 @@ dict for {load path} $reports {
         dict set values $load $name [dict get $figures $name]
     }
 }
+if {[dict size $grades] != 1} {
+    give_up "the three runs belong to different grades: [dict keys $grades]"
+}
+set grade [lindex [dict keys $grades] 0]
+if {abs([dict get $grade_ceilings $grade period] - $period) > 0.01} {
+    give_up "the runs are of $grade, at [dict get $grade_ceilings $grade period] ns, but the period is $period ns"
+}
+set ceilings [dict get $grade_ceilings $grade ceilings]
+puts "grade $grade, period $period ns"
 if {$fault eq "idle_full"} {
     dict set values idle [dict get $values load]
     puts "fault: idle takes the full-load figures"
