@@ -342,4 +342,50 @@ V5   A memory-test read target of 0 ns by the  medium    At least +0.05 ns with 
      path: the script assumes the access time            estimate.
      and times without the fill, which cost
      the worst path 0.26 ns in release 1.6.
+W1   The 512 later capture registers move      high      Measured, not assumed: the routed         Sign-off's clock check at every
+     the register mean by about 0.09 ns, so              layout's port registers are judged by     corner in both configurations (runs
+     output registers 0.45 ns ahead of the               sign-off at every corner. The capture     r041 and the release run). Run r041
+     reference would sit 0.54 ns ahead,                  registers that ended or started a scan    found four capture registers on
+     over the 0.5 ns that sign-off allows at             chain became port registers of            scan_out ports at 1.118 ns; the scan
+     both grades.                                        ``scan_out`` and ``scan_in``; the scan    stage now keeps them off chain ends
+                                                         stage keeps them off the chain ends.
+W2   The memory-test read is sized on          high      The flow times the memory-test read       The memory-test read check with the
+     placement estimates without fill, while             itself (the view's added arc), so the     fill at both periods; run r041 kept
+     its target holds with the fill drawn in;            ECO's repair with the fill covers it.     +0.484 ns with the fill at 7.5 ns
+     at C = 0.70 ns the plan's own figure                The check holds it to 0.05 ns with the
+     would leave about +0.055 ns before fill.            fill.
+W3   The upper bound of C does not protect     medium    The paths from the capture registers are  Sign-off setup at 7.5 ns and the fill
+     the paths from the capture registers: an            timed at 7.5 ns from placement on and     check. In run r041 the highest offset
+     added offset costs 1.05 times itself on             repaired; the aims are lowered to         (1.159 ns, u_raw3) left such a path
+     the late-derated launch, and C is taken             0.80 ns on estimates, which placed the    +0.006 ns with the fill, below the
+     at the earliest capture register.                   routed offsets of r041's spread within    0.05 ns target, which the lower aim
+                                                         0.70 to 1.10 ns.                          addresses
+W4   With the ``A_CLK`` chains aimed against   medium    The lead stays defined against the mean   The clock-tree check at both grades
+     the moved mean, the registers that drive            of every register, which both the port    and every corner; sign-off hold at
+     the SRAM inputs lose about 0.09 ns of               budgets and the lead ceiling use, so the  every corner, with the added hold
+     their lead at the slow corner, and the              typical ceiling of 0.39 ns binds. The     cells counted in the release record
+     fast lead can fall under its 0.20 ns                input hold that the moved mean takes is
+     floor against them.                                 repaired by the flow's hold repair and
+                                                         judged by sign-off.
+W5   Scan links into the capture registers     medium    The flow repairs hold in shift with       Sign-off hold in shift at every
+     need about 1 ns of hold delay each, and             ``scan_en`` free; run r041 inserted       corner; the release record counts the
+     reset removal at the late capture clock             1,595 hold buffers at the tree stage      hold buffers
+     is not derived.                                     against 1,239 in release 1.6. Removal
+                                                         is timed by sign-off and by the flow.
+W6   The single read formula does not hold     low       Section 12.3 gives r040's constant per    Runs r040 and r041
+     per SRAM: r040's worst memory-test read             SRAM as measured, and the 120 MHz lower
+     is -0.638 ns where the formula would                bound follows release 1.6's measured
+     give -0.82 ns, and the functional read              offsets.
+     gains about 0.38 ns on the worst SRAM,
+     not 0.6.
+W7   The flow's copy of the SRAM view with an  low       The copy is written at run time under     Reading of the flow's setup step
+     added arc could be taken for a copied               the build folder, as the capacitance
+     kit file.                                           mend has been since the first release;
+                                                         no kit file is committed.
+W8   The tree's balancing rules compare with   low       Both rules run before the capture         The tree stage's log (run r041: 12
+     the latest register, which would now be             chains are added, which section 12.3      branch delay buffers, as before)
+     a capture register, and the late-branch             now states.
+     rule would take the capture chains
+     apart.
 ===  ========================================  ========  ========================================  ====================================
+

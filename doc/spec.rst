@@ -1436,10 +1436,13 @@ the later of its ``A_CLK`` and ``A_BIST_CLK`` arrivals, from the ``clk`` pin
 with an ideal edge. The read of section 6.2 keeps ``0.05 + L - S - 0.10 I``
 at 7.5 ns, where ``L - S`` is the offset of the worst capture register from
 ``A_CLK``, and this goes negative with release 1.6's tree. In r040 the
-memory-test read kept ``-0.61 + 0.95 C`` on each SRAM's worst bit, with the
-read wires of that layout (up to 0.65 ns and three sg13g2_buf_4 between
-``A_DOUT`` and the register), and the functional read about 0.6 ns more.
-The table lists the budgets at 7.5 ns.
+memory-test read of ``u_raw2``, whose offset was -0.024 ns, kept
+-0.638 ns, with up to 0.65 ns of wire and three sg13g2_buf_4 between
+``A_DOUT`` and the register, so that read keeps about ``-0.61 + 0.95 C``.
+The constant differs by SRAM with its read wires and with the share of
+the tree that the two clocks have in common, and on r040's worst SRAM the
+functional read kept 0.38 ns more than the memory-test read. The table
+lists the budgets at 7.5 ns.
 
 ===================================  =========  ========================================  ==========
 path                                 limit, ns  estimate at 7.5 ns                        margin, ns
@@ -1459,11 +1462,23 @@ The reads are therefore captured late by design. Each SRAM's capture gate
 (``u_capture_gate``) drives its 64 registers through a chain of
 sg13g2_buf_2, which the tree stage adds one buffer at a time after the
 branch balancing and before the ``A_CLK`` chains, until ``C`` reaches
-0.85 ns at the slow corner on placement estimates. The later launch at
+0.80 ns at the slow corner on placement estimates. The later launch at
 that point is ``A_BIST_CLK``, so the offset is sized on the memory-test
-read, which binds, and the functional read gains about 0.6 ns more. The
-capture registers' hold is not at risk, since ``A_DOUT`` changes no
-earlier than 2.32 ns after ``A_CLK`` at the fast corner. The memory-test
+read, which binds. Aimed at 0.85 ns, the routed offsets came out 0.04 ns
+below to 0.25 ns above their estimates (run r041, 0.838 to 1.159 ns), the
+memory-test read kept +0.484 ns with the fill, and the highest offset left
+a path from ``u_raw3``'s capture registers +0.006 ns with the fill, hence
+the lower aim. The capture registers' hold is not at risk, since
+``A_DOUT`` changes no earlier than 2.32 ns after ``A_CLK`` at the fast
+corner. The branch rules of section 5.4, which compare each branch with
+the latest register and shorten chains above late registers, run before
+the capture chains are added and so leave them alone. A scan link from a
+register on the tree into a capture register needs about 1 ns of hold
+delay, which the tree stage's hold repair adds (1,595 hold buffers in run
+r041 against 1,239 in release 1.6). The scan stage keeps the capture
+registers off both ends of every chain, since there they would be port
+registers of ``scan_in`` or ``scan_out``, which sign-off holds within
+0.5 ns of the register mean (four of them at 1.118 ns in run r041). The memory-test
 read keeps its six cycles, because the capture clock stays within the
 cycle after the read. The flow's copy of the SRAM view carries an
 ``A_DOUT`` arc from ``A_BIST_CLK`` equal to the one from ``A_CLK``, so its
@@ -1505,9 +1520,17 @@ fast    0.39           0.20 to 0.30  2.30 (2.50)   0.00 to 1.10    -0.30 to 1.10
 The lower bound at 120 MHz follows release 1.6, whose offsets lay between
 -0.22 and +0.14 ns at the slow corner with the memory-test read at
 +0.195 ns (run r037). The 512 later capture registers move the register
-mean by about a tenth of their offset. The ``A_CLK`` chains are aimed after
-the capture chains, against the moved mean, so the routed typical lead
-stays below the ceiling of 0.39 ns that both grades hold. The project's
+mean by about a tenth of their offset. The lead stays defined against the
+mean of every register, which the port budgets also use, and the
+``A_CLK`` chains are aimed after the capture chains, against the moved
+mean, so the typical ceiling of 0.39 ns holds at both grades. The
+registers that drive the SRAM inputs then lead the moved mean by about
+0.09 ns at the slow corner, and that much more SRAM input hold falls to
+the flow's hold repair, which sign-off's hold check judges. Aimed at
+0.665 ns on estimates, the routed leads of run r041 came out 0.084 ns
+below to 0.027 ns above the tree stage's figures, by channel, and reached
+0.682 ns at the slow corner and 0.440 ns at the typical one. The tree
+stage therefore aims at 0.57 ns on its estimates. The project's
 clock-tree check takes the grade from the SDC's period and holds each
 figure at every corner.
 
@@ -1516,7 +1539,7 @@ figure at every corner.
 
 At 133 MHz the targets are those of the 120 MHz grade at 7.5 ns: sign-off
 pass of ``clew_dms_133``, setup of at least +0.05 ns with the fill drawn
-in, the memory-test read at least +0.05 ns with the fill drawn in (an
+in (which the project's fill check holds at both grades), the memory-test read at least +0.05 ns with the fill drawn in (an
 estimate, with the functional access time assumed), hold at every corner,
 the clock tree of section 12.4, port-register skew of at most 0.5 ns and
 clock-pin slew of at most 150 ps at the typical corner. The same layout

@@ -278,6 +278,56 @@ proc load_middle {iterms} {
 lassign [settle_tree_buffers] moved split
 puts "clock tree: $moved buffers moved out of channels without their loads, $split copies for split loads"
 
+# On a small sink region the tree builder leaves out the buffers of short
+# H-tree segments, and the root buffer of u_bist_port.return_clk drove all
+# 16 of its fourth-level buffers, twice the kit's fanout limit (run r041). A
+# clock net over the limit gets a level of sg13g2_buf_8, each at the middle
+# of up to eight of its loads, taken in order of position.
+proc split_wide_clock_nets {} {
+    global block clock_fanout_limit
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [box_middle [$iterm getBBox]] x y
+            lappend loads [list $x $y $iterm]
+        }
+        set count [llength $loads]
+        if {$count <= $clock_fanout_limit} continue
+        set groups [expr {($count + $clock_fanout_limit - 1) / $clock_fanout_limit}]
+        if {$groups > $clock_fanout_limit} {
+            error "cts: clock net [$net getName] has $count loads, more than one level can take"
+        }
+        set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+        set size [expr {($count + $groups - 1) / $groups}]
+        for {set start 0} {$start < $count} {incr start $size} {
+            set members [lmap entry [lrange $loads $start [expr {$start + $size - 1}]] {lindex $entry 2}]
+            lassign [load_middle $members] x y
+            set name "clock_fanout_$added"
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            $inst setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block $name]
+            $branch setSigType CLOCK
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $branch
+            incr added
+        }
+    }
+    return $added
+}
+puts "clock tree: [split_wide_clock_nets] buffers added under clock nets over the fanout limit"
+detailed_placement
+
 # The tree builder clusters the few ungated registers of the spine (the
 # configuration and memory-test registers) by its own measure, and one leaf
 # buffer of that tree drove six registers 1,200 um apart, at both ends of
@@ -369,9 +419,10 @@ detailed_placement
 # A leaf cluster holds its registers within 60 um, but the spine's ungated
 # registers stay grouped at up to 300 um from one another, and an
 # sg13g2_buf_4 driving four of them 290 um apart slews at about 190 ps at
-# the typical corner. A leaf buffer whose registers span more than 150 um is
-# at least an sg13g2_buf_8, and one whose registers span more than 400 um an
-# sg13g2_buf_16.
+# the typical corner. A capture gate placed by its SRAM took its clock from
+# a buffer 420 um away in the spine, at 171 ps (run r041). A tree buffer
+# whose loads and itself span more than 150 um is at least an sg13g2_buf_8,
+# and one that spans more than 400 um an sg13g2_buf_16.
 proc size_spread_leaves {} {
     global block db dbu
     set sized 0
@@ -379,20 +430,16 @@ proc size_spread_leaves {} {
         if {![string match {clkbuf_*} [$inst getName]]} continue
         set output [$inst findITerm X]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set xs {}
-        set ys {}
-        set leaf 1
+        lassign [box_middle [$output getBBox]] x y
+        set xs [list $x]
+        set ys [list $y]
         foreach iterm [[$output getNet] getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
-                set leaf 0
-                break
-            }
             lassign [box_middle [$iterm getBBox]] x y
             lappend xs $x
             lappend ys $y
         }
-        if {!$leaf || [llength $xs] < 2} continue
+        if {[llength $xs] < 3} continue
         set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
         set current [[$inst getMaster] getName]
@@ -701,6 +748,8 @@ puts "clock tree: $delays branch delay buffers"
 # ----------------------------------------------------------------------------
 
 # The 64 capture registers of each SRAM read sit below its u_capture_gate.
+# The routed offsets came out 0.04 ns below to 0.25 ns above their
+# estimates (run r041), so the estimate is aimed at 0.80 ns.
 # At 7.5 ns a read from A_CLK keeps 0.05 + L - S - 0.10 I, below zero with
 # this tree, and a memory-test read, which A_BIST_CLK launches 0.57 to
 # 0.65 ns after A_CLK, keeps about 0.6 ns less (run r040). The capture
@@ -711,7 +760,7 @@ puts "clock tree: $delays branch delay buffers"
 # section 12.3). The A_CLK chains are built after this, against the
 # register mean that the later capture registers have moved, so A_BIST_CLK
 # is the later launch here.
-set capture_aim    0.85
+set capture_aim    0.80
 set capture_master [$db findMaster sg13g2_buf_2]
 set capture_roles  {raw0 raw1 raw2 raw3 green0 green1 cdiff0 cdiff1}
 
@@ -793,12 +842,13 @@ puts "clock tree: $capture_buffers capture delay buffers"
 # earlier and takes the same off the SRAM input hold.
 #
 # The aim is the specification's routed lead of 0.535 ns at the slow corner,
-# read here through two known offsets (run r010). The SDC's driver on the
-# clk port reaches the chains' buf_4 heads 0.045 ns later than the tree's
-# root buffer, against the ideal edge of the specification's figure, and the
-# register mean falls by about 0.175 ns from these placement estimates to
-# the extracted wires while the chains keep their delay within 0.03 ns.
-set sram_lead     [expr {0.535 - 0.045 + 0.175}]
+# read here through the offsets from these placement estimates to the
+# extracted wires. With the capture chains in the register mean, the routed
+# leads came out 0.084 ns below to 0.027 ns above their estimates here, by
+# channel (run r041), against 0.09 to 0.12 ns below in release 1.6, so the
+# estimate is aimed at 0.57 ns, which places the routed leads between 0.49
+# and 0.60 ns.
+set sram_lead     0.57
 set coarse_window 0.06
 set repeater_step 250.0
 set repeater      [$db findMaster sg13g2_buf_8]
@@ -993,6 +1043,7 @@ close $capture_report
 
 # Any tree net that still reaches two parts of a column is split again.
 puts "channels: [buffer_channel_crossings tree] clock repeaters after the tree"
+puts "clock tree: [split_wide_clock_nets] buffers added under clock nets over the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 

@@ -61,24 +61,41 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # The crossing check fails a chain that ends on a synchronizer stage, so
-# both reset_sync flops are moved ahead of the last registers of a chain.
-set tail_length 3
+# both reset_sync flops are kept off the end of a chain. The SRAM capture
+# registers are clocked apart by design (Clew-DMS demosaic engine, section
+# 12.3), and at a chain's end or start they would be port registers of
+# scan_out or scan_in, which sign-off holds within 0.5 ns of the register
+# mean (run r041). Each chain therefore starts and ends on another register.
+proc chain_end_allowed {inst} {
+    set name [$inst getName]
+    return [expr {![string match {u_reset_sync.*} $name] && ![regexp {^u_(raw|green|cdiff)[0-9]\.rdata} $name]}]
+}
+
 set shuffled {}
 foreach members $order {
-    set tail_start [expr {[llength $members] - $tail_length}]
-    set synchronizers {}
-    set others {}
-    foreach inst [lrange $members $tail_start end] {
-        if {[string match {u_reset_sync.*} [$inst getName]]} {
-            lappend synchronizers $inst
-        } else {
-            lappend others $inst
+    set last ""
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {[chain_end_allowed [lindex $members $index]]} {
+            set last $index
+            break
         }
     }
-    if {[llength $others] == 0} {
-        error "scan: a chain ends in synchronizer stages only"
+    if {$last eq ""} {
+        error "scan: a chain holds no register that may end it"
     }
-    lappend shuffled [concat [lrange $members 0 [expr {$tail_start - 1}]] $synchronizers $others]
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+    set first ""
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        if {[chain_end_allowed [lindex $members $index]]} {
+            set first $index
+            break
+        }
+    }
+    if {$first eq ""} {
+        error "scan: a chain holds no register that may start it"
+    }
+    set members [concat [list [lindex $members $first]] [lreplace $members $first $first]]
+    lappend shuffled $members
 }
 set order $shuffled
 

@@ -82,7 +82,9 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {cap slew
 
 set line [format "%s: setup %.3f ns (tns %.3f) at slow with the fill, hold %.3f ns at fast without it" \
     $mode $setup $tns $hold]
-if {$setup < 0 || $hold < 0} {
-    give_up $line
+# Setup with the fill is held to the specification's margin of 0.05 ns,
+# hold to zero
+if {$setup < 0.05 || $hold < 0} {
+    give_up "$line, limits 0.05 and 0"
 }
 puts "PASS: $line"
