@@ -69,6 +69,8 @@ r036   b73630c+  1       sign-off    40,579  +0.494  0.000   +0.037  0         n
 r037   b73630c+  1       sign-off    40,579  +0.494  0.000   +0.037  0         0    692,509   r037_release.rst
 r038   b73630c+  1       release     40,579  +0.494  0.000   +0.037  0         0    692,509   r037_release.rst
 r039   b73630c+  1       metal ECO   40,579  +0.388  0.000   +0.037  0         0    692,509   r039_eco_rehearsal.rst
+r040   b73630c+  1       timing      40,579  -0.339  -8.956  +0.037  0         n/r  692,509   r040_133_report.rst
+r041   b73630c+  1       timing      40,926  +0.159  0.000   +0.097  0         n/r  696,737   r041_133_closure.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -144,6 +146,14 @@ round. r037 is ``make signoff`` from an empty folder at commit 377e58c,
 release 1.6, and r038 the run with ``--release`` on its layout, beside
 ``make density``. r039 is the metal-only ECO rehearsal on the layout of
 release 1.6, with the WNS and hold of the ECO configuration's sign-off.
+
+From r040 on, WNS is at the 133 MHz grade's period of 7.5 ns. r040 times
+release 1.6's layout at 7.5 ns before any change (runs/r040_133_report.rst).
+r041 is the first layout closed at 7.5 ns, at commit 05acf4a, timed by
+sign-off's timing group in both configurations and by the project's
+clock-tree, fill and memory-test read checks; it failed the fanout and
+port-skew items of sign-off and the lead and capture-offset budgets of the
+clock-tree check (runs/r041_133_closure.rst).
 
 runs/signoff.csv holds the main figures of run r036 (slack, power,
 placement, routing, IR drop, size and the bench figures) as the sign-off
