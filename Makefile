@@ -176,8 +176,9 @@ test:
 # their chip-level trial, and the own checks, each run whatever the one
 # before it found
 # Both speed grades (Clew-DMS demosaic engine, section 12) judge the one
-# layout: the two sign-off runs side by side on half the threads each, then
-# the chip-level trial and the own checks at each grade's period.
+# layout: the two sign-off runs side by side on half the threads each, the
+# views, then the chip-level trial and the own checks at each grade's
+# period, side by side.
 SIGNOFF_133_CONFIG := signoff/$(DESIGN)_133.toml
 HALF_THREADS       := $(shell echo $$(( ($(NUM_THREADS) + 1) / 2 )))
 GRADE_133_ARGS      = PERIOD_NS=$(PERIOD_133_NS) SIGNOFF_CONFIG=$(SIGNOFF_133_CONFIG) \
@@ -190,10 +191,16 @@ signoff: gds
 	wait $$first || status=1; cat $(SIGNOFF_OUT).$(DESIGN).log; \
 	wait $$second || status=1; cat $(SIGNOFF_OUT).$(DESIGN)_133.log; \
 	$(MAKE) views || status=1; \
-	$(MAKE) chip-trial || status=1; \
-	$(MAKE) chip-trial PERIOD_NS=$(PERIOD_133_NS) TRIAL_DIR=build/chip_trial_133 || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks $(GRADE_133_ARGS) OWN_CHECKS="$(GRADE_CHECKS)" || status=1; \
+	$(MAKE) chip-trial > build/chip_trial.log 2>&1 & trial=$$!; \
+	$(MAKE) chip-trial PERIOD_NS=$(PERIOD_133_NS) TRIAL_DIR=build/chip_trial_133 > build/chip_trial_133.log 2>&1 & trial_133=$$!; \
+	$(MAKE) own-checks > build/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) own-checks $(GRADE_133_ARGS) OWN_CHECKS="$(GRADE_CHECKS)" > build/own_checks_133.log 2>&1 & own_133=$$!; \
+	for job in trial trial_133 own own_133; do \
+	    eval wait \$$$$job || status=1; \
+	done; \
+	for log in chip_trial chip_trial_133 own_checks own_checks_133; do \
+	    echo "== $$log"; cat build/$$log.log; \
+	done; \
 	exit $$status
 
 # The kit's density rules on the final GDS, outside the block's verdict. The
@@ -277,13 +284,15 @@ FINAL_GDS       ?= $(BUILD_DIR)/final.gds
 FINAL_SPEF      ?= $(BUILD_DIR)/final.spef
 FILL_TIMING_DIR ?= $(OWN_DIR)/fill_timing
 # The extraction with the fill is made once for a database and GDS, kept
-# with the hash of both, and serves both grades
+# with the hash of both, and serves both grades; a lock keeps the two
+# grades' checks from making it at once
 FILL_EXTRACT_DIR ?= build/own_checks/fill_extract
 FILL_TIMING_ENV  = TIMING_DB=$(FINAL_DB) FILL_SPEF=$(FILL_EXTRACT_DIR)/final_fill.spef WIRE_SPEF=$(FINAL_SPEF)
 
 own-check-fill-timing:
 	@mkdir -p $(FILL_TIMING_DIR) $(FILL_EXTRACT_DIR)
-	@hash=$$(cat $(FINAL_DB) $(FINAL_GDS) | sha256sum | cut -d' ' -f1); \
+	@( flock 9; \
+	hash=$$(cat $(FINAL_DB) $(FINAL_GDS) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(FILL_EXTRACT_DIR)/final_fill.spef ] && [ "$$hash" = "$$(cat $(FILL_EXTRACT_DIR)/layout.hash 2>/dev/null)" ]; then \
 	    echo "fill timing: the extraction with the fill of this layout is up to date"; \
 	else \
@@ -294,7 +303,7 @@ own-check-fill-timing:
 	        $(OPENROAD) -exit $(FLOW_DIR)/extract.tcl > $(FILL_EXTRACT_DIR)/extract.log 2>&1 \
 	        || { tail -n 5 $(FILL_EXTRACT_DIR)/extract.log; echo "FAIL: fill timing: extraction with the fill stopped"; exit 1; }; \
 	    echo $$hash > $(FILL_EXTRACT_DIR)/layout.hash; \
-	fi
+	fi ) 9> $(FILL_EXTRACT_DIR)/lock
 	@failed=""; \
 	for mode in func shift; do \
 	    $(FILL_TIMING_ENV) MODE=$$mode WORK_DIR=$(FILL_TIMING_DIR) $(OPENROAD) -exit scripts/fill_timing.tcl \
