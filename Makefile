@@ -498,11 +498,14 @@ views-liberty: views-inputs
 	    grep '^view_liberty:' $(VIEW_WORK)/logs/liberty_$$corner.log; \
 	done
 
+# The functional SDC again at the 133 MHz grade's period
 views-sdc: views-inputs
 	@for mode in $(VIEW_MODES); do \
 	    $(call view_run,sdc_$$mode,MODE=$$mode $(VIEW_ENV) $(OPENROAD) -exit $(FLOW_DIR)/view_sdc.tcl); \
 	    grep '^view_sdc:' $(VIEW_WORK)/logs/sdc_$$mode.log; \
 	done
+	@$(call view_run,sdc_func_133,MODE=func FUNC_PERIOD_NS=$(PERIOD_133_NS) SDC_SUFFIX=_133 $(VIEW_ENV) $(OPENROAD) -exit $(FLOW_DIR)/view_sdc.tcl)
+	@grep '^view_sdc:' $(VIEW_WORK)/logs/sdc_func_133.log
 
 # The table holds only what the layout fixes, so that a rebuilt layout
 # that is unchanged leaves the committed file as it is

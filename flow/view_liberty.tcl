@@ -69,7 +69,8 @@ read_spef -corner $corner $spef
 # Model constraints
 # ----------------------------------------------------------------------------
 
-# The clock of func.sdc and the environment of interfaces.sdc, without port
+# The clock of func.sdc, with the lines that pick its period, and the
+# environment of interfaces.sdc, without port
 # budgets, exceptions, uncertainty or case analysis. The test pins stay free,
 # so that test_mode and scan_en get arcs, and the model holds the paths of
 # both modes. The clock port gets no driving cell, because the model would
@@ -84,7 +85,7 @@ foreach file {constraints/func.sdc constraints/interfaces.sdc} {
     foreach line [split [read $handle] "\n"] {
         set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
         if {$command in $dropped} continue
-        if {$file eq "constraints/func.sdc" && $command ni {"" "#" create_clock}} continue
+        if {$file eq "constraints/func.sdc" && $command ni {"" "#" create_clock if set "\}"}} continue
         lappend lines $line
     }
     close $handle

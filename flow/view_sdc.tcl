@@ -61,7 +61,9 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_sdc constraints/interfaces.sdc
 
-set written $views_dir/sdc/clew_dms_$mode.sdc
+# SDC_SUFFIX names a grade's copy, such as _133 with FUNC_PERIOD_NS at 7.5
+set suffix  [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+set written $views_dir/sdc/clew_dms_$mode$suffix.sdc
 write_sdc -no_timestamp $written.raw
 
 set handle [open $written.raw r]
@@ -69,7 +71,8 @@ set text [read $handle]
 close $handle
 file delete $written.raw
 set handle [open $written w]
-puts $handle "# Constraints of clew_dms in mode $mode, from constraints/$mode.sdc and constraints/interfaces.sdc,"
+puts $handle [format "# Constraints of clew_dms in mode %s, clk at %.3f ns, from constraints/%s.sdc and constraints/interfaces.sdc," \
+    $mode [get_property [get_clocks clk] period] $mode]
 puts $handle "# written by flow/view_sdc.tcl on the routed layout with slow, typ and fast loaded."
 puts -nonewline $handle $text
 close $handle
