@@ -242,7 +242,10 @@ if {$view in {flat undriven handoff}} {
     set ::clock_tree_built 1
     set constraints [list constraints/$mode.sdc constraints/interfaces.sdc]
     if {$view eq "handoff"} {
-        set constraints [list $views_dir/sdc/clew_dms_$mode.sdc]
+        # The 133 MHz grade's functional SDC view where the session runs at 7.5 ns
+        set suffix [expr {$mode eq "func" && [info exists ::env(FUNC_PERIOD_NS)]
+                          && abs($::env(FUNC_PERIOD_NS) - 7.5) < 0.01 ? "_133" : ""}]
+        set constraints [list $views_dir/sdc/clew_dms_$mode$suffix.sdc]
     } elseif {$view eq "undriven"} {
         set handle [open constraints/interfaces.sdc r]
         set sdc_text [read $handle]
