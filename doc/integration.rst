@@ -174,12 +174,13 @@ these figures.
 block is signed off in the two modes listed below. Both set a setup
 uncertainty of 0.25 ns and a hold uncertainty of 0.05 ns.
 
-=====  ==================  =============  ===========  ==========
-mode   clock               ``test_mode``  ``scan_en``  use
-=====  ==================  =============  ===========  ==========
-func   8.333 ns (120 MHz)  0              0            operation
-shift  40 ns (25 MHz)      1              1            scan shift
-=====  ==================  =============  ===========  ==========
+=====  ===========================  =============  ===========  ==========
+mode   clock                        ``test_mode``  ``scan_en``  use
+=====  ===========================  =============  ===========  ==========
+func   8.333 ns (120 MHz) or 7.5    0              0            operation
+       ns (133 MHz), section 4.5
+shift  40 ns (25 MHz)               1              1            scan shift
+=====  ===========================  =============  ===========  ==========
 
 ``test_mode`` and ``scan_en`` are held by case analysis in each mode and have
 no port budget. The capture cycles of a scan test (``test_mode`` at 1,
@@ -290,6 +291,37 @@ Reset ends any frame and drain, empties the pipeline and the output FIFO
 without delivering their beats, and sets the configuration registers to their
 reset values. The SRAMs are not reset, and a reset during an access can
 corrupt the addressed word, which no frame reads before writing it.
+
+4.5 Speed grades
+----------------
+
+The block has two speed grades on the one layout: 120 MHz (8.333 ns) and
+133 MHz (7.5 ns). The chip picks the grade by the period of the clock that
+it drives into ``clk``, and nothing in the block or its pins changes with
+it. The hand-off views are the same for both grades, with one functional
+SDC for each (``clew_dms_func.sdc`` and ``clew_dms_func_133.sdc``). The
+port budgets of section 4.3 stay in ns at both grades, except the scan
+ports in ``func``, 40% of the period (3.0 ns at 133 MHz), and the bound
+from ``rst_n`` to every reset pin, half the period (3.75 ns). The 133 MHz
+grade carries 266 Mpixel/s, 1080p120 at about 94% of its rate.
+
+The margins of each grade on the release layout are listed below, at the
+slow corner unless marked.
+
+==========================================  ==============  ==============
+margin                                      120 MHz         133 MHz
+==========================================  ==============  ==============
+setup, sign-off                             +0.997 ns        +0.164 ns
+setup with the metal fill drawn in          +0.886 ns        +0.053 ns
+memory-test read with the fill (estimate)   +1.291 ns        +0.458 ns
+hold, fast corner                           +0.084 ns           +0.084 ns
+worst port path (``out_ready``)             +0.997 ns        +0.164 ns
+==========================================  ==============  ==============
+
+The memory-test read takes its access time from ``A_BIST_CLK`` as equal
+to the functional one, since the SRAM view gives none, so its figure is
+an estimate. At 133 MHz the standard cells draw about 11% more power at
+each load than at 120 MHz (section 5).
 
 5. Power
 ========

@@ -1098,7 +1098,9 @@ above), and 33,958 placed cells of the frozen RTL (section 9).
 
 The RTL is frozen at commit 728f18d, after the first whole pass from
 synthesis to a routed GDS and the sign-off run r003, which called for no
-change to the RTL. A later change needs a reason from a report, a review or a
+change to the RTL. The freeze holds for release 1.7 too, since the report
+of release 1.6 at 7.5 ns called for changes of the clock tree and the flow
+only (section 12.2). A later change needs a reason from a report, a review or a
 failing test. The measured figures of the frozen RTL at one refinement pass
 are listed below.
 
@@ -1533,6 +1535,24 @@ below to 0.027 ns above the tree stage's figures, by channel, and reached
 stage therefore aims at 0.57 ns on its estimates. The project's
 clock-tree check takes the grade from the SDC's period and holds each
 figure at every corner.
+
+The routed layout of release 1.7 (run r042, equal to the release run
+r043) gave the figures below, in ns, with the capture registers apart from
+the register skew. The capture offset of ``u_green0`` at the slow corner,
+1.122 ns, is over its bound of 1.10 ns at both grades. Aimed at 0.80 ns
+on estimates, the routed offsets came out 0.07 to 0.32 ns above the aim,
+against -0.04 to +0.25 ns at the aim of 0.85 ns in run r041 (1.159 ns at
+most). The paths that the bound protects kept their setup: +0.164 ns
+without the fill and +0.053 ns with it at 7.5 ns.
+
+======  =============  ==============  ==============  ==============  =============
+corner  register skew  SRAM lead       capture offset  sinks           register mean
+======  =============  ==============  ==============  ==============  =============
+slow    0.630          0.432 to 0.547  0.866 to 1.122  2.684 to 4.317  3.231
+typ     0.364          0.298 to 0.366  0.517 to 0.680  1.670 to 2.702  2.036
+fast    0.240          0.213 to 0.245  0.332 to 0.437  1.130 to 1.808  1.374
+======  =============  ==============  ==============  ==============  =============
+
 
 12.5 Targets
 ------------

@@ -54,6 +54,13 @@ recovery          abort with a width change from 1,920 to 1,280
 random            random frames, gaps, stray beats and back-pressure
 ================  ==============================================================
 
+Each sign-off configuration runs the bench at its grade's period, 8.333 ns
+for the 120 MHz grade and 7.5 ns for the 133 MHz grade (its own design
+file), together with gate simulation, coverage and mutants on the same
+RTL. Release 1.7 kept the RTL of release 1.6, so no test, mutant or proof
+changed with it; both configurations passed every bench run and caught the
+same mutants in run r042.
+
 3. Coverage and mutants
 =======================
 
