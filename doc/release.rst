@@ -1,11 +1,235 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.6, 1.5 and 1.4 of the Clew-DMS macro
+.. Releases 1.7, 1.6, 1.5 and 1.4 of the Clew-DMS macro
 .. ============================================================================
 
 =========================
-Clew-DMS release 1.6
+Clew-DMS release 1.7
 =========================
+
+Release 1.7 is the hard macro built from the frozen RTL of commit 728f18d by
+the flow of commit 25020c6, and it has two speed grades on one
+layout: 120 MHz (8.333 ns) and 133 MHz (7.5 ns), with the outline, pins,
+pin order, power grid and spare cells of release 1.6 (Clew-DMS demosaic
+engine, section 12). One clean ``make signoff`` (run r043) built it and
+ended SIGNOFF PASS in both sign-off configurations. Release 1.6 (section 8)
+stays buildable from its commit 377e58c, with its records at commit
+c43ca7c, and release 1.5 (section 9) from fe86abe, with its records at
+503b259.
+
+1. Delivered
+============
+
+The views are those of release 1.6 in kind and are built by ``make
+views``, which now also writes the functional SDC at the 133 MHz grade's
+period (``clew_dms_func_133.sdc``). The chip picks the grade by its clock
+(Clew-DMS integration, section 4.5).
+
+======================================  =====================================================
+item                                    content
+======================================  =====================================================
+GDS                                     the routed, filled layout that sign-off checked, with
+                                        the spare cells
+LEF                                     abstract with every signal pin on Metal2, supply
+                                        straps on TopMetal1, obstructions up to TopMetal1
+Liberty                                 slow, typical and fast, each written with one corner
+                                        loaded; the same for both grades
+netlist and SPEF                        the final netlist, and parasitics at each corner
+SDC                                     ``func`` at 8.333 ns, ``func`` at 7.5 ns, ``shift``
+sign-off configurations                 ``clew_dms`` (120 MHz) and ``clew_dms_133`` (133 MHz)
+metal-only ECO stage                    as in release 1.6, with its timing at both grades
+integration notes, power report         Clew-DMS integration, Clew-DMS power
+======================================  =====================================================
+
+2. Changes from release 1.6
+===========================
+
+The RTL is unchanged: the report of release 1.6 against 7.5 ns (run r040)
+called for no change to it, so the locked testbench, coverage and the
+mutants run on the same RTL, and the mutant proofs stand as they were.
+The changes are in the constraints, the flow and the checks.
+
+=====================================  ==================================================  ==========================
+change                                 reason                                              specification
+=====================================  ==================================================  ==========================
+functional period a variable of the    one constraint set for both grades                  section 12.1
+SDC, 8.333 ns by default; the flow
+closes at 7.5 ns
+capture offset: a chain of             the SRAM reads, memory-test read included, failed   section 12.3
+sg13g2_buf_2 after each capture gate   at 7.5 ns by up to 0.638 ns (run r040)
+A_DOUT arc from A_BIST_CLK in the      the flow's repairs and its ECO time the             section 12.3
+flow's SRAM view                       memory-test read, with the fill too
+tree aims: offset 0.80 ns, lead        routed figures of run r041                          sections 12.3, 12.4
+0.57 ns on estimates
+clock nets over the fanout limit       a root buffer drove 16 (run r041)                   section 12.3
+split; tree buffers sized by their
+span
+capture registers off the scan chain   they became port registers of ``scan_out``          section 12.3
+ends                                   (1.118 ns of port skew, run r041)
+own checks by grade: clock tree with   the budgets of section 12.4, the power targets of   sections 12.4, 12.5
+a capture-offset row, power, fill      section 12.5, and the fill target of 0.05 ns that
+held to 0.05 ns, memory-test read      the fill check now holds
+with the fill
+=====================================  ==================================================  ==========================
+
+The plan was read against the budgets before it was built (findings V1 to
+V5) and once more against the requirements and the specification alone
+(W1 to W8), each listed with its fix and covering run
+in the Clew-DMS design review, section 6.
+
+3. Sign-off verdict
+===================
+
+Run r043 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
+25020c6, with ``build/`` a link to an empty folder, and no step by
+hand. It built every stage from synthesis to the GDS, ran the sign-off
+command on both configurations side by side, then the views, the chip-level
+trial at both periods and the own checks at both periods. The command's
+last lines were:
+
+::
+
+    SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels
+
+The chip-level trial passed at both periods, and the own checks passed but
+the clock-tree check, which failed at the slow corner at both periods on
+the capture offset of ``u_green0`` (section 7), so ``make signoff`` ended
+with exit status 2. ``git status`` was empty after it. The final DEF and
+netlist equal those of run r042, on which the records were renewed, byte
+for byte, and strmcmp finds no difference between the GDS files.
+
+Run r044 is ``signoff run signoff/clew_dms.toml --release -j 2`` and the same for ``signoff/clew_dms_133.toml``, side by side, each with an output folder of its own, on the layout of run r042, which r043 rebuilt byte for byte. The release bars allow nothing open, and both ended with the record check passing against runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels
+
+The mutant counts were 30 of 30 general (4 equivalent) and 19 of 20 control mutants (2 equivalent, 108 the survivor that ``make mutant-proofs`` proves equivalent) in both configurations. As the command prints, a release of over 10,000 cells leaves out the kit's extra DRC rules; r043 ran them, and they passed. ``make density NUM_THREADS=4`` on the same GDS ended ``SIGNOFF PARTIAL clew_dms_density (not signed off): 0 passed; open: drc`` with exit status 0, every density rule passing but TM2.c, the global TopMetal2 density, which the chip meets (section 9.5). The global densities were Activ 37.59%, GatPoly 21.51%, Metal1 42.07%, Metal2 38.65%, Metal3 41.63%, Metal4 50.21%, Metal5 42.17%, TopMetal1 42.03% and TopMetal2 0.00%.
+
+The main figures of release 1.7 at each grade are listed below beside those
+of release 1.6.
+
+=================================  ===================  ==================  ==================  ==================
+figure                             limit                release 1.6 (r037)  1.7 at 120 MHz      1.7 at 133 MHz
+=================================  ===================  ==================  ==================  ==================
+setup, slow corner                 met                  +0.494 ns           +0.997 ns           +0.164 ns
+setup, slow, fill as ground (own)  at least +0.05 ns    +0.230 ns           +0.886 ns            +0.053 ns
+memory-test read, fill (own,       at least +0.05 ns    n/r                 +1.291 ns            +0.458 ns
+estimate)
+hold, fast corner                  met                  +0.037 ns           +0.084 ns           +0.084 ns
+register skew, slow / typ / fast                        0.681 / 0.404 /     0.630 / 0.364 /     the same
+(own; capture registers apart      0.78 / 0.51 / 0.39   0.268 ns            0.240 ns
+in 1.7)
+SRAM lead, slow                    0.40 to 0.60 ns      0.529 to 0.573 ns   0.432 to 0.547 ns   the same
+SRAM lead, typ                     0.26 to 0.39 ns      0.340 to 0.367 ns   0.298 to 0.366 ns   the same
+SRAM lead, fast                    0.20 to 0.30 ns      0.227 to 0.234 ns   0.213 to 0.245 ns   the same
+capture offset, slow               -0.30 (120) or 0.70  -0.220 to 0.136 ns  0.866 to 1.122 ns,  the same, missed
+                                   (133) to 1.10 ns                         missed
+capture offset, typ / fast         0.00 (133) or -0.30  n/r                 0.517 to 0.680 /    the same
+                                   (120) to 1.10 ns                         0.332 to 0.437 ns
+latest sink, slow                  5.00 (120), 4.60     3.517 ns            4.317 ns            4.317 ns
+                                   (133) ns
+clock-pin slew, typ                150 ps               94.4 ps             82.5 ps             82.5 ps
+port-register skew                 0.5 ns               0.371 ns            0.329 ns            0.329 ns
+IR drop, worst rail                3%                   0.13%               0.14% (1.65 mV)     0.15% (1.83 mV)
+gated flops (own)                  at least 90%         93.1% of 5,235      93.1% of 5,235      93.1% of 5,235
+placed cells                       62,000 at most       40,579              40,943              40,943
+standard-cell area                                      692,509 um2         698,308 um2         698,308 um2
+utilization                                             56.7%               56.9%               56.9%
+chip trial, setup / hold at the                         +3.930 / +0.075 ns  +3.807 / +0.104 ns  +2.974 / +0.104 ns
+block pins
+=================================  ===================  ==================  ==================  ==================
+
+The cell area grew by 5,799 um2 (0.8%) over release 1.6, and none of it
+from upsizing: the repair buffers lost 943 um2 and the logic cells
+27 um2. The hold buffers grew by 351 cells
+and 5,717 um2, for the scan links into the later capture registers and the
+SRAM input hold that the moved register mean takes (section 12.4). The
+capture chains add 72 sg13g2_buf_2 (653 um2), the fanout split two
+sg13g2_buf_8, and the rest of the clock tree 352 um2.
+
+4. Power
+========
+
+The standard-cell power at the typical corner, from the sign-off power check
+with the testbench's three runs at each grade's period, is listed below. At
+133 MHz the paced run keeps its clocks per pixel, so it stands for about
+1080p33, a heavier load than 1080p30.
+
+==============  ================  ==================  ==================  ================  ==================
+load            target, 120 MHz   release 1.6 (r037)  1.7 at 120 MHz      target, 133 MHz   1.7 at 133 MHz
+==============  ================  ==================  ==================  ================  ==================
+full            at most 62.0 mW   48.017 mW           48.437 mW           at most 62.0 mW   53.822 mW
+idle            at most 5.5 mW,   4.828 mW, 10.1%     4.866 mW, 10.0%     at most 6.0 mW,   5.406 mW, 10.0%
+                15%                                                       15%
+paced           at most 25.0 mW,  20.466 mW, 42.6%    20.637 mW, 42.6%    at most 27.5 mW,  22.930 mW, 42.6%
+                45%                                                       45%
+==============  ================  ==================  ==================  ================  ==================
+
+The clock tree draws 23.083 mW at full load at 120 MHz (22.734 mW in
+release 1.6) and 25.650 mW at 133 MHz.
+
+5. Spare cells
+==============
+
+The spare cells are those of release 1.6, placed by the same step: 56
+complete clusters, 3.32% of the cell area, and every register within
+184.1 um of a complete cluster (target 200 um), by the spare-cell check.
+
+6. Metal-only ECO rehearsal
+===========================
+
+Run r045 made the change of run r039, two registers and 13 gates in the direction unit and the stream output, on the layout of release 1.7 by ``make eco-rehearsal``; the RTL had not moved, so the patch applied unchanged. It used 15 spares of five clusters and one spare diode, rerouted 58 nets and changed no instance. The patched netlist was proved equal to the changed RTL on 17,875 points, its negative control failed, and the base-layer XOR against the release was empty. The ECO's sign-off configurations passed DRC, LVS, antenna, routing, grid, equivalence, rtl, structure, crossings, frozen and placement, and timing at every corner at both grades: setup +0.975 ns at 8.333 ns and +0.142 ns at 7.5 ns at the slow corner, hold +0.084 ns at the fast one. The throughput goal needs the bench, which the rehearsal does not run. The clock-tree check failed on the release's own capture offset of ``u_green0``, which the ECO did not touch. runs/r045_eco_rehearsal.rst gives the spares used and every figure.
+
+7. Weaknesses and missed targets
+================================
+
+The sign-off of both configurations has nothing open. One target of the
+specification is missed, and the other items are not covered in full by
+any check; each stays listed with its figure and cause.
+
+==============================  ===========================  ==================================================
+item                            figure                       cause
+==============================  ===========================  ==================================================
+capture offset, upper bound     ``u_green0`` 1.122 ns at     the tree stage aims the capture chains on
+(missed, both grades)           the slow corner against      placement estimates, and the routed offsets came
+                                1.10 ns (own clock-tree      out 0.07 to 0.32 ns above the aim (r043) and
+                                check, r043); r041 reached   -0.04 to +0.25 ns in r041; two attempts, aims
+                                1.159 ns                     0.85 and 0.80 ns. The paths that the bound
+                                                             protects keep +0.053 ns with the fill at 7.5 ns
+fill margin at 133 MHz          +0.053 ns with the fill,     the ECO repairs on its own extraction with the
+                                target 0.05 ns (r043)        fill, which read +0.086 ns on the same path
+                                                             (``u_line_buffer.sram_addr[16]``) before the
+                                                             spares and the last routing
+memory-test read                +0.458 ns at 7.5 ns with     the SRAM's timing view has no read arc from
+                                the fill (own check, r043)   ``A_BIST_CLK``; the access time is assumed equal
+                                                             to the functional one, so the figure is an
+                                                             estimate
+metal fill in the timing        grounded fill, an upper      sign-off's parasitics leave the fill out
+                                bound
+mutant proofs                   mutants 28 and 108 proved    with ``test_mode`` free a stage-gate latch of the
+                                with ``test_mode`` at 0      two copies can differ for half a cycle
+                                only
+chip-level trial                func only, no GDS merged,    the trial checks the views' pins, supply straps
+                                no top DRC or IR drop        and port timing, not the merged chip
+Liberty hold arc on ``rst_n``   at the fast corner           the model writer keeps no timing exception
+tree after routing              capture offsets 0.07 to      the tree stage estimates wires from placement
+                                0.32 ns above their aim
+SRAM input hold                 about 0.09 ns of lead taken  the ``A_CLK`` chains are aimed against the mean
+                                by the later capture         of every register, which the capture chains
+                                registers, repaired by       move (design review W4); 1,985 hold buffers
+                                hold buffers                 against 1,634 in release 1.6
+spares and metal-only ECO       as in release 1.6            reach after a fix, new registers off the scan
+                                (section 8.7)                chains, cones rebuilt whole, spare
+                                                             legalization, the proof's front end and the
+                                                             base-layer comparison by merged shapes
+==============================  ===========================  ==================================================
+
+8. Release 1.6
+==============
+
 
 Release 1.6 is the hard macro built from the frozen RTL of commit 728f18d by
 the flow of commit 377e58c, run r037, and it is signed off: the sign-off
@@ -14,16 +238,16 @@ command ended SIGNOFF PASS on the whole run and on the run with
 repair and adds 56 clusters of spare cells in its base layers, so that a
 logic fix after the base masks can be made in metal and vias alone, with
 the flow stage that makes such a fix and its rehearsal (run r039). Release
-1.5 (section 8) stays buildable from its commit fe86abe, and its records
-stay as they are at commit 503b259. Release 1.4 (section 9) stays
+1.5 (section 9) stays buildable from its commit fe86abe, and its records
+stay as they are at commit 503b259. Release 1.4 (section 10) stays
 buildable from its commit da396a5, with its records at commit 8e80d56.
 
-1. Delivered
-============
+8.1 Delivered
+-------------
 
 The views are built by ``make views`` from the final layout, and ``make
 signoff`` builds them too. Only their generators are kept in the
-repository. They are those of release 1.5 (section 8.1) in content, and
+repository. They are those of release 1.5 (section 9.1) in content, and
 the netlist holds the 1,736 spare cells, which the GDS carries in the base
 layers.
 
@@ -49,8 +273,8 @@ power report                            Clew-DMS power
 The outline, the pin order, the supply straps and the obstructions are
 those of release 1.5.
 
-2. Changes from release 1.5
-===========================
+8.2 Changes from release 1.5
+----------------------------
 
 =====================================  ==================================================  ==========================
 change                                 reason                                              specification
@@ -72,8 +296,8 @@ The plan of the spares and of the ECO method was reviewed once before it was
 built (Clew-DMS design review, section 5), and runs/r034_spares.rst records
 where the spares enter the flow.
 
-3. Sign-off verdict
-===================
+8.3 Sign-off verdict
+--------------------
 
 Run r037 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
 377e58c, placed where the sign-off's lock check finds the locked limits,
@@ -137,12 +361,12 @@ equivalent) in r037 and in r038. As the command prints, a release of over
 passed. ``make density`` beside r038 ended ``SIGNOFF PARTIAL
 clew_dms_density (not signed off): 0 passed; open: drc`` with exit status
 0, every density rule passing but TM2.c, the global TopMetal2 density,
-which the chip meets (section 8.5). The global densities were Activ
+which the chip meets (section 9.5). The global densities were Activ
 37.57%, GatPoly 21.53%, Metal1 42.21%, Metal2 38.81%, Metal3 41.80%, Metal4
 50.17%, Metal5 42.28%, TopMetal1 42.03% and TopMetal2 0.00%.
 
-4. Power
-========
+8.4 Power
+---------
 
 The standard-cell power at the typical corner, from the sign-off power check
 on the final netlist with the testbench's three runs, is listed below.
@@ -162,8 +386,8 @@ antenna diodes more than release 1.5, whose capacitance the switched nets
 now carry (total switching power 14.129 against 14.111 mW). The clock tree
 draws 22.734 mW against 22.720 mW.
 
-5. Spare cells
-==============
+8.5 Spare cells
+---------------
 
 The spare-cell check on the final layout of r037 found the figures below
 (Clew-DMS demosaic engine, section 11). The picture runs/r037_spares.png
@@ -190,8 +414,8 @@ ties, fixing, clocks and scan               every input on a tie cell of its clu
 spares in the final netlist                 1,736 of 1,736
 ==========================================  ==========================================
 
-6. Metal-only ECO rehearsal
-===========================
+8.6 Metal-only ECO rehearsal
+----------------------------
 
 Run r039 made a change of two registers and 13 gates in the direction unit
 and the stream output on the layout of r037 (whose final DEF and netlist it
@@ -207,12 +431,12 @@ bench, which the rehearsal does not run, since the bench compares with the
 expected outputs of the released behavior. runs/r039_eco_rehearsal.rst
 gives the spares used, the wires and every figure.
 
-7. Weaknesses
-=============
+8.7 Weaknesses
+--------------
 
 No check of the sign-off is open. The items below are not covered in full
 by any check, and each stays listed with its figure and cause. The first
-six are those of release 1.5 (section 8.6), with the figures of r037.
+six are those of release 1.5 (section 9.6), with the figures of r037.
 
 ==============================  ===========================  ==================================================
 item                            figure                       cause
@@ -248,14 +472,14 @@ base-layer comparison           merged shapes, labels by     a base shape duplic
                                 string and place             outline is not seen
 ==============================  ===========================  ==================================================
 
-8. Release 1.5
+9. Release 1.5
 ==============
 
 Release 1.5 is the hard macro built from the same RTL by the flow of commit
 fe86abe, run r032, with its records at commit 503b259. Its own notes follow,
 as they stood.
 
-8.1 Delivered
+9.1 Delivered
 -------------
 
 The views below are built by ``make views`` from the final layout, and
@@ -283,7 +507,7 @@ of 16 input pins, whose first cells lie elsewhere in the new layout. The
 Liberty views differ in the clock's insertion delay and in the port timing
 that follows from it (Clew-DMS integration, section 4.2).
 
-8.2 Changes from release 1.4
+9.2 Changes from release 1.4
 ----------------------------
 
 The changes are in the flow's clock-tree and ECO stages, listed below with
@@ -313,7 +537,7 @@ The candidates, the routed runs that failed and their fixes are recorded in
 runs/r018_clock_power.rst, and the review of the new structure in the
 design review (Clew-DMS design review, section 4).
 
-8.3 Sign-off verdict
+9.3 Sign-off verdict
 --------------------
 
 Run r032 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
@@ -371,7 +595,7 @@ standard-cell area                                      717,550 um2         669,
 Hold at the fast corner fell from +0.046 to +0.034 ns and stays met. The ECO
 reached +0.073 ns of its 0.10 ns margin on its own extraction.
 
-8.4 Power
+9.4 Power
 ---------
 
 The standard-cell power at the typical corner, from the sign-off power check
@@ -390,7 +614,7 @@ The clock tree fell from 40.954 to 22.720 mW at full load and its trunk
 from 7.324 to 3.495 mW. The power report (Clew-DMS power) gives the
 breakdown of both releases by group, clock-tree level, trunk part and unit.
 
-8.5 Density
+9.5 Density
 -----------
 
 ``make density`` runs the drc check of signoff/clew_dms_density.toml, which
@@ -419,7 +643,7 @@ TopMetal2   0.00%        0.00%        25% to 70%, left to the chip
 The chip's TopMetal2 grid and fill over the block must meet TM2.c and TM2.d
 at the chip's level (Clew-DMS integration, section 1.3).
 
-8.6 Weaknesses
+9.6 Weaknesses
 --------------
 
 No check of the sign-off is open. The items below are not covered in full
@@ -461,8 +685,8 @@ r033 they were 30 of 30 general and 19 of 20 control mutants caught, with
 mutant 108 the one survivor; mutants 28, 99 and 108 are proved equivalent by
 the project's own proofs.
 
-9. Release 1.4
-==============
+10. Release 1.4
+===============
 
 Release 1.4 is the hard macro built from the same RTL by the flow of commit
 da396a5, run r016, with its records at commit 8e80d56. Its sign-off ended

@@ -71,6 +71,10 @@ r038   b73630c+  1       release     40,579  +0.494  0.000   +0.037  0         0
 r039   b73630c+  1       metal ECO   40,579  +0.388  0.000   +0.037  0         0    692,509   r039_eco_rehearsal.rst
 r040   b73630c+  1       timing      40,579  -0.339  -8.956  +0.037  0         n/r  692,509   r040_133_report.rst
 r041   b73630c+  1       timing      40,926  +0.159  0.000   +0.097  0         n/r  696,737   r041_133_closure.rst
+r042   b73630c+  1       sign-off    40,943  +0.164  0.000   +0.084  0         0    698,308   r043_release.rst
+r043   b73630c+  1       sign-off    40,943  +0.164  0.000   +0.084  0         0    698,308   r043_release.rst
+r044   b73630c+  1       release     40,943  +0.164  0.000   +0.084  0         0    698,308   r043_release.rst
+r045   b73630c+  1       metal ECO   40,943  +0.142  0.000   +0.084  0         0    698,308   r045_eco_rehearsal.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -155,8 +159,19 @@ clock-tree, fill and memory-test read checks; it failed the fanout and
 port-skew items of sign-off and the lead and capture-offset budgets of the
 clock-tree check (runs/r041_133_closure.rst).
 
-runs/signoff.csv holds the main figures of run r036 (slack, power,
-placement, routing, IR drop, size and the bench figures) as the sign-off
-command wrote them with ``--record``, for its record check to compare later
-runs against. The figures of r030, for release 1.5, stay at commit 503b259,
-and those of r014, for release 1.4, at commit da396a5.
+r042 is the layout of commit 6926dde built by ``make gds NUM_THREADS=8``,
+whose sign-off runs with ``--record`` in both configurations renewed
+runs/signoff.csv (SIGNOFF PASS in both), followed by the views, the
+chip-level trial, ``make check-views`` and the own checks at both
+periods. r043 is ``make signoff`` from an empty folder at commit
+25020c6, release 1.7, and r044 the runs with ``--release`` of both
+configurations beside ``make density``. r045 is the metal-only ECO
+rehearsal on the layout of release 1.7, with the WNS and hold of the ECO
+configuration's sign-off at 7.5 ns.
+
+runs/signoff.csv holds the main figures of run r042 in both configurations
+(slack, power, placement, routing, IR drop, size and the bench figures) as
+the sign-off command wrote them with ``--record``, for its record check to
+compare later runs against. The figures of r036, for release 1.6, stay at
+commit c43ca7c, those of r030, for release 1.5, at commit 503b259, and
+those of r014, for release 1.4, at commit da396a5.
