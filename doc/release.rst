@@ -97,7 +97,11 @@ the clock-tree check, which failed at the slow corner at both periods on
 the capture offset of ``u_green0`` (section 7), so ``make signoff`` ended
 with exit status 2. ``git status`` was empty after it. The final DEF and
 netlist equal those of run r042, on which the records were renewed, byte
-for byte, and strmcmp finds no difference between the GDS files.
+for byte, and strmcmp finds no difference between the GDS files. The
+commits after 25020c6 change the view check's choice of SDC at 7.5 ns
+(``make check-views``, run on r042's layout at both periods), documents
+and records under runs/ other than runs/signoff.csv; no stage of the
+release reads them.
 
 Run r044 is ``signoff run signoff/clew_dms.toml --release -j 2`` and the same for ``signoff/clew_dms_133.toml``, side by side, each with an output folder of its own, on the layout of run r042, which r043 rebuilt byte for byte. The release bars allow nothing open, and both ended with the record check passing against runs/signoff.csv:
 
