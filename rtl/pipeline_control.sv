@@ -112,7 +112,7 @@ module pipeline_control
   logic [1:0] successor_flush;
   logic [2:0] next_lines;
 
-  assign stop       = abort_frame | clear | bist_active;
+  assign stop       = abort_frame | bist_active;
   assign next_lines = (base_lines == 3'd4) ? 3'd4 : base_lines + 3'd1;
 
   always_comb begin
