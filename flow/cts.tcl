@@ -507,18 +507,6 @@ read_constraints
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Clock arrivals
-# ----------------------------------------------------------------------------
-
-# The sign-off SDC procedures give the clock latency of a pin's rising edge,
-# midway between early and late, at each corner.
-proc clock_arrival {pin {corner slow}} {
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise 1]
-    return [sta::time_sta_ui [dict get $times clk $corner]]
-}
-
 # Mean, earliest and latest latency at the register clock pins
 proc register_arrivals {{corner slow}} {
     sta::worst_slack_cmd max
@@ -763,29 +751,6 @@ puts "clock tree: $delays branch delay buffers"
 set capture_aim    0.80
 set capture_master [$db findMaster sg13g2_buf_2]
 set capture_roles  {raw0 raw1 raw2 raw3 green0 green1 cdiff0 cdiff1}
-
-proc capture_offset {role} {
-    global block
-    sta::worst_slack_cmd max
-    set earliest ""
-    foreach inst [$block getInsts] {
-        if {![string match "u_$role.rdata*" [$inst getName]]} continue
-        set time [clock_arrival [$inst getName]/CLK]
-        if {$earliest eq "" || $time < $earliest} {
-            set earliest $time
-        }
-    }
-    if {$earliest eq ""} {
-        error "cts: no capture register of u_$role"
-    }
-    set launch [clock_arrival u_$role.u_macro/A_BIST_CLK]
-    set sram [$block findInst u_$role.u_macro]
-    set clock_net [[$sram findITerm A_CLK] getNet]
-    if {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL"} {
-        set launch [expr {max($launch, [clock_arrival u_$role.u_macro/A_CLK])}]
-    }
-    return [expr {$earliest - $launch}]
-}
 
 proc delay_capture {role serial} {
     global block capture_master

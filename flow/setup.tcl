@@ -168,6 +168,42 @@ proc rename_nets_apart {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# The sign-off SDC procedures give the clock latency of a pin's rising edge,
+# midway between early and late, at each corner.
+proc clock_arrival {pin {corner slow}} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# The capture offset of an SRAM (Clew-DMS demosaic engine, section 12.3)
+proc capture_offset {role} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set earliest ""
+    foreach inst [$block getInsts] {
+        if {![string match "u_$role.rdata*" [$inst getName]]} continue
+        set time [clock_arrival [$inst getName]/CLK]
+        if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
+        }
+    }
+    if {$earliest eq ""} {
+        error "no capture register of u_$role"
+    }
+    set launch [clock_arrival u_$role.u_macro/A_BIST_CLK]
+    set sram [$block findInst u_$role.u_macro]
+    set clock_net [[$sram findITerm A_CLK] getNet]
+    if {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL"} {
+        set launch [expr {max($launch, [clock_arrival u_$role.u_macro/A_CLK])}]
+    }
+    return [expr {$earliest - $launch}]
+}
+
+# ----------------------------------------------------------------------------
 # Stage report
 # ----------------------------------------------------------------------------
 

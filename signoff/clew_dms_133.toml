@@ -168,9 +168,11 @@ max    = 1564.93
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# The ECO stage adds hold buffers and, after them, the spare cells. Its
-# start is the routed database with the channel repeaters' nets renamed
-# apart from their instances, which Verilog requires.
+# The ECO stage takes out capture-chain buffers where a routed capture
+# offset is over its bound, then adds hold buffers and, after them, the
+# spare cells. Its start is the routed database after that trim, with the
+# channel repeaters' nets renamed apart from their instances, which Verilog
+# requires.
 [frozen]
 start  = "build/clew_dms/eco/start.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
