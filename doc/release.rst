@@ -11,8 +11,10 @@ Release 1.7 is the hard macro built from the frozen RTL of commit 728f18d by
 the flow of commit 25020c6, and it has two speed grades on one
 layout: 120 MHz (8.333 ns) and 133 MHz (7.5 ns), with the outline, pins,
 pin order, power grid and spare cells of release 1.6 (Clew-DMS demosaic
-engine, section 12). One clean ``make signoff`` (run r043) built it and
-ended SIGNOFF PASS in both sign-off configurations. Release 1.6 (section 8)
+engine, section 12). It is not signed off: one own check fails. One clean
+``make signoff`` (run r043) built it and ended SIGNOFF PASS in both sign-off
+configurations, and the own clock-tree check failed on the capture offset
+of ``u_green0`` (section 7). Release 1.6 (section 8)
 stays buildable from its commit 377e58c, with its records at commit
 c43ca7c, and release 1.5 (section 9) from fe86abe, with its records at
 503b259.

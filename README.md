@@ -11,7 +11,7 @@ cells, at one refinement pass. One layout serves two speed grades, 120 MHz
 
 ![Routed layout of release 1.7 with the spare clusters marked, run r043](runs/r043_spares.png)
 
-Release 1.7 is **signed off at both grades**, and it is built from commit
+Release 1.7 is **not signed off: one own check fails**, and it is built from commit
 25020c6. One `make signoff NUM_THREADS=8` in a fresh clone of commit
 25020c6, with its build folder begun empty, built every result and
 ended with the sign-off command's verdicts
