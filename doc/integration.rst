@@ -224,10 +224,11 @@ an input it is the time that the chip may take from its clock edge to the
 pin, and for an output the time from the pin to the chip register, with its
 setup. The block takes the rest of the period less the setup uncertainty
 (8.08 ns in func). The minimum is 0 ns everywhere. An input may change right
-after the chip's clock edge, and an output changes no earlier than that
-edge, so the hold time of the chip register that captures an output must be
-covered by the chip's own wire and logic. The budgets are listed below, in
-ns.
+after the chip's clock edge. An output changes no earlier than that edge,
+except while ``rst_n`` is asserted, when every output clears asynchronously
+(section 4.4). The hold time of the chip register that captures an output
+must be covered by the chip's own wire and logic. The budgets are listed
+below, in ns.
 
 ================  =============================================  =====  =========  ===========
 interface         ports                                          dir    func, max  shift, max
@@ -248,12 +249,28 @@ scan              ``scan_out``                                   out    3.33    
 ================  =============================================  =====  =========  ===========
 
 Every input is timed as driven by an sg13g2_buf_4 and every output into
-20 fF. ``rst_n`` has no port budget. Inside the block it reaches every reset
-pin within 4.17 ns of the pin, counted without clock latency, and it has no
-removal check, since its release passes the reset synchronizer
-(section 4.4). In run r032
-the port registers stood at most 0.38 ns from the mean arrival at the slow
-corner, against the 0.5 ns that sign-off allows.
+20 fF. In run r032 the port registers stood at most 0.38 ns from the mean
+arrival at the slow corner, against the 0.5 ns that sign-off allows.
+
+``rst_n`` has no port budget. Its assertion is held to the two bounds listed
+below, half a period and one period of the grade, counted from ``rst_n`` at
+the pin without clock latency. Its release has no removal check, since it
+passes the reset synchronizer (section 4.4).
+
+=================================================  ========  ========
+bound on the assertion of ``rst_n``                120 MHz   133 MHz
+=================================================  ========  ========
+reaches every reset pin in ``func``, through the   4.17 ns   3.75 ns
+reset synchronizer's asynchronous clear and the
+reset tree
+every output port is at its reset value            8.333 ns  7.5 ns
+=================================================  ========  ========
+
+Both bounds are timed in ``func`` at every corner by the project's own check
+``reset-assertion``, since the sign-off command leaves the clear arcs of
+registers untimed. In ``shift`` a test mux passes ``rst_n`` straight to the
+reset pins, and sign-off times it there against half the shift period
+(20 ns).
 
 The Liberty views still give ``rst_n`` a hold arc against ``clk`` (1.23 ns
 at the fast corner and 2.99 ns at the slow one), since the model holds the
@@ -277,15 +294,30 @@ below.
 ==========================================  ==============================================
 ports                                       in reset
 ==========================================  ==============================================
-``in_ready``, ``out_valid``                 0 while the internal reset is active and for
-                                            at least one cycle after it ends
-``in_error``, RGB data and flags,           0, since every output comes from a register
-``bist_rdata``, ``scan_out``                that reset clears
+``in_ready``, ``out_valid``                 cleared asynchronously when ``rst_n`` is
+                                            asserted, then 0 while the internal reset is
+                                            active and for at least one cycle after it
+                                            ends
+``in_error``, RGB data and flags,           cleared asynchronously when ``rst_n`` is
+``bist_rdata``, ``scan_out``                asserted, since every output comes from a
+                                            register that reset clears
 stream inputs, ``out_ready``                no transfer takes place
 memory-test inputs                          memory test ends, and with ``bist_en`` held
                                             at 1 it starts again after the reset as if
-                                            ``bist_en`` had just risen
+                                            ``bist_en`` had risen in the first cycle
+                                            after the internal reset ends
 ==========================================  ==============================================
+
+Every output therefore changes at the point in the cycle where ``rst_n``
+falls, plus the delay of the reset tree, and is at its reset value within
+the bound of section 4.3. When the block is reset alone while its neighbors
+run, ``out_valid`` can fall inside the sampling window of the color
+pipeline's register, so that a pixel with some bits already cleared is taken
+as valid. The front end and the memory test controller can likewise sample
+``in_ready``, ``in_error`` and ``bist_rdata`` while they change. The chip
+must therefore keep the neighbors from sampling the block's outputs from the
+first ``clk`` edge after ``rst_n`` falls until the internal reset ends, for
+example by resetting or holding them with the block.
 
 Reset ends any frame and drain, empties the pipeline and the output FIFO
 without delivering their beats, and sets the configuration registers to their
@@ -301,8 +333,8 @@ it drives into ``clk``, and nothing in the block or its pins changes with
 it. The hand-off views are the same for both grades, with one functional
 SDC for each (``clew_dms_func.sdc`` and ``clew_dms_func_133.sdc``). The
 port budgets of section 4.3 stay in ns at both grades, except the scan
-ports in ``func``, 40% of the period (3.0 ns at 133 MHz), and the bound
-from ``rst_n`` to every reset pin, half the period (3.75 ns). The 133 MHz
+ports in ``func``, 40% of the period (3.0 ns at 133 MHz), and the bounds on
+``rst_n``, which section 4.3 gives for each grade. The 133 MHz
 grade carries 266 Mpixel/s, 1080p120 at about 94% of its rate.
 
 The margins of each grade on the release layout are listed below, at the
@@ -387,9 +419,10 @@ a read applied in cycle ``m`` returns on          ``m + 6``, from the SRAM that
 ================================================  ==============================
 
 An access applied outside cycles ``n + 1`` to ``f - 2`` does not reach the
-SRAMs. ``bist_rdata`` is 0 outside memory test. Several ``bist_men`` bits in
-one request make each enabled SRAM perform the same access. After memory test
-the next frame starts with ``in_sof``.
+SRAMs. ``bist_rdata`` is 0 from cycle ``f + 5`` until ``bist_en`` rises
+again. In between it is free, except in the cycles in which a read returns.
+Several ``bist_men`` bits in one request make each enabled SRAM perform the
+same access. After memory test the next frame starts with ``in_sof``.
 
 7. Scan test
 ============

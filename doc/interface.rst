@@ -11,8 +11,10 @@ Clew-DMS interface
 ========
 
 All ports are synchronous to the rising edge of ``clk`` except ``rst_n``,
-which is asserted asynchronously. Every output is driven by a register. The
-ports are listed below by interface.
+which is asserted asynchronously. Every output is driven by a register and
+changes only after a rising edge of ``clk``, except that it clears
+asynchronously when ``rst_n`` is asserted (section 5). The ports are listed
+below by interface.
 
 1.1 Raw stream
 --------------
@@ -62,7 +64,7 @@ port                dir    bits   function
 ``bist_ren``        in     1      read enable
 ``bist_addr``       in     9      word address
 ``bist_wdata``      in     64     write data
-``bist_bm``         in     64     write bit mask
+``bist_bm``         in     64     write bit mask, 1 writes the bit
 ``bist_sel``        in     3      SRAM whose read data returns on ``bist_rdata``
 ``bist_rdata``      out    64     read data
 ==================  =====  =====  ===============================================
@@ -184,9 +186,9 @@ cycles, inside and between lines.
 Output row ``r`` is produced while input row ``r + 3`` streams. After the
 beat with ``in_eof`` the block produces three flush lines internally, then
 empties its pipeline. ``in_ready`` stays low from the cycle after the
-``in_eof`` beat is accepted until every pipeline stage and the output FIFO are
-empty, so the next frame's configuration never meets the previous frame's
-last beats.
+``in_eof`` beat is accepted until every pipeline stage, the output FIFO and
+the output register are empty (``out_valid`` is 0), so the next frame's
+configuration never meets the previous frame's last beats.
 
 3.3 Latency and throughput
 --------------------------
@@ -220,11 +222,18 @@ configuration word inside a frame           frame aborted, the word is accepted
 
 An abort ends the frame at once. Beats already in the output FIFO are
 delivered, and beats inside the pipeline are discarded, so the aborted
-frame's output ends without ``out_eof``. Until the next ``in_sof`` the block
-discards pixel beats and accepts configuration words. A pixel beat outside a
-frame that does not carry ``in_sof`` is discarded without ``in_error``. After
-any accepted pixel beat that carries ``in_eof``, malformed or not, ``in_ready``
-is 0 until the pipeline and the output FIFO are empty.
+frame's output ends without ``out_eof``. The delivered part is a prefix of
+the frame's output. Its length is free, up to the output beats that the pixel
+beats accepted before the malformed beat complete (Clew-DMS demosaic engine,
+section 3.3). Until the next ``in_sof`` the block discards pixel beats and
+accepts configuration words. A pixel beat outside a frame that does not carry
+``in_sof`` is discarded without ``in_error``.
+
+After any accepted pixel beat that carries ``in_eof``, malformed or not,
+``in_ready`` is 0 from the cycle after such a beat is accepted. For a beat in
+a frame it stays 0 until the pipeline, the output FIFO and the output
+register are empty (``out_valid`` is 0), as in section 3.2. For a beat
+outside a frame, how long is free.
 
 5. Reset
 ========
@@ -232,41 +241,48 @@ is 0 until the pipeline and the output FIFO are empty.
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. It must stay low for at least 2 cycles of ``clk``. Reset clears
 every register, sets the configuration registers to their reset values and
-ends any frame and memory test in progress. ``in_ready`` and ``out_valid`` are
-0 while the internal reset is active and for at least one cycle after it
-ends, so no transfer is accepted while the logic behind a port is in reset.
-In ``test_mode`` the internal reset follows ``rst_n`` directly.
+ends any frame and memory test in progress. Every output clears to 0
+asynchronously when ``rst_n`` is asserted, not at a clock edge. The rule that
+this sets for a chip that resets the block alone while its neighbors run is
+given in the integration notes (Clew-DMS integration, section 4.4).
+``in_ready`` and ``out_valid`` are 0 while the internal reset is active and
+for at least one cycle after it ends, so no transfer is accepted while the
+logic behind a port is in reset. In ``test_mode`` the internal reset follows
+``rst_n`` directly.
 
 6. Memory test
 ==============
 
 While ``bist_en`` is 1 every SRAM belongs to the memory test controller. The
 pipeline stops and the frame in flight is aborted as in section 4, without
-``in_error``. Beats in the output FIFO are still delivered. ``in_ready`` is a
-register behind the staged ``bist_en``, so it falls in the third cycle after
-``bist_en`` rises and is 0 from then on. A pixel beat accepted in those
-cycles is discarded, and a configuration word is written to the shadow
-registers.
+``in_error``. Beats in the output FIFO are still delivered. Below, ``bist_en``
+is first 1 in cycle ``n`` and first 0 again in cycle ``f``. ``in_ready`` is a
+register behind the staged ``bist_en``, so it is 0 from cycle ``n + 3`` on.
+A beat accepted in cycle ``n`` is judged as part of the frame in flight
+(section 4). Beats accepted in cycles ``n + 1`` and ``n + 2`` are judged as
+beats outside a frame. A pixel beat among them is discarded without
+``in_error`` whatever its flags, and a configuration word is written to the
+shadow registers.
 
 Every memory test input is registered at the north edge and passes two more
-register stages to the SRAM pins. A request applied in cycle ``n`` therefore
-reaches the SRAM pins in cycle ``n + 3``. The SRAM datasheet forbids an access
+register stages to the SRAM pins. A request applied in cycle ``m`` therefore
+reaches the SRAM pins in cycle ``m + 3``. The SRAM datasheet forbids an access
 in the cycle before and the cycle after ``A_BIST_EN`` changes, so
 ``A_BIST_MEN`` is held at 0 in the first and last cycle in which ``A_BIST_EN``
 is 1, and every functional ``A_MEN`` is held at 0 up to and including the
-first cycle in which ``A_BIST_EN`` is 0 again. With ``bist_en`` first 1 in
-cycle ``n`` and first 0 again in cycle ``f``, ``A_BIST_EN`` is 1 in cycles
-``n + 3`` to ``f + 2`` and the functional enables are held off in cycles
-``n + 2`` to ``f + 3``. The first test access that reaches an SRAM is one
-applied in the second cycle after ``bist_en`` rises (cycle ``n + 1`` when
-``bist_en`` is first 1 in cycle ``n``), and the last is one applied two cycles
-before ``bist_en`` falls.
+first cycle in which ``A_BIST_EN`` is 0 again. ``A_BIST_EN`` is 1
+in cycles ``n + 3`` to ``f + 2`` and the functional enables are held off in
+cycles ``n + 2`` to ``f + 3``. The first test access that reaches an SRAM is
+one applied in cycle ``n + 1``, and the last is one applied in cycle
+``f - 2``.
 
-A read applied in cycle ``n`` returns its word on ``bist_rdata`` in cycle
-``n + 6``, from the SRAM that ``bist_sel`` named in cycle ``n``.
-``bist_rdata`` is 0 outside memory test. After ``bist_en`` falls, ``in_ready``
-rises again no earlier than 5 cycles later, and the next frame starts with
-``in_sof``.
+A read applied in cycle ``m`` returns its word on ``bist_rdata`` in cycle
+``m + 6``, from the SRAM that ``bist_sel`` named in cycle ``m``. A request
+with ``bist_wen`` and ``bist_ren`` writes the word and returns it
+(write-through). ``bist_rdata`` is 0 from cycle ``f + 5`` until ``bist_en``
+rises again. In between it is free, except in the cycles in which a read
+returns. After ``bist_en`` falls, ``in_ready`` rises again no earlier than 5
+cycles later, and the next frame starts with ``in_sof``.
 
 7. Where requests meet
 ======================
@@ -319,7 +335,8 @@ whole block       reset and any other request             Reset wins. It ends th
                                                           transfer takes place while the internal reset is
                                                           active or in the cycle after it ends (section 5).
 every SRAM        ``bist_en`` held at 1 through a reset   Memory test starts again after the reset as if
-                                                          ``bist_en`` had just risen, with the first access that
+                                                          ``bist_en`` had risen in the first cycle after the
+                                                          internal reset ends, with the first access that
                                                           section 6 permits.
 frame             ``in_eol`` misplaced or missing         The frame is aborted (section 4).
 frame             ``in_sof`` inside a frame               The frame is aborted and the beat is discarded. The

@@ -77,10 +77,11 @@ column W+1    column W-3      raw
 ============  ==============  ============
 
 The planes of section 2.7 (green estimate, direction and color difference)
-are mirrored in the same way: plane row -1 is plane row 1, plane row H is plane
-row H-2, plane column -1 is plane column 1 and plane column W is plane column
-W-2. Planes are mirrored as computed, never recomputed from mirrored raw
-samples.
+are mirrored in the same way: plane row -1 is plane row 1, plane row H is
+plane row H-2, plane column -1 is plane column 1 and plane column W is plane
+column W-2. Planes are mirrored as computed, never recomputed from mirrored
+raw samples. The differences ``DR`` and ``DB`` are mirrored at columns -1
+and ``W`` in the same way.
 
 2.4 Gradient sums
 -----------------
@@ -208,9 +209,10 @@ the result stays within the range of its inputs and needs no saturation.
 
 The false-color threshold ``TF`` is a 12-bit register. Every estimated
 difference ``X`` is compared with the median of itself and its horizontal
-neighbors, ``M = med3(X(c-1), X, X(c+1))``. When ``|X - M| > TF`` the value
-becomes ``M``, and otherwise it is kept. Known values pass unchanged. The output
-pixel is then reconstructed.
+neighbors, ``M = med3(X(c-1), X, X(c+1))``, with ``X(c-1)`` and ``X(c+1)``
+the neighbors' differences before suppression. When ``|X - M| > TF`` the
+value becomes ``M``, and otherwise it is kept. Known values pass unchanged.
+The output pixel is then reconstructed.
 
 ::
 
