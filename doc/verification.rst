@@ -45,7 +45,8 @@ minwidth          width 128 with one beat every 20 clocks, then a frame in
                   bursts whose row 4 holds back all but its first beat
 bist              memory test entered and left under traffic, patterns in all
                   eight SRAMs, a frame aborted in a prime row
-malformed         every malformed case, frames of one to three lines
+malformed         every malformed case, frames of one to three lines, each kind
+                  of abort followed in the next beat by a frame at full rate
 column0           weak pixels at column 0 after lines that end in a strong
                   decision, flat pixels in row 0
 reset             minimum reset with an access in the first cycle after it,
@@ -53,6 +54,19 @@ reset             minimum reset with an access in the first cycle after it,
 recovery          abort with a width change from 1,920 to 1,280
 random            random frames, gaps, stray beats and back-pressure
 ================  ==============================================================
+
+The run ``malformed`` ends with the part ``abort_restart``. Each kind of
+abort (a misplaced or missing ``in_eol``, ``in_sof`` inside a frame, and a
+legal or an illegal configuration word inside a frame) is placed in each of
+rows 0 to 4 of a frame 128 wide, and two more ``WIDTH`` words inside a frame
+change the width from 128 to 1,280 and back. Every abort is followed in the
+next beat by a good frame, offered in every cycle with ``out_ready`` at 1.
+The part checks that this frame's ``in_sof`` is accepted in the cycle after
+the aborting word and that a beat is accepted in every cycle up to its
+``in_eof`` (Clew-DMS interface, sections 3.3 and 4), and it compares the
+frame's output with the model. It can also be run alone as
+``+test=abort_restart``. It is a part of the run ``malformed`` and not a run
+of its own, because the sign-off command takes at most twelve runs.
 
 Each sign-off configuration runs the bench at its grade's period, 8.333 ns
 for the 120 MHz grade and 7.5 ns for the 133 MHz grade (its own design
@@ -253,18 +267,21 @@ are not among the planted faults of section 5.
 5. Planted faults
 =================
 
-Each case of the second review is planted back into a copy of the design by
-a patch in tests/faults/, and the sign-off faults check confirms that the
-covering run fails on it. The faults and the runs that catch them are listed
-below.
+Each case of the second review, and each mended bug, is planted back into a
+copy of the design by a patch in tests/faults/, and the sign-off faults
+check confirms that the covering run fails on it. The faults and the runs
+that catch them are listed below.
 
-===========================  ============================================  ================
-patch                        fault                                         failing run
-===========================  ============================================  ================
-``s1_read_gate``             read gate ignores ``out_valid``               backpressure
-``s2_bist_mask``             no mask in the last cycle of ``A_BIST_EN``    bist
-``s3_config_after_abort``    words inside a frame are not written          recovery
-===========================  ============================================  ================
+=============================  ============================================  ================
+patch                          fault                                         failing run
+=============================  ============================================  ================
+``s1_read_gate``               read gate ignores ``out_valid``               backpressure
+``s2_bist_mask``               no mask in the last cycle of ``A_BIST_EN``    bist
+``s3_config_after_abort``      words inside a frame are not written          recovery
+``s4_bist_enable_reset``       first memory-test enable stage not reset      reset
+``s5_threshold_shadow_reset``  false-color threshold shadow not reset        reset
+``s6_clear_holds_advance``     the clear after an abort holds the advance    malformed
+=============================  ============================================  ================
 
 6. Not run
 ==========
@@ -273,3 +290,12 @@ No gate-level simulation of the project's own was run yet. The scan shift
 through every chain, the four-state reset simulation with random SRAM
 contents, and the power at three loads are the project's own checks on the
 final netlist, and their results stand in the run table once they exist.
+
+The sign-off command simulates the bench at the block's one refinement
+pass only. Copies of the RTL with ``REFINE_PASSES`` at 2 and 3 were
+simulated by hand with Verilator: the part ``abort_restart`` passed at
+both. At three passes the run ``malformed`` fails on the frozen RTL. A frame
+aborted by an ``in_sof`` at row 3, beat 30, and followed at once by a good
+frame keeps delivering its row 0 past the abort (output beat 5,530 carried
+columns 62 and 63 of the aborted frame). This is an open miss of the RTL at
+three passes, which no check of the block runs.

@@ -129,6 +129,10 @@ fails = "bench:run/test=reset"
 patch = "tests/faults/s5_threshold_shadow_reset.patch"
 fails = "bench:run/test=reset"
 
+[[fault]]
+patch = "tests/faults/s6_clear_holds_advance.patch"
+fails = "bench:run/test=malformed"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

@@ -1810,6 +1810,149 @@ module clew_dms_tb;
       join
     end
     settle(200);
+
+    // Every abort followed at once by a frame at full rate
+    abort_restart_sequence();
+  endtask
+
+  // Frames whose in_sof follows an aborting word in the next beat
+  localparam int MAX_RESTARTS = 32;
+
+  string       restart_label [MAX_RESTARTS];
+  int          restart_abort [MAX_RESTARTS];
+  int          restart_first [MAX_RESTARTS];
+  int          restart_last  [MAX_RESTARTS];
+  int          restart_count = 0;
+
+  // Good frame f right behind the last word added, which aborts a frame
+  task automatic add_restart(input string label, input int f);
+    int r;
+    if (restart_count == MAX_RESTARTS) begin
+      fail("bench fault: too many restarts");
+      return;
+    end
+    r = restart_count;
+    restart_count++;
+    restart_label[r] = label;
+    restart_abort[r] = stim_count - 1;
+    restart_first[r] = stim_count;
+    add_good_frame(f, 0, 0, 0);
+    restart_last[r] = stim_count - 1;
+    if (stim_word[restart_first[r]][31:30] != 2'b01)
+      fail({"bench fault: no in_sof right after ", label});
+  endtask
+
+  // Each kind of abort in every row up to 4, then a frame offered in every
+  // cycle with out_ready at 1. The frame must take a beat in every cycle
+  // from the one after the aborting word to its in_eof.
+  task automatic abort_restart_sequence();
+    int          f;
+    int          narrow;
+    int          wide;
+    int          w;
+    int          first;
+    int          line;
+    int          beat;
+    int          missed;
+    longint      start;
+    longint      due;
+    string       place;
+    logic [11:0] bad_address [5];
+    logic [11:0] bad_value   [5];
+    f      = case_frame("minwidth", 0);
+    narrow = case_frame("widths", 0);
+    wide   = case_frame("recovery", 0);
+    w      = int'(frame_config[f].width) / 2;
+    if (frame_lines[f] < 6)
+      fail("minwidth case has fewer than six lines");
+    if (frame_config[narrow].phase != frame_config[wide].phase
+        || frame_config[narrow].dir_threshold != frame_config[wide].dir_threshold
+        || frame_config[narrow].fc_threshold != frame_config[wide].fc_threshold)
+      fail("bench fault: widths frame 0 and recovery frame 0 differ in more than WIDTH");
+    bad_address[0] = ADDRESS_WIDTH;
+    bad_value[0]   = 12'd130;
+    bad_address[1] = 12'h004;
+    bad_value[1]   = 12'd0;
+    bad_address[2] = ADDRESS_WIDTH;
+    bad_value[2]   = 12'd2052;
+    bad_address[3] = 12'hFFF;
+    bad_value[3]   = 12'd128;
+    bad_address[4] = ADDRESS_WIDTH;
+    bad_value[4]   = 12'd0;
+    ready_mode = READY_HIGH;
+    restart_count = 0;
+    first = stim_count;
+
+    for (int i = 0; i < 5; i++) begin
+      line  = i;
+      beat  = 2 + 13 * i;
+      place = $sformatf("row %0d, beat %0d", line, beat);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_EOL_EARLY, line, beat, 0, 12'd0);
+      add_restart({"misplaced in_eol at ", place}, f);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_EOL_MISSING, line, w - 1, 0, 12'd0);
+      add_restart($sformatf("missing in_eol at row %0d, beat %0d", line, w - 1), f);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_SOF_INSIDE, line, beat, 0, 12'd0);
+      add_restart({"in_sof inside a frame at ", place}, f);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_CONFIG_INSIDE, line, beat, 0, frame_config[f].width);
+      add_restart({"legal configuration word at ", place}, f);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_TRUNCATE, line, beat, 0, 12'd0);
+      add_bad_config(bad_address[i], bad_value[i]);
+      add_restart({"illegal configuration word at ", place}, f);
+    end
+
+    // A WIDTH word inside a frame, taken up by the frame right behind it
+    add_config(narrow, 1'b0, 1'b0);
+    add_frame(narrow, 0, 0, 0, ABORT_CONFIG_INSIDE, 2, 20, 0, frame_config[wide].width);
+    add_restart("WIDTH 1280 at row 2, beat 20 of a frame 128 wide", wide);
+    add_config(wide, 1'b0, 1'b0);
+    add_frame(wide, 0, 0, 0, ABORT_CONFIG_INSIDE, 3, 500, 0, frame_config[narrow].width);
+    add_restart("WIDTH 128 at row 3, beat 500 of a frame 1280 wide", narrow);
+
+    play(first, stim_count);
+    settle(200);
+
+    // Acceptance cycles of each restarted frame
+    missed = 0;
+    for (int r = 0; r < restart_count; r++) begin
+      start = stim_accept[restart_first[r]];
+      if (stim_accept[restart_abort[r]] < 0 || start < 0) begin
+        fail({"frame after the ", restart_label[r], " was not accepted"});
+        missed++;
+        continue;
+      end
+      if (start != stim_accept[restart_abort[r]] + 1) begin
+        fail($sformatf("frame after the %s: in_sof accepted %0d cycles after the aborting word", restart_label[r],
+                       start - stim_accept[restart_abort[r]]));
+        missed++;
+        continue;
+      end
+      for (int i = restart_first[r] + 1; i <= restart_last[r]; i++) begin
+        due = start + longint'(i - restart_first[r]);
+        if (stim_accept[i] != due) begin
+          fail($sformatf("frame after the %s: in_sof in cycle %0d, no beat accepted in cycle %0d, beat %0d waited until cycle %0d",
+                         restart_label[r], start, due, i - restart_first[r], stim_accept[i]));
+          missed++;
+          break;
+        end
+      end
+    end
+    $display("abort_restart: %0d frames started in the cycle after an aborting word, %0d of them accepted at one beat a cycle",
+             restart_count, restart_count - missed);
+  endtask
+
+  task automatic run_abort_restart();
+    start_run(4, 1'b0);
+    abort_restart_sequence();
   endtask
 
   // A case file as written
@@ -2183,20 +2326,21 @@ module clew_dms_tb;
     end
 
     case (test_name)
-      "workload":     run_workload();
-      "idle":         run_idle();
-      "paced":        run_paced();
-      "backpressure": run_backpressure();
-      "frames":       run_frames();
-      "minwidth":     run_minwidth();
-      "bist":         run_bist();
-      "malformed":    run_malformed();
-      "column0":      run_case_file("column0");
-      "recovery":     run_case_file("recovery");
-      "reset":        run_reset();
-      "reset_bist":   run_reset_bist();
-      "reset_random": run_reset_random();
-      "random":       run_random();
+      "workload":      run_workload();
+      "idle":          run_idle();
+      "paced":         run_paced();
+      "backpressure":  run_backpressure();
+      "frames":        run_frames();
+      "minwidth":      run_minwidth();
+      "bist":          run_bist();
+      "malformed":     run_malformed();
+      "abort_restart": run_abort_restart();
+      "column0":       run_case_file("column0");
+      "recovery":      run_case_file("recovery");
+      "reset":         run_reset();
+      "reset_bist":    run_reset_bist();
+      "reset_random":  run_reset_random();
+      "random":        run_random();
       default: begin
         $display("BENCH ERROR: unknown run %s", test_name);
         $display("BENCH FAIL");
