@@ -120,9 +120,13 @@ spare-image: gds
 check-floorplan:
 	$(OPENROAD) -exit scripts/check_floorplan.tcl
 
+# Both modes run, whatever the first one finds
 check-flow:
-	MODE=func $(OPENROAD) -exit scripts/check_flow.tcl
-	MODE=shift $(OPENROAD) -exit scripts/check_flow.tcl
+	@status=0; \
+	for mode in func shift; do \
+	    MODE=$$mode $(OPENROAD) -exit scripts/check_flow.tcl || status=1; \
+	done; \
+	exit $$status
 
 # The flow's extracted timing of the final layout in both modes, for
 # comparison with sign-off; SCALED=0 times it with nominal parasitics at
@@ -137,21 +141,43 @@ flow-timing:
 	done
 	@cat $(FLOW_TIMING_REPORT)
 
-# Each check must fail on a copy that breaks what it guards.
-FAULT_DIR := $(BUILD_DIR)/faults
+# Each check must fail on a copy that breaks what it guards. The placed
+# database faults run check-flow as CI runs it, in both modes.
+FAULT_DIR     := $(BUILD_DIR)/faults
+DB_FAULTS     := macro_turned pin_side grid_layer macro_overlap macro_stack macro_off_grid macro_outside macro_unfixed supply_open
+FLOW_FAULTS   := macro_turned macro_overlap macro_stack macro_off_grid macro_outside macro_unfixed supply_open
 expect_fail = { $(1) > $(FAULT_DIR)/$(2).log 2>&1 && { echo "$(2): the check passed a faulty copy"; exit 1; }; \
-                grep -m 3 '^FAIL' $(FAULT_DIR)/$(2).log | sed 's/^/$(2): /'; }
+                { grep -m 3 '^FAIL' $(FAULT_DIR)/$(2).log; grep ': [0-9]* failures$$' $(FAULT_DIR)/$(2).log; } | sed "s/^/$(2): /"; }
+
+# $(1) fault, $(2) flow script, $(3) sed expression that plants it
+define setting_fault
+	@rm -rf $(FAULT_DIR)/$(1) && cp -r $(FLOW_DIR) $(FAULT_DIR)/$(1)
+	@sed -E -i '$(3)' $(FAULT_DIR)/$(1)/$(2)
+	@! cmp -s $(FLOW_DIR)/$(2) $(FAULT_DIR)/$(1)/$(2) || { echo "$(1): not planted in $(2)"; exit 1; }
+	@$(call expect_fail,FLOW_DIR=$(FAULT_DIR)/$(1) $(OPENROAD) -exit scripts/check_floorplan.tcl,$(1))
+endef
 
 check-faults:
 	@mkdir -p $(FAULT_DIR)
-	@for fault in macro_turned pin_side macro_overlap supply_open; do \
+	@for fault in $(DB_FAULTS); do \
 	    FAULT=$$fault PLACED_DB=$(BUILD_DIR)/3_place.odb FAULT_DB=$(FAULT_DIR)/$$fault.odb \
 	        $(OPENROAD) -exit scripts/plant_fault.tcl > $(FAULT_DIR)/$$fault.plant.log 2>&1 || exit 1; \
 	done
 	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/macro_turned.odb $(OPENROAD) -exit scripts/check_floorplan.tcl,macro_turned)
 	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/pin_side.odb $(OPENROAD) -exit scripts/check_floorplan.tcl,pin_side)
-	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/macro_overlap.odb $(OPENROAD) -exit scripts/check_flow.tcl,macro_overlap)
-	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/supply_open.odb $(OPENROAD) -exit scripts/check_flow.tcl,supply_open)
+	@$(call expect_fail,PLACED_DB=$(FAULT_DIR)/grid_layer.odb $(OPENROAD) -exit scripts/check_floorplan.tcl,grid_layer)
+	@FAULT=sram_added PLACED_DB=$(BUILD_DIR)/2_floorplan.odb FAULT_DB=$(FAULT_DIR)/sram_added.odb \
+	    $(OPENROAD) -exit scripts/plant_fault.tcl > $(FAULT_DIR)/sram_added.plant.log 2>&1
+	@$(call expect_fail,FLOORPLAN_DB=$(FAULT_DIR)/sram_added.odb $(OPENROAD) -exit scripts/check_floorplan.tcl,sram_added)
+	@for fault in $(FLOW_FAULTS); do \
+	    $(call expect_fail,PLACED_DB=$(FAULT_DIR)/$$fault.odb $(MAKE) --no-print-directory check-flow,$$fault.flow) || exit 1; \
+	done
+	$(call setting_fault,utilization,floorplan.tcl,s/^set utilization 0\.52$$/set utilization 0.60/)
+	$(call setting_fault,halo,floorplan.tcl,s/^set halo 10\.0$$/set halo 5.0/)
+	$(call setting_fault,chain_count,scan.tcl,s/^(set chains +)16$$/\112/)
+	$(call setting_fault,chain_limit,scan.tcl,s/^(set chain_limit +)400$$/\1480/)
+	$(call setting_fault,signal_layer,global_route.tcl,s/-signal Metal1-Metal5/-signal Metal1-TopMetal1/)
+	$(call setting_fault,layers_unset,route.tcl,s/^set_routing_layers .*$$//)
 	@sed 's/get_ports out_ready/get_ports out_ready_n/' constraints/interfaces.sdc > $(FAULT_DIR)/unmatched.sdc
 	@$(call expect_fail,SDC_FILES="constraints/func.sdc $(FAULT_DIR)/unmatched.sdc" $(OPENROAD) -exit scripts/check_flow.tcl,unmatched)
 	@grep -v 'rgb_outputs$$' constraints/interfaces.sdc > $(FAULT_DIR)/unconstrained.sdc

@@ -283,7 +283,76 @@ patch                          fault                                         fai
 ``s6_clear_holds_advance``     the clear after an abort holds the advance    malformed
 =============================  ============================================  ================
 
-6. Not run
+6. Checks in CI
+===============
+
+CI runs ``make test``, ``make place``, ``make check-flow``, ``make early``
+and ``make check-floorplan`` in that order, and fails if any of them fails.
+``make check-flow`` reads the placed database once in each mode (``func``
+and ``shift``) with that mode's constraints. It fails on a constraint that
+matches nothing, an unconstrained endpoint, a placement that
+``check_placement`` rejects, a macro that is not fixed, lies outside the
+core, is off the manufacturing grid, is turned by 90 degrees or overlaps
+another, and a supply pin on no supply net. ``make check-floorplan`` holds
+the floorplan and placed databases and the flow's settings to the floorplan
+and scan targets of the specification.
+
+At placement no chain is stitched and nothing is routed, so chains and
+routing layers are held through the flow's settings and the placed design.
+The scan stage must build 16 chains of ``sg13g2_sdfrbpq_1`` with a limit of
+at most 400, and the even split of the placed registers over its chains
+must stay within 400. The placed design must have ``scan_in[0]`` to
+``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``. Every
+``set_routing_layers`` in flow/ and eco/ must keep signal and clock wires
+on Metal1 to Metal5, and every script that routes must set its layers.
+The supply grid of the placed database must lie on Metal1, Metal5 and
+TopMetal1. Two items print a SKIPPED line at placement: the walk of each
+chain from ``scan_in`` to ``scan_out``, which runs on a stitched database,
+and the layers of routed wires, which are not read, so a routed database
+fails that item. The settings are read from their lines
+in the scripts (``set chains``, ``set chain_limit``, ``set scan_cell``,
+``set utilization``, ``set halo``, ``set_routing_layers``), so a value that
+reaches a stage by another path is not seen.
+
+``make check-faults`` plants each fault below in a copy of the placed
+database, of the floorplan database, of a constraint file or of flow/, and
+fails unless the check fails on it. The placed-database faults of
+``check-flow`` run the target as CI runs it and fail in both modes. The two
+constraint faults run the check in mode ``func``. The faults are listed
+below, each with the line of the check that names it, as printed on the
+placed database of the present design.
+
+==================  ==========================================  ===============  =========================================================================
+fault               change                                      check            failing line
+==================  ==========================================  ===============  =========================================================================
+``macro_turned``    ``u_raw1`` turned by 90 degrees             check-floorplan  ``SRAM raw1 is R90, planned R0 (mirrored only, never turned)``
+``macro_turned``    ``u_raw1`` turned by 90 degrees             check-flow       ``macro u_raw1.u_macro is turned by 90 degrees (R90)``
+``macro_overlap``   ``u_green1`` moved 50 um down over the      check-flow       ``check_placement fails (DPL-0033): DPL-0005 Overlap check failed (134),
+                    cells of its channel                                         DPL-0011 Padding check failed (134)``
+``macro_stack``     ``u_green1`` moved onto the top 50 um of    check-flow       ``macros u_green0.u_macro and u_green1.u_macro overlap``
+                    ``u_green0``
+``macro_off_grid``  ``u_cdiff1`` moved 1 nm west                check-flow       ``macro u_cdiff1.u_macro is off the manufacturing grid``
+``macro_outside``   ``u_raw0`` moved 2 um west                  check-flow       ``macro u_raw0.u_macro lies outside the core``
+``macro_unfixed``   ``u_raw2`` left movable                     check-flow       ``macro u_raw2.u_macro is not fixed (PLACED)``
+``supply_open``     ``VDDARRAY!`` of ``u_cdiff0`` disconnected  check-flow       ``supply pin u_cdiff0.u_macro/VDDARRAY! is on no supply net``
+``unmatched``       ``out_ready`` renamed in the interface      check-flow       ``constraint matches nothing: [WARNING STA-0366] port 'out_ready_n' not
+                    constraints                                                  found.``
+``unconstrained``   RGB output delays taken out                 check-flow       ``check_setup reports 152 faults in mode func``
+``pin_side``        ``in_valid`` moved to the north edge        check-floorplan  ``pin in_valid at (809.76, 1563.92) is off its planned edge``
+``grid_layer``      a ``VDD`` strap on TopMetal2                check-floorplan  ``VDD grid shape at (10.08, 11.34) on TopMetal2, planned Metal1, Metal5,
+                                                                                 TopMetal1``
+``sram_added``      a ninth SRAM in the floorplan database      check-floorplan  ``floorplan utilization 56.5%, target 52.0% +- 1.0``
+``utilization``     floorplan stage sized for 60%               check-floorplan  ``flow/floorplan.tcl sizes the core for 60.0%, target 52.0%``
+``halo``            macro halo of 5 um                          check-floorplan  ``flow/floorplan.tcl keeps no macro halo of 10.0 um``
+``chain_count``     scan stage set to 12 chains                 check-floorplan  ``scan.tcl stitches 12 chains, target 16``
+``chain_limit``     scan stage limit of 480 registers           check-floorplan  ``scan.tcl allows chains of 480 registers, limit 400``
+``signal_layer``    global routing of signals up to TopMetal1   check-floorplan  ``.../global_route.tcl routes signal nets on Metal1 to TopMetal1, outside
+                                                                                 Metal1 to Metal5``
+``layers_unset``    no ``set_routing_layers`` in the routing    check-floorplan  ``.../route.tcl routes without setting its routing layers``
+                    stage
+==================  ==========================================  ===============  =========================================================================
+
+7. Not run
 ==========
 
 No gate-level simulation of the project's own was run yet. The scan shift

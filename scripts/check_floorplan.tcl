@@ -7,11 +7,13 @@
 #   FLOORPLAN_DB  database of the floorplan stage (utilization as sized)
 #   PLACED_DB     database after placement (everything else)
 #   FLOW_DIR      flow scripts whose settings are checked
+#   ECO_SCRIPTS   metal-only ECO scripts, whose routing layers are checked
 
 set build        [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/clew_dms"}]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_floorplan.odb"}]
 set placed_db    [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/3_place.odb"}]
 set flow_dir     [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+set eco_dir      [expr {[info exists ::env(ECO_SCRIPTS)] ? $::env(ECO_SCRIPTS) : "eco"}]
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -26,6 +28,8 @@ set scan_chains        16
 set scan_chain_length  400
 set scan_cell          sg13g2_sdfrbpq_1
 set signal_layers      {Metal2 Metal3 Metal4 Metal5}
+set wire_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set grid_layers        {Metal1 Metal5 TopMetal1}
 set supply_pin_layer   TopMetal1
 
 #              role    column  orientation
@@ -82,13 +86,64 @@ if {![regexp -line {^set halo\s+([0-9.]+)} $floorplan_script -> setting] || $set
     pass "flow cuts rows $setting um around each macro"
 }
 
-set setup_script [read_text $flow_dir/setup.tcl]
-if {![regexp -line {set_routing_layers -signal (\S+)-(\S+)} $setup_script -> lowest highest]} {
-    fail "flow/setup.tcl sets no signal routing layers"
-} elseif {$lowest ni $signal_layers && $lowest ne "Metal1" || $highest ni $signal_layers} {
-    fail "flow routes signals on $lowest to $highest, outside Metal1 to Metal5"
+# Routing layers of every script that sets them. A script that routes must
+# set its own layers, so that no default of the router decides them.
+set layer_settings 0
+foreach file [lsort [concat [glob -nocomplain $flow_dir/*.tcl] [glob -nocomplain $eco_dir/*.tcl]]] {
+    regsub -all -line {^\s*#.*$} [read_text $file] {} code
+    set settings [regexp -all -inline -line {^\s*set_routing_layers\s.*$} $code]
+    if {[regexp -line {(?:^|[\[\{;])\s*(?:global_route|detailed_route)(?:\s|$)} $code] && [llength $settings] == 0} {
+        fail "$file routes without setting its routing layers"
+    }
+    set ranges {}
+    foreach setting $settings {
+        incr layer_settings
+        set found [regexp -all -inline {\-(signal|clock)\s+(\w+)-(\w+)} $setting]
+        if {[llength $found] == 0} {
+            fail "$file: routing layers not read from '[string trim $setting]'"
+        }
+        foreach {- kind lowest highest} $found {
+            set bottom [lsearch -exact $wire_layers $lowest]
+            set top    [lsearch -exact $wire_layers $highest]
+            if {$bottom < 0 || $top < 0 || $bottom > $top} {
+                fail "$file routes $kind nets on $lowest to $highest, outside [lindex $wire_layers 0] to [lindex $wire_layers end]"
+            } elseif {"$kind $lowest-$highest" ni $ranges} {
+                lappend ranges "$kind $lowest-$highest"
+            }
+        }
+    }
+    foreach {- option layer} [regexp -all -inline {\-((?:top|bottom|min|max)_routing_layer)\s+(\S+)} $code] {
+        if {$layer ni $wire_layers} {
+            fail "$file sets -$option $layer, outside [lindex $wire_layers 0] to [lindex $wire_layers end]"
+        }
+    }
+    if {[llength $ranges]} {
+        pass "[file tail $file] routes on [join $ranges {, }]"
+    }
+}
+if {$layer_settings == 0} {
+    fail "no routing layer setting found in $flow_dir or $eco_dir"
+}
+
+# Scan stage
+set scan_script [read_text $flow_dir/scan.tcl]
+set flow_chains $scan_chains
+if {![regexp -line {^set chains\s+([1-9]\d*)\s*$} $scan_script -> flow_chains]} {
+    fail "scan.tcl sets no chain count"
+} elseif {$flow_chains != $scan_chains} {
+    fail "scan.tcl stitches $flow_chains chains, target $scan_chains"
 } else {
-    pass "flow routes signals on $lowest to $highest"
+    pass "scan stage stitches $flow_chains chains"
+}
+if {![regexp -line {^set chain_limit\s+(\d+)\s*$} $scan_script -> flow_limit]} {
+    fail "scan.tcl sets no chain length limit"
+} elseif {$flow_limit > $scan_chain_length} {
+    fail "scan.tcl allows chains of $flow_limit registers, limit $scan_chain_length"
+} else {
+    pass "scan stage allows chains of at most $flow_limit registers"
+}
+if {![regexp -line {^set scan_cell\s+(\S+)\s*$} $scan_script -> flow_cell] || $flow_cell ne $scan_cell} {
+    fail "scan.tcl does not stitch $scan_cell"
 }
 
 # ----------------------------------------------------------------------------
@@ -303,6 +358,40 @@ if {$pin_faults == 0} {
     pass "pins on their edges, RGB bits in order, supply pins on $supply_pin_layer"
 }
 
+# Supply grid: wires on its own layers, and no via up to TopMetal2
+set grid_shapes 0
+set grid_faults 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            incr grid_shapes
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getBlockVia]
+                }
+                set layer [[$via getTopLayer] getName]
+                set allowed [expr {$layer in $wire_layers || $layer in $grid_layers}]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+                set allowed [expr {$layer in $grid_layers}]
+            }
+            if {!$allowed} {
+                incr grid_faults
+                if {$grid_faults <= 5} {
+                    fail "[$net getName] grid shape at ([um [$shape xMin]], [um [$shape yMin]]) on $layer, planned [join $grid_layers {, }]"
+                }
+            }
+        }
+    }
+}
+if {$grid_shapes == 0} {
+    fail "no supply grid in $placed_db"
+} elseif {$grid_faults == 0} {
+    pass "$grid_shapes grid shapes on [join $grid_layers {, }] and the vias between them"
+}
+
 # Wires: this check reads pins only, so a routed database fails it until it
 # also reads each wire's layers.
 set routed 0
@@ -314,7 +403,7 @@ foreach net [$block getNets] {
 if {$routed} {
     fail "$routed signal nets are routed, and their wire layers are not read here"
 } else {
-    puts "SKIPPED: signal wire layers, since nothing is routed yet"
+    puts "SKIPPED: signal wire layers as routed, since nothing is routed yet"
 }
 
 # Scan: every register is the scan cell, chains within their limits. The
@@ -335,14 +424,36 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set capacity [expr {$scan_chains * $scan_chain_length}]
-if {[llength $registers] > $capacity} {
-    fail "[llength $registers] registers exceed $scan_chains chains of $scan_chain_length"
-} else {
-    pass "[llength $registers] registers are $scan_cell, within $scan_chains chains of $scan_chain_length"
-}
 puts "spares: [dict size $spare_flops] spare flops, not counted as registers"
 
+# The scan stage deals the registers out evenly, so its chains hold the
+# count over the chains, rounded down or up.
+set count    [llength $registers]
+set shortest [expr {$count / $flow_chains}]
+set longest  [expr {($count + $flow_chains - 1) / $flow_chains}]
+if {$longest > $scan_chain_length} {
+    fail "$count registers in $flow_chains chains give chains of $longest, limit $scan_chain_length"
+} else {
+    pass "$count registers are $scan_cell, in $flow_chains chains of $shortest to $longest"
+}
+
+# One scan port pair for each chain
+set port_names {}
+foreach bterm [$block getBTerms] {
+    lappend port_names [$bterm getName]
+}
+foreach direction {scan_in scan_out} {
+    set expected {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        lappend expected "$direction\[$chain\]"
+    }
+    set present [lsearch -all -inline -glob $port_names "$direction\\\[*"]
+    if {[lsort $present] ne [lsort $expected]} {
+        fail "[llength $present] $direction ports, planned $direction\[0\] to $direction\[[expr {$scan_chains - 1}]\]"
+    } else {
+        pass "ports $direction\[0\] to $direction\[[expr {$scan_chains - 1}]\]"
+    }
+}
 
 # A register whose scan input is its own output, through buffers at most, is
 # not on a chain yet.
@@ -375,7 +486,7 @@ foreach inst $registers {
     }
 }
 if {$stitched == 0} {
-    puts "SKIPPED: chain lengths, since no chain is stitched yet ($unstitched registers hold their own output)"
+    puts "SKIPPED: chain lengths as stitched, since no chain is stitched yet ($unstitched registers hold their own output)"
 } else {
     # Follow each chain from its scan input to its scan output
     set lengths {}

@@ -116,8 +116,15 @@ if {[regexp -line {^\S+\s+\S+\s+\S+\s+\(unconstrained\)} $report] || [string mat
 # Placement and macros
 # ----------------------------------------------------------------------------
 
-if {[catch {check_placement -verbose} message]} {
-    fail "check_placement: $message"
+utl::teeStringBegin
+set status [catch {check_placement -verbose} message]
+set placement_report [utl::teeStringEnd]
+if {$status} {
+    set reasons {}
+    foreach {- code text} [regexp -all -inline -line {\[WARNING (DPL-\d+)\] (.*?)\.?$} $placement_report] {
+        lappend reasons "$code $text"
+    }
+    fail "check_placement fails ($message): [join $reasons {, }]"
 } else {
     pass "check_placement is clean"
 }
@@ -130,6 +137,7 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
+set failures_before $failures
 foreach inst $macros {
     set name [$inst getName]
     set box  [$inst getBBox]
@@ -153,7 +161,11 @@ foreach inst $macros {
         }
     }
 }
-pass "[llength $macros] macros checked for place, grid, orientation and overlap"
+if {[llength $macros] == 0} {
+    fail "no macro in $placed_db"
+} elseif {$failures == $failures_before} {
+    pass "[llength $macros] macros fixed in the core, on the grid, mirrored only and apart"
+}
 
 # ----------------------------------------------------------------------------
 # Supplies

@@ -98,7 +98,9 @@ The flow runs by stage, each saving a database under `build/clew_dms/`:
 
     make synth floorplan place scan cts grt route eco final gds
     make early            # sign-off's early checks on the placed database
-    make check-floorplan  # floorplan and scan targets of the placed design
+    make check-flow       # constraints, macro legality and supply pins of the placed database, in both modes
+    make check-floorplan  # floorplan and scan targets of the placed design and the flow's settings
+    make check-faults     # the planted faults that check-flow and check-floorplan must catch
     make signoff          # every result rebuilt, the sign-off of both grades, the views, their chip-level trial and the own checks at both periods
     make views            # hand-off views of the final layout
     make chip-trial       # the views as a hard macro in a small routed and timed top
@@ -114,6 +116,10 @@ The flow runs by stage, each saving a database under `build/clew_dms/`:
     make metal-eco ECO_PATCH=PATCH ECO_POINTS=POINTS   # a fix in metal and vias on the released layout, into build/eco
     make eco-rehearsal    # the committed rehearsal change on the release layout, into build/eco_rehearsal
     make eco-rehearsal-checks  # its sign-off runs, its clock-tree and spare checks, and the base-layer check's fault
+
+CI (.ci/run) runs `make test`, `make place`, `make check-flow`, `make early`
+and `make check-floorplan`, and fails if any of them fails (Clew-DMS
+verification, section 6).
 
 The power tables of runs/ are generated from the own checks' folders of one
 or more runs, for example:
