@@ -77,6 +77,9 @@ set_output_delay {*}$outside -min 0.0          [get_ports {scan_out[*]}]
 
 # rst_n is asserted asynchronously, so it gets a bound of half a period to
 # every reset pin, counted without clock latency, instead of a port budget.
+# In func the assertion reaches the registers through the synchronizer's
+# clear, which OpenSTA times only with its clear arcs turned on, as the own
+# reset-assertion check does.
 set_max_delay -ignore_clock_latency [expr {0.5 * $period}] -from [get_ports rst_n]
 # No removal check from rst_n: in functional mode its release reaches the
 # registers only through the synchronizer, and in scan test it is held high.

@@ -1093,36 +1093,31 @@ ceiling (93,000 cells). The spread was not measured on this design, whose
 synthesis settings have not changed since run r001. The estimate stays at
 about 31,000 placed cells, and the measured counts are compared with it:
 30,205 cells from synthesis and 33,290 from placement at one pass (run r001,
-above), and 33,958 placed cells of the frozen RTL (section 9).
+above), and 34,163 placed cells of the frozen RTL (section 9).
 
 9. RTL freeze
 =============
 
-The RTL is frozen at commit 728f18d, after the first whole pass from
-synthesis to a routed GDS and the sign-off run r003, which called for no
-change to the RTL. The freeze holds for release 1.7 too, since the report
-of release 1.6 at 7.5 ns called for changes of the clock tree and the flow
-only (section 12.2). A later change needs a reason from a report, a review or a
-failing test. The measured figures of the frozen RTL at one refinement pass
-are listed below.
+The RTL is frozen at commit 342e40d. A later change needs a reason from a
+report, a review or a failing test. The measured figures of the frozen RTL
+at one refinement pass, synthesized and placed by the flow of release 1.8
+(run r046), are listed below.
 
 ============================================  ==================
 figure                                        value
 ============================================  ==================
-standard-cell area, synthesized with scan     535,974 um2
-standard-cell area, placed                    584,999 um2
-placed cells                                  33,958
+standard-cell area, synthesized with scan     535,654 um2
+standard-cell area, placed                    590,658 um2
+placed cells                                  34,163
 SRAM area, eight macros                       1,200,819 um2
 ============================================  ==================
 
-The outline follows from the synthesized area with scan, the SRAM area and
-52% starting utilization at 1.4:1. With the row and site margins of the
-floorplan the die is 2,185.92 by 1,564.92 um (3,420,790 um2) around a core of
-2,165.76 by 1,542.24 um. The placed area would give a die of 2,220.00 by
-1,583.82 um (3,516,080 um2). The frozen outline stays the one that the
-synthesized area gives, because the flow sizes it at the floorplan, and the
-routed design of run r003 fits it at 57.2% utilization. The sign-off
-configuration holds the die to the frozen width and height.
+The outline was sized at the first pass from a synthesized area with scan of
+535,974 um2, the SRAM area and 52% starting utilization at 1.4:1. With the
+row and site margins of the floorplan the die is 2,185.92 by 1,564.92 um
+(3,420,790 um2) around a core of 2,165.76 by 1,542.24 um. The sign-off
+configuration holds the die to this width and height, and the frozen RTL
+fills 53.6% of the core after placement.
 
 10. Power
 =========
@@ -1426,8 +1421,7 @@ port paths                              0          +0.902
 remaining register paths                4          -0.261
 ======================================  =========  ===========
 
-No class calls for a change of the RTL, which stays at its freeze of
-section 9. The reads are fixed in the clock tree, and the other paths by
+No class calls for a change of the RTL. The reads are fixed in the clock tree, and the other paths by
 the repair that the faster period asks of every stage of the flow.
 
 12.3 Path budgets at 7.5 ns

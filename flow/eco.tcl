@@ -107,8 +107,11 @@ foreach inst [$block getInsts] {
 # and keep the extracted wires of every net; slew and capacitance are
 # repaired at global routing. On run r008 one path missed setup by 0.117 ns
 # at the slow corner on extracted wires, through single-strength gates that
-# drive 40 to 64 fF of wire, which sizing mends.
-global_route -start_incremental
+# drive 40 to 64 fF of wire, which sizing mends. The incremental routing may
+# end congested from the start: on run r046 the hold repair put over 150
+# buffers by the SRAM inputs, and the router's update inside the repair
+# stopped on congestion (GRT-0232). The changed nets are routed again below.
+global_route -start_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Capture chains
