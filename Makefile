@@ -128,9 +128,9 @@ check-flow:
 	done; \
 	exit $$status
 
-# The flow's extracted timing of the final layout in both modes, for
-# comparison with sign-off; SCALED=0 times it with nominal parasitics at
-# every corner, as the flow did up to run r004.
+# The flow's extracted timing of the final layout in both modes, and the
+# assertion of rst_n in func, for comparison with sign-off; SCALED=0 times
+# it with nominal parasitics at every corner, as the flow did up to run r004.
 FLOW_TIMING_REPORT ?= $(BUILD_DIR)/reports/flow_timing.txt
 flow-timing:
 	@rm -f $(FLOW_TIMING_REPORT)
@@ -138,6 +138,12 @@ flow-timing:
 	    TIMING_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef MODE=$$mode LABEL=final \
 	        REPORT=$(FLOW_TIMING_REPORT) $(OPENROAD) -exit scripts/flow_timing.tcl > $(BUILD_DIR)/logs/flow_timing_$$mode.log 2>&1 \
 	        || { tail -n 5 $(BUILD_DIR)/logs/flow_timing_$$mode.log; exit 1; }; \
+	done
+	@for corner in slow typ fast; do \
+	    CORNER=$$corner TIMING_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef WORK_DIR=$(BUILD_DIR)/reports/reset_assertion \
+	        $(OPENROAD) -exit scripts/reset_assertion.tcl > $(BUILD_DIR)/logs/flow_reset_assertion_$$corner.log 2>&1; \
+	    grep -E '^(PASS|FAIL)' $(BUILD_DIR)/logs/flow_reset_assertion_$$corner.log >> $(FLOW_TIMING_REPORT) \
+	        || echo "FAIL: reset assertion at $$corner gave no verdict" >> $(FLOW_TIMING_REPORT); \
 	done
 	@cat $(FLOW_TIMING_REPORT)
 
@@ -263,9 +269,9 @@ POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 RESET_SEED    ?= 1
 ECO_USED      ?= 0
 OWN_CHECKS    ?= scan-shift reset-x clock-tree utilization spares latency power power-breakdown bist-read fill-timing \
-                 bist-read-fill
+                 bist-read-fill reset-assertion
 # The checks whose figures follow the period, run again at the 133 MHz grade
-GRADE_CHECKS  := clock-tree latency power power-breakdown bist-read fill-timing bist-read-fill
+GRADE_CHECKS  := clock-tree latency power power-breakdown bist-read fill-timing bist-read-fill reset-assertion
 
 .PHONY: own-checks own-check-faults own-bench-run power-runs power-load power-idle power-paced own-check-bist-read-fill \
         $(addprefix own-check-,$(OWN_CHECKS))
@@ -289,6 +295,17 @@ own-check-clock-tree:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: clock tree figures at$$failed"; exit 1; fi; \
 	echo "PASS: clock tree figures at slow, typ and fast ($(CLOCK_DB))"
+
+# rst_n through the synchronizer's clear to every reset pin and output in
+# func, which sign-off leaves untimed, one session for each corner
+own-check-reset-assertion:
+	@failed=""; \
+	for corner in slow typ fast; do \
+	    CORNER=$$corner TIMING_DB=$(FINAL_DB) SPEF_DIR=$(SPEF_DIR) WORK_DIR=$(OWN_DIR)/reset_assertion \
+	        $(OPENROAD) -exit scripts/reset_assertion.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: reset assertion at$$failed"; exit 1; fi; \
+	echo "PASS: reset assertion at slow, typ and fast ($(FINAL_DB))"
 
 # Memory-test reads, which the SRAM view leaves untimed, with the functional
 # access time; BIST_READ_FAULT=slow_access plants reads 26% slower
@@ -414,6 +431,10 @@ own-check-faults:
 	    WORK_DIR=$(OWN_FAULT_DIR)/bist_read $(OPENROAD) -exit scripts/bist_read_timing.tcl,slow_access,memory-test read setup)
 	@$(call own_expect_fail,$(FILL_TIMING_ENV) MODE=func WORK_DIR=$(OWN_FAULT_DIR)/fill_timing FAULT=heavy_fill \
 	    $(OPENROAD) -exit scripts/fill_timing.tcl,heavy_fill,func: setup)
+	@$(call own_expect_fail,CORNER=slow TIMING_DB=$(FINAL_DB) SPEF_DIR=$(SPEF_DIR) WORK_DIR=$(OWN_FAULT_DIR)/reset_assertion \
+	    FAULT=no_clear_arcs $(OPENROAD) -exit scripts/reset_assertion.tcl,no_clear_arcs,have no path from rst_n)
+	@$(call own_expect_fail,CORNER=slow TIMING_DB=$(FINAL_DB) SPEF_DIR=$(SPEF_DIR) WORK_DIR=$(OWN_FAULT_DIR)/reset_assertion \
+	    FAULT=slow_cells $(OPENROAD) -exit scripts/reset_assertion.tcl,slow_cells,reset pins late)
 	@echo "own-check-faults: every planted fault was caught"
 
 # ----------------------------------------------------------------------------
