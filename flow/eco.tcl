@@ -247,6 +247,51 @@ foreach inst $kept_back {
     $inst setDoNotTouch 0
 }
 
+# Slew that routing took over a limit is mended by sizing up the driving
+# buffer in place, a step at a time. Global routing's repair works on
+# estimates, and on run r046 two memory-test inputs of the cdiff SRAMs,
+# driven by one sg13g2_buf_2, slewed at 0.627 ns against 0.595 ns.
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set slew_report [open $build/reports/eco_slew.txt w]
+for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set sized [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} continue
+        set pin  [get_pins $pin_name]
+        set net  [[sta::sta_to_db_pin $pin] getNet]
+        set iterm [$net getFirstOutput]
+        if {$iterm eq "NULL"} {
+            puts $slew_report "round $round  $pin_name: net [$net getName] has no driving cell"
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[dict exists $sized [$driver getName]]} continue
+        set old    [[$driver getMaster] getName]
+        if {![dict exists $larger $old]} {
+            puts $slew_report "round $round  $pin_name: driver [$driver getName] is $old, not sized here"
+            continue
+        }
+        set new  [dict get $larger $old]
+        set slew [get_property $pin slew_max]
+        $driver swapMaster [[ord::get_db] findMaster $new]
+        if {![fits_in_place $block $driver $row_boxes]} {
+            $driver swapMaster [[ord::get_db] findMaster $old]
+            puts $slew_report "round $round  $pin_name: $new does not fit at the origin of [$driver getName]"
+            continue
+        }
+        puts $slew_report [format "round %d  %s %.3f ns: %s sized from %s to %s" $round $pin_name \
+            $slew [$driver getName] $old $new]
+        dict set sized [$driver getName] $new
+    }
+    if {[dict size $sized] == 0} break
+}
+puts $slew_report "slew violations left: [sta::max_slew_violation_count]"
+close $slew_report
+puts [exec cat $build/reports/eco_slew.txt]
+
 # Only the new cells are legalized: every cell of the routed layout, resized
 # or not, is locked in place meanwhile. Hold repair legalizes as it goes, and
 # with the cells of the routed layout left unlocked it moved 41 of them by up

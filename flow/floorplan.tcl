@@ -34,7 +34,6 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # ----------------------------------------------------------------------------
 
 set utilization 0.52
-set aspect      1.4
 set site_width  0.48
 set row_height  3.78
 set margin_x    [expr {21 * $site_width}]
@@ -52,18 +51,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Die of 1.4 to 1, whose core less the margins holds the measured area at the
-# target utilization: (aspect * h - 2 * margin_x) * (h - 2 * margin_y) = area
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set linear      [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
-set constant    [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_height  [expr {($linear + sqrt($linear ** 2 - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set core_height [expr {$row_height * round(($die_height - 2 * $margin_y) / $row_height)}]
-set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# The outline is the one frozen with the RTL (Clew-DMS demosaic engine,
+# section 9): a die of 1.4 to 1 whose core held the first pass's area at the
+# target utilization. The core keeps that size while the measured area
+# fills it within a point of the target.
+set core_width  2165.76
+set core_height 1542.24
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set filled      [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% filled" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $filled}]]
+if {abs($filled - $utilization) > 0.01} {
+    error [format "floorplan: the frozen core is %.1f%% filled, target %.0f%% within a point" \
+        [expr {100 * $filled}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
