@@ -247,50 +247,87 @@ foreach inst $kept_back {
     $inst setDoNotTouch 0
 }
 
-# Slew that routing took over a limit is mended by sizing up the driving
-# buffer in place, a step at a time. Global routing's repair works on
-# estimates, and on run r046 two memory-test inputs of the cdiff SRAMs,
-# driven by one sg13g2_buf_2, slewed at 0.627 ns against 0.595 ns.
+# Slew and capacitance that routing took over a limit are mended at the
+# net's driver. Global routing's repair works on estimates. On run r046 two
+# memory-test inputs of the cdiff SRAMs, driven by one sg13g2_buf_2, slewed
+# at 0.627 ns against 0.595 ns, and on run r047 the capture register
+# u_raw1.rdata[23] drove 312.5 fF against 300 fF. A buffer is sized up one
+# step where the larger cell fits at its origin. Any other driver gets an
+# sg13g2_buf_4 beside it that takes over its loads, which the hold repair
+# below legalizes.
 set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set slew_report [open $build/reports/eco_slew.txt w]
-for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+set electrical_report [open $build/reports/eco_electrical_repair.txt w]
+set inserted 0
+
+proc electrical_violators {} {
     sta::with_output_to_variable text {
-        report_check_types -max_slew -violators
+        report_check_types -max_slew -max_capacitance -violators
     }
-    set sized [dict create]
+    set pins {}
     foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} continue
-        set pin  [get_pins $pin_name]
-        set net  [[sta::sta_to_db_pin $pin] getNet]
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+            lappend pins $pin_name
+        }
+    }
+    return $pins
+}
+
+proc buffer_loads {block net name} {
+    set driver [[$net getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    set violators [electrical_violators]
+    if {[llength $violators] == 0} break
+    set mended [dict create]
+    foreach pin_name $violators {
+        set pin   [get_pins $pin_name]
+        set net   [[sta::sta_to_db_pin $pin] getNet]
         set iterm [$net getFirstOutput]
         if {$iterm eq "NULL"} {
-            puts $slew_report "round $round  $pin_name: net [$net getName] has no driving cell"
+            puts $electrical_report "round $round  $pin_name: net [$net getName] has no driving cell"
             continue
         }
         set driver [$iterm getInst]
-        if {[dict exists $sized [$driver getName]]} continue
-        set old    [[$driver getMaster] getName]
-        if {![dict exists $larger $old]} {
-            puts $slew_report "round $round  $pin_name: driver [$driver getName] is $old, not sized here"
-            continue
-        }
-        set new  [dict get $larger $old]
+        set name   [$driver getName]
+        if {[dict exists $mended $name]} continue
+        set old  [[$driver getMaster] getName]
         set slew [get_property $pin slew_max]
-        $driver swapMaster [[ord::get_db] findMaster $new]
-        if {![fits_in_place $block $driver $row_boxes]} {
+        if {[dict exists $larger $old]} {
+            set new [dict get $larger $old]
+            $driver swapMaster [[ord::get_db] findMaster $new]
+            if {[fits_in_place $block $driver $row_boxes]} {
+                puts $electrical_report [format "round %d  %s (slew %.3f ns): %s sized from %s to %s" \
+                    $round $pin_name $slew $name $old $new]
+                dict set mended $name $new
+                continue
+            }
             $driver swapMaster [[ord::get_db] findMaster $old]
-            puts $slew_report "round $round  $pin_name: $new does not fit at the origin of [$driver getName]"
-            continue
         }
-        puts $slew_report [format "round %d  %s %.3f ns: %s sized from %s to %s" $round $pin_name \
-            $slew [$driver getName] $old $new]
-        dict set sized [$driver getName] $new
+        incr inserted
+        buffer_loads $block $net eco_electrical_buffer_$inserted
+        puts $electrical_report [format "round %d  %s (slew %.3f ns): loads of %s (%s) moved behind eco_electrical_buffer_%d" \
+            $round $pin_name $slew $name $old $inserted]
+        dict set mended $name buffer
     }
-    if {[dict size $sized] == 0} break
+    if {[dict size $mended] == 0} break
 }
-puts $slew_report "slew violations left: [sta::max_slew_violation_count]"
-close $slew_report
-puts [exec cat $build/reports/eco_slew.txt]
+set violators [electrical_violators]
+puts $electrical_report "violations left: [llength $violators] $violators"
+close $electrical_report
+puts [exec cat $build/reports/eco_electrical_repair.txt]
 
 # Only the new cells are legalized: every cell of the routed layout, resized
 # or not, is locked in place meanwhile. Hold repair legalizes as it goes, and
