@@ -288,6 +288,7 @@ proc buffer_loads {block net name} {
     [$buffer findITerm X] connect $branch
 }
 
+set buffered [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set violators [electrical_violators]
     if {[llength $violators] == 0} break
@@ -303,6 +304,10 @@ for {set round 1} {$round <= 4} {incr round} {
         set driver [$iterm getInst]
         set name   [$driver getName]
         if {[dict exists $mended $name]} continue
+        if {[dict exists $buffered $name]} {
+            puts $electrical_report "round $round  $pin_name: $name already hands its loads to a buffer"
+            continue
+        }
         set old  [[$driver getMaster] getName]
         set slew [get_property $pin slew_max]
         if {[dict exists $larger $old]} {
@@ -321,11 +326,15 @@ for {set round 1} {$round <= 4} {incr round} {
         puts $electrical_report [format "round %d  %s (slew %.3f ns): loads of %s (%s) moved behind eco_electrical_buffer_%d" \
             $round $pin_name $slew $name $old $inserted]
         dict set mended $name buffer
+        dict set buffered $name 1
     }
     if {[dict size $mended] == 0} break
 }
+# The timer keeps the routed parasitics of a net whose loads moved behind a
+# new buffer, so such a driver can still read as over its limit here until
+# the nets are routed and extracted again.
 set violators [electrical_violators]
-puts $electrical_report "violations left: [llength $violators] $violators"
+puts $electrical_report "violations left on the routed parasitics: [llength $violators] $violators"
 close $electrical_report
 puts [exec cat $build/reports/eco_electrical_repair.txt]
 
