@@ -676,12 +676,16 @@ timer picks at the register mean of its own parasitics, and with a margin of
 0.05 ns a scan input path read +0.050 ns in the ECO and -0.006 ns in
 sign-off (run r029). It legalizes only the new cells,
 reroutes the nets on them and extracts again. Setup repair there inserts
-no buffer and slew is not repaired there, since the resizer times the nets
-that it creates on a routed layout with a wire-load model. Its incremental
-global route, and that of its antenna repair, may end congested, since only
-the nets of the changed cells and diodes are routed again (run r008).
-Sign-off's frozen check holds the result to the routed database, with only
-buffers and sizes changed.
+no buffer, since the resizer times the nets that it creates on a routed
+layout with a wire-load model. A pin that routing left over its slew or
+capacitance limit is mended at its driver before the hold repair: a buffer
+is sized up one step where the larger cell fits at its origin, and any
+other driver hands its loads to a new sg13g2_buf_4 beside it (runs r046
+and r047). Its incremental global route, and that of its antenna repair,
+may end congested, since only the nets of the changed cells and diodes are
+routed again (runs r008 and r046). Sign-off's frozen check holds the result
+to the routed database after the capture chains are trimmed
+(section 12.3), with only buffers and sizes changed.
 
 6. Timing budgets
 =================
@@ -1093,7 +1097,7 @@ ceiling (93,000 cells). The spread was not measured on this design, whose
 synthesis settings have not changed since run r001. The estimate stays at
 about 31,000 placed cells, and the measured counts are compared with it:
 30,205 cells from synthesis and 33,290 from placement at one pass (run r001,
-above), and 34,163 placed cells of the frozen RTL (section 9).
+above), and 34,140 placed cells of the frozen RTL (section 9).
 
 9. RTL freeze
 =============
@@ -1101,14 +1105,14 @@ above), and 34,163 placed cells of the frozen RTL (section 9).
 The RTL is frozen at commit 342e40d. A later change needs a reason from a
 report, a review or a failing test. The measured figures of the frozen RTL
 at one refinement pass, synthesized and placed by the flow of release 1.8
-(run r046), are listed below.
+(run r047), are listed below.
 
 ============================================  ==================
 figure                                        value
 ============================================  ==================
 standard-cell area, synthesized with scan     535,654 um2
-standard-cell area, placed                    590,658 um2
-placed cells                                  34,163
+standard-cell area, placed                    590,466 um2
+placed cells                                  34,140
 SRAM area, eight macros                       1,200,819 um2
 ============================================  ==================
 
@@ -1375,7 +1379,7 @@ by string, orientation and position only.
 The macro has two speed grades on one layout, with the same outline, pins,
 pin order and hand-off views. The chip sets the grade by the clock it
 drives into ``clk``. The layout is closed at the faster grade's period and
-signed off at both, and the functional SDC reads the period of the grade
+judged by sign-off at both, and the functional SDC reads the period of the grade
 from ``FUNC_PERIOD_NS``, which defaults to 8.333 ns.
 
 =======  ==========  =============  ================  ==========================
@@ -1466,7 +1470,13 @@ read, which binds. Aimed at 0.85 ns, the routed offsets came out 0.04 ns
 below to 0.25 ns above their estimates (run r041, 0.838 to 1.159 ns), the
 memory-test read kept +0.484 ns with the fill, and the highest offset left
 a path from ``u_raw3``'s capture registers +0.006 ns with the fill, hence
-the lower aim. The capture registers' hold is not at risk, since
+the lower aim. Aimed at 0.80 ns, the routed offsets still came out up to
+0.32 ns above the aim (run r042), and up to 0.39 ns above it with the
+fill in run r047, where the tree stage's figures were 0.821 to 0.875 ns. The ECO stage therefore reads each offset on the
+extracted wires at the slow corner, with the fill, and takes the buffer
+next to the capture gate out of any chain whose offset is over 1.05 ns,
+one at a time, as long as the offset stays over 0.75 ns. The margins of
+0.05 ns cover the fill and the rerouted net of the gate. The capture registers' hold is not at risk, since
 ``A_DOUT`` changes no earlier than 2.32 ns after ``A_CLK`` at the fast
 corner. The branch rules of section 5.4, which compare each branch with
 the latest register and shorten chains above late registers, run before
@@ -1532,21 +1542,22 @@ stage therefore aims at 0.57 ns on its estimates. The project's
 clock-tree check takes the grade from the SDC's period and holds each
 figure at every corner.
 
-The routed layout of release 1.7 (run r042, equal to the release run
-r043) gave the figures below, in ns, with the capture registers apart from
-the register skew. The capture offset of ``u_green0`` at the slow corner,
-1.122 ns, is over its bound of 1.10 ns at both grades. Aimed at 0.80 ns
-on estimates, the routed offsets came out 0.07 to 0.32 ns above the aim,
-against -0.04 to +0.25 ns at the aim of 0.85 ns in run r041 (1.159 ns at
-most). The paths that the bound protects kept their setup: +0.164 ns
-without the fill and +0.053 ns with it at 7.5 ns.
+The routed layout of release 1.8 (run r048) gave the figures below, in ns,
+with the capture registers apart from the register skew. The capture
+offsets are within their bounds at every corner after the ECO's trim, which
+took six buffers out of five chains. The register skew at the slow corner,
+0.878 ns, is over its budget of 0.78 ns, with the stage-0 registers of
+``u_vertical_pass`` latest, and the leads of ``u_green0`` and ``u_green1``
+are over their ceilings at the slow and typical corners. Release 1.7 met
+both on its own placement (run r042: skew 0.630 ns, leads 0.432 to
+0.547 ns at the slow corner).
 
 ======  =============  ==============  ==============  ==============  =============
 corner  register skew  SRAM lead       capture offset  sinks           register mean
 ======  =============  ==============  ==============  ==============  =============
-slow    0.630          0.432 to 0.547  0.866 to 1.122  2.684 to 4.317  3.231
-typ     0.364          0.298 to 0.366  0.517 to 0.680  1.670 to 2.702  2.036
-fast    0.240          0.213 to 0.245  0.332 to 0.437  1.130 to 1.808  1.374
+slow    0.878          0.515 to 0.652  0.951 to 1.038  2.704 to 4.351  3.356
+typ     0.504          0.349 to 0.424  0.556 to 0.637  1.682 to 2.727  2.106
+fast    0.285          0.236 to 0.275  0.322 to 0.427  1.139 to 1.843  1.415
 ======  =============  ==============  ==============  ==============  =============
 
 

@@ -75,6 +75,10 @@ r042   b73630c+  1       sign-off    40,943  +0.164  0.000   +0.084  0         0
 r043   b73630c+  1       sign-off    40,943  +0.164  0.000   +0.084  0         0    698,308   r043_release.rst
 r044   b73630c+  1       release     40,943  +0.164  0.000   +0.084  0         0    698,308   r043_release.rst
 r045   b73630c+  1       metal ECO   40,943  +0.142  0.000   +0.084  0         0    698,308   r045_eco_rehearsal.rst
+r046   342e40d   1       flow ECO    n/r     +0.309  0.000   +0.059  0         0    n/r       r046_mended_rtl.rst
+r047   342e40d   1       sign-off    40,774  +0.434  0.000   +0.084  0         0    697,065   r047_r049_release.rst
+r048   342e40d   1       sign-off    40,781  +0.434  0.000   +0.083  0         0    697,112   r047_r049_release.rst
+r049   342e40d   1       release     40,781  +0.434  0.000   +0.083  0         0    697,112   r047_r049_release.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -169,9 +173,23 @@ configurations beside ``make density``. r045 is the metal-only ECO
 rehearsal on the layout of release 1.7, with the WNS and hold of the ECO
 configuration's sign-off at 7.5 ns.
 
-runs/signoff.csv holds the main figures of run r042 in both configurations
+r046 is the first layout of the mended RTL at commit cf3e523, with the
+ECO's capture-chain trim; it stopped in the ECO stage, ran again with the
+incremental routing allowed to end congested, and showed an outline off
+the frozen one and two slew violations, so its sign-off was stopped
+(runs/r046_mended_rtl.rst). Its WNS and hold are the ECO's own, on the
+wires alone. r047 is ``make signoff`` from an empty folder at commit
+1deccb0, which failed sign-off's electrical check on one capture register.
+r048 is the ECO of commit 7250fd2 on r047's routed database, with the
+sign-off runs of both configurations that renewed runs/signoff.csv, the
+views, the chip-level trial and the own checks at both periods. r049 is
+``--release`` of both configurations on r048's layout beside ``make
+density`` (runs/r047_r049_release.rst).
+
+runs/signoff.csv holds the main figures of run r048 in both configurations
 (slack, power, placement, routing, IR drop, size and the bench figures) as
 the sign-off command wrote them with ``--record``, for its record check to
-compare later runs against. The figures of r036, for release 1.6, stay at
+compare later runs against. The figures of r042, for release 1.7, stay at
+commit b85e2e4, those of r036, for release 1.6, at
 commit c43ca7c, those of r030, for release 1.5, at commit 503b259, and
 those of r014, for release 1.4, at commit da396a5.
