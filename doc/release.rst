@@ -1,11 +1,175 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.7, 1.6, 1.5 and 1.4 of the Clew-DMS macro
+.. Releases 1.8, 1.7, 1.6, 1.5 and 1.4 of the Clew-DMS macro
 .. ============================================================================
 
 =========================
-Clew-DMS release 1.7
+Clew-DMS release 1.8
 =========================
+
+Release 1.8 is the hard macro built from the RTL of commit 342e40d, frozen
+there, by the flow of commit 7250fd2, with its records at commit a8a2c02.
+It keeps the two speed grades of release 1.7, 120 MHz (8.333 ns) and
+133 MHz (7.5 ns), and its outline, pins, pin order, power grid and spare
+cells. It is not signed off: one own check fails. The sign-off command ended
+SIGNOFF PASS in both configurations, with and without ``--release``, and
+the own clock-tree check failed at both grades (section 5). Release 1.7
+(section 6) stays buildable from its commit 25020c6, with its records at
+commit b85e2e4.
+
+1. Changes from release 1.7
+===========================
+
+The RTL changes in one line, and the rest are the flow, the checks and the
+documents.
+
+======================================  ==================================================  ==============================
+change                                  reason                                              reference
+======================================  ==================================================  ==============================
+``stop`` of pipeline control no longer  the advance was held a second cycle after an        interface, section 3.3
+takes ``clear``                         abort, and ``in_ready`` fell inside a frame that
+                                        started right after the aborting beat
+testbench part ``abort_restart`` in     each kind of abort followed at once by a frame at   verification, section 2
+run ``malformed``; fault ``s6``         full rate; it failed before the mend
+own check ``reset-assertion``           the assertion of ``rst_n`` through the              integration, section 4.3
+                                        synchronizer's clear was timed nowhere in ``func``
+ECO stage trims the capture chains on   the routed offsets came out up to 0.39 ns above     specification, section 12.3
+the routed wires                        the tree stage's aim
+ECO stage mends routed slew and         two slew and one capacitance violation after        specification, section 5.5
+capacitance at the driver               routing (runs r046, r047)
+incremental routing of the ECO may end  the router's update inside the hold repair stopped  specification, section 5.5
+congested from its start                on congestion (run r046)
+floorplan keeps the frozen outline      the mended RTL's area gave another outline (r046)   specification, section 9
+CI runs ``make check-flow``; chains     macro legality, supply pins, chains and routing     verification, section 6
+and routing layers held through the     layers were not held in CI
+flow's settings
+======================================  ==================================================  ==============================
+
+The documents state that every output clears asynchronously when ``rst_n``
+is asserted, with the chip's rule for a reset of the block alone and the
+two bounds on the assertion (Clew-DMS integration, sections 4.3 and 4.4),
+and close nine gaps of the interface and the algorithm.
+
+2. Sign-off verdict
+===================
+
+Run r047 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
+1deccb0 with an empty build folder. It failed the electrical check in both
+configurations on one capture register that drove 312.5 fF against 300 fF,
+and the record check on the moved figures. Run r048 is the ECO of commit
+7250fd2 on r047's routed database, whose stages up to routing were up to
+date by the content of their inputs, followed by the sign-off of both
+configurations with ``--record``, the views, the chip-level trial and the
+own checks at both periods. Run r049 is ``--release`` of both
+configurations on r048's layout, at the records commit, and ``make
+density``. The command's last lines in r049 were:
+
+::
+
+    SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels
+
+Both caught 30 of 30 general and 19 of 20 control mutants, 108 the
+survivor that ``make mutant-proofs`` proves equivalent. A release of over
+10,000 cells leaves out the kit's extra DRC rules; r048's runs ran them,
+and they passed. ``make density NUM_THREADS=2`` on the same GDS ended
+``SIGNOFF PARTIAL clew_dms_density (not signed off): 0 passed; open: drc``
+with exit status 0, every density rule passing but TM2.c, the global
+TopMetal2 density, which the chip meets (section 8.5). The global
+densities were Activ 37.59%, GatPoly 21.51%, Metal1 42.34%, Metal2 38.83%, Metal3 41.38%, Metal4 50.33%, Metal5 42.19%, TopMetal1 42.03% and TopMetal2 0.00%.
+
+3. Figures
+==========
+
+The main figures of release 1.8 (run r048) are listed below beside those of
+release 1.7 (run r043). The own checks are marked.
+
+=================================  ===================  ==================  ==================  ==================
+figure                             limit                1.7 at 133 MHz      1.8 at 120 MHz      1.8 at 133 MHz
+=================================  ===================  ==================  ==================  ==================
+setup, slow corner                 met                  +0.164 ns           +1.267 ns           +0.434 ns
+setup, slow, fill as ground (own)  at least +0.05 ns    +0.053 ns           +0.898 ns           +0.065 ns
+memory-test read, fill (own,       at least +0.05 ns    +0.458 ns           +1.318 ns           +0.485 ns
+estimate)
+hold, fast corner                  met                  +0.084 ns           +0.083 ns           +0.083 ns
+register skew, slow / typ / fast   0.78 / 0.51 / 0.39   0.630 / 0.364 /     0.878 / 0.504 /     the same, missed
+(own, capture registers apart)                          0.240 ns            0.285 ns, missed
+SRAM lead, slow / typ (own)        0.40 to 0.60 /       0.432 to 0.547 /    0.515 to 0.652 /    the same, missed
+                                   0.26 to 0.39 ns      0.298 to 0.366 ns   0.349 to 0.424 ns,
+                                                                            missed
+capture offset, slow (own)         -0.30 (120) or 0.70  0.866 to 1.122 ns,  0.951 to 1.038 ns   the same
+                                   (133) to 1.10 ns     missed
+latest sink, slow (own)            5.00 (120), 4.60     4.317 ns            4.351 ns            4.351 ns
+                                   (133) ns
+reset assertion to the reset pins  half a period        not timed           +0.951 ns           +0.534 ns
+(own, slow)
+clock-pin slew, typ                150 ps               82.5 ps             146.1 ps            146.1 ps
+port-register skew                 0.5 ns               0.329 ns            0.387 ns            0.387 ns
+IR drop, worst rail                3%                   0.15%               0.17% (2.05 mV)     0.19% (2.28 mV)
+power, full / idle / paced (own)   62.0 / 5.5 or 6.0 /  53.822 / 5.406 /    48.755 / 4.987 /    54.175 / 5.540 /
+                                   25.0 or 27.5 mW      22.930 mW           20.818 mW           23.132 mW
+placed cells                       62,000 at most       40,943              40,781              40,781
+standard-cell area, utilization                         698,308 um2, 56.9%  697,112 um2, 56.8%  the same
+chip trial, setup / hold                                +2.974 / +0.104 ns  +3.851 / +0.062 ns  +3.018 / +0.062 ns
+=================================  ===================  ==================  ==================  ==================
+
+The capture offsets, the target that release 1.7 missed, are met at both
+grades. The setup margin at 7.5 ns grew from +0.164 to +0.434 ns, since
+the trimmed chains give the capture registers' loads more time.
+
+4. ECO scripts and rehearsal
+============================
+
+The metal-only ECO stage and its rehearsal patch are those of release 1.7.
+The rehearsal was last run on the layout of release 1.7 at commit 25020c6
+(run r045), and not on release 1.8.
+
+5. Weaknesses and missed targets
+================================
+
+The sign-off of both configurations has nothing open. The first item below
+is an own check that fails, in signoff/pending with its figures. The others
+are a thin margin, a miss outside the block's checks, and items that no
+check covers in full.
+
+==============================  ===========================  ==================================================
+item                            figure                       cause
+==============================  ===========================  ==================================================
+register skew and SRAM lead     skew 0.878 ns at the slow    the tree stage balances on placement estimates;
+(missed, both grades)           corner against 0.78 ns;      on this placement the stage-0 registers of
+                                leads of ``u_green0`` and    ``u_vertical_pass`` came out latest and the
+                                ``u_green1`` 0.651 ns        green pair's ``A_CLK`` early after routing; no
+                                (slow) and 0.424 ns (typ)    attempt at them has been made on this layout
+                                against 0.60 and 0.39 ns
+fill margin at 133 MHz          +0.065 ns, target 0.05 ns    weak gates on long wires between the stream input
+                                (r048); +0.024 ns on r047    and the line buffer's address; the fill drawn
+                                                             after the ECO's last wires moves it
+refinement passes               run ``malformed`` fails at   the bench runs at the block's one pass; at three
+                                three passes on the frozen   passes an abort by ``in_sof`` at row 3 lets the
+                                RTL, simulated by hand       aborted frame's row 0 continue (Clew-DMS
+                                                             verification, section 7)
+capture-chain trim              the offset after a trim is   the trim happens before the routing of the gate's
+                                the old one less the         net; the own clock-tree check reads the result
+                                buffer's delay
+memory-test read                +0.485 ns at 7.5 ns with     the SRAM's timing view has no read arc from
+                                the fill (own check, r048)   ``A_BIST_CLK``, so the figure is an estimate
+metal fill in the timing        grounded fill, an upper      sign-off's parasitics leave the fill out
+                                bound
+mutant proofs                   mutants 28 and 108 proved    with ``test_mode`` free a stage-gate latch of the
+                                with ``test_mode`` at 0      two copies can differ for half a cycle
+                                only
+chip-level trial                func only, no GDS merged,    the trial checks the views' pins, supply straps
+                                no top DRC or IR drop        and port timing, not the merged chip
+Liberty hold arc on ``rst_n``   at the fast corner           the model writer keeps no timing exception
+spares and metal-only ECO       as in release 1.6            reach after a fix, new registers off the scan
+                                (section 7.7); rehearsal     chains, cones rebuilt whole, spare legalization,
+                                not run on release 1.8       the proof's front end and the base-layer
+                                                             comparison by merged shapes
+==============================  ===========================  ==================================================
+
+
+6. Release 1.7
+==============
 
 Release 1.7 is the hard macro built from the frozen RTL of commit 728f18d by
 the flow of commit 25020c6, and it has two speed grades on one
@@ -14,13 +178,13 @@ pin order, power grid and spare cells of release 1.6 (Clew-DMS demosaic
 engine, section 12). It is not signed off: one own check fails. One clean
 ``make signoff`` (run r043) built it and ended SIGNOFF PASS in both sign-off
 configurations, and the own clock-tree check failed on the capture offset
-of ``u_green0`` (section 7). Release 1.6 (section 8)
+of ``u_green0`` (section 6.7). Release 1.6 (section 7)
 stays buildable from its commit 377e58c, with its records at commit
-c43ca7c, and release 1.5 (section 9) from fe86abe, with its records at
+c43ca7c, and release 1.5 (section 8) from fe86abe, with its records at
 503b259.
 
-1. Delivered
-============
+6.1 Delivered
+-------------
 
 The views are those of release 1.6 in kind and are built by ``make
 views``, which now also writes the functional SDC at the 133 MHz grade's
@@ -43,8 +207,8 @@ metal-only ECO stage                    as in release 1.6, with its timing at bo
 integration notes, power report         Clew-DMS integration, Clew-DMS power
 ======================================  =====================================================
 
-2. Changes from release 1.6
-===========================
+6.2 Changes from release 1.6
+----------------------------
 
 The RTL is unchanged: the report of release 1.6 against 7.5 ns (run r040)
 called for no change to it, so the locked testbench, coverage and the
@@ -79,8 +243,8 @@ V5) and once more against the requirements and the specification alone
 (W1 to W8), each listed with its fix and covering run
 in the Clew-DMS design review, section 6.
 
-3. Sign-off verdict
-===================
+6.3 Sign-off verdict
+--------------------
 
 Run r043 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
 25020c6, with ``build/`` a link to an empty folder, and no step by
@@ -96,7 +260,7 @@ last lines were:
 
 The chip-level trial passed at both periods, and the own checks passed but
 the clock-tree check, which failed at the slow corner at both periods on
-the capture offset of ``u_green0`` (section 7), so ``make signoff`` ended
+the capture offset of ``u_green0`` (section 6.7), so ``make signoff`` ended
 with exit status 2. ``git status`` was empty after it. The final DEF and
 netlist equal those of run r042, on which the records were renewed, byte
 for byte, and strmcmp finds no difference between the GDS files. The
@@ -112,7 +276,7 @@ Run r044 is ``signoff run signoff/clew_dms.toml --release -j 2`` and the same fo
     SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels
 
-The mutant counts were 30 of 30 general (4 equivalent) and 19 of 20 control mutants (2 equivalent, 108 the survivor that ``make mutant-proofs`` proves equivalent) in both configurations. As the command prints, a release of over 10,000 cells leaves out the kit's extra DRC rules; r043 ran them, and they passed. ``make density NUM_THREADS=4`` on the same GDS ended ``SIGNOFF PARTIAL clew_dms_density (not signed off): 0 passed; open: drc`` with exit status 0, every density rule passing but TM2.c, the global TopMetal2 density, which the chip meets (section 9.5). The global densities were Activ 37.59%, GatPoly 21.51%, Metal1 42.07%, Metal2 38.65%, Metal3 41.63%, Metal4 50.21%, Metal5 42.17%, TopMetal1 42.03% and TopMetal2 0.00%.
+The mutant counts were 30 of 30 general (4 equivalent) and 19 of 20 control mutants (2 equivalent, 108 the survivor that ``make mutant-proofs`` proves equivalent) in both configurations. As the command prints, a release of over 10,000 cells leaves out the kit's extra DRC rules; r043 ran them, and they passed. ``make density NUM_THREADS=4`` on the same GDS ended ``SIGNOFF PARTIAL clew_dms_density (not signed off): 0 passed; open: drc`` with exit status 0, every density rule passing but TM2.c, the global TopMetal2 density, which the chip meets (section 8.5). The global densities were Activ 37.59%, GatPoly 21.51%, Metal1 42.07%, Metal2 38.65%, Metal3 41.63%, Metal4 50.21%, Metal5 42.17%, TopMetal1 42.03% and TopMetal2 0.00%.
 
 The main figures of release 1.7 at each grade are listed below beside those
 of release 1.6.
@@ -156,8 +320,8 @@ SRAM input hold that the moved register mean takes (section 12.4). The
 capture chains add 72 sg13g2_buf_2 (653 um2), the fanout split two
 sg13g2_buf_8, and the rest of the clock tree 352 um2.
 
-4. Power
-========
+6.4 Power
+---------
 
 The standard-cell power at the typical corner, from the sign-off power check
 with the testbench's three runs at each grade's period, is listed below. At
@@ -177,20 +341,20 @@ paced           at most 25.0 mW,  20.466 mW, 42.6%    20.637 mW, 42.6%    at mos
 The clock tree draws 23.083 mW at full load at 120 MHz (22.734 mW in
 release 1.6) and 25.650 mW at 133 MHz.
 
-5. Spare cells
-==============
+6.5 Spare cells
+---------------
 
 The spare cells are those of release 1.6, placed by the same step: 56
 complete clusters, 3.32% of the cell area, and every register within
 184.1 um of a complete cluster (target 200 um), by the spare-cell check.
 
-6. Metal-only ECO rehearsal
-===========================
+6.6 Metal-only ECO rehearsal
+----------------------------
 
 Run r045 made the change of run r039, two registers and 13 gates in the direction unit and the stream output, on the layout of release 1.7 by ``make eco-rehearsal``; the RTL had not moved, so the patch applied unchanged. It used 15 spares of five clusters and one spare diode, rerouted 58 nets and changed no instance. The patched netlist was proved equal to the changed RTL on 17,875 points, its negative control failed, and the base-layer XOR against the release was empty. The ECO's sign-off configurations passed DRC, LVS, antenna, routing, grid, equivalence, rtl, structure, crossings, frozen and placement, and timing at every corner at both grades: setup +0.975 ns at 8.333 ns and +0.142 ns at 7.5 ns at the slow corner, hold +0.084 ns at the fast one. The throughput goal needs the bench, which the rehearsal does not run. The clock-tree check failed on the release's own capture offset of ``u_green0``, which the ECO did not touch. runs/r045_eco_rehearsal.rst gives the spares used and every figure.
 
-7. Weaknesses and missed targets
-================================
+6.7 Weaknesses and missed targets
+---------------------------------
 
 The sign-off of both configurations has nothing open. One target of the
 specification is missed, and the other items are not covered in full by
@@ -228,12 +392,12 @@ SRAM input hold                 about 0.09 ns of lead taken  the ``A_CLK`` chain
                                 registers, repaired by       move (design review W4); 1,985 hold buffers
                                 hold buffers                 against 1,634 in release 1.6
 spares and metal-only ECO       as in release 1.6            reach after a fix, new registers off the scan
-                                (section 8.7)                chains, cones rebuilt whole, spare
+                                (section 7.7)                chains, cones rebuilt whole, spare
                                                              legalization, the proof's front end and the
                                                              base-layer comparison by merged shapes
 ==============================  ===========================  ==================================================
 
-8. Release 1.6
+7. Release 1.6
 ==============
 
 
@@ -244,16 +408,16 @@ command ended SIGNOFF PASS on the whole run and on the run with
 repair and adds 56 clusters of spare cells in its base layers, so that a
 logic fix after the base masks can be made in metal and vias alone, with
 the flow stage that makes such a fix and its rehearsal (run r039). Release
-1.5 (section 9) stays buildable from its commit fe86abe, and its records
-stay as they are at commit 503b259. Release 1.4 (section 10) stays
+1.5 (section 8) stays buildable from its commit fe86abe, and its records
+stay as they are at commit 503b259. Release 1.4 (section 9) stays
 buildable from its commit da396a5, with its records at commit 8e80d56.
 
-8.1 Delivered
+7.1 Delivered
 -------------
 
 The views are built by ``make views`` from the final layout, and ``make
 signoff`` builds them too. Only their generators are kept in the
-repository. They are those of release 1.5 (section 9.1) in content, and
+repository. They are those of release 1.5 (section 8.1) in content, and
 the netlist holds the 1,736 spare cells, which the GDS carries in the base
 layers.
 
@@ -271,7 +435,7 @@ SDC                                     one for each mode (``func``, ``shift``)
 pin order                               Clew-DMS pin order, generated from the final DEF
 metal-only ECO stage                    ``make metal-eco``, its proof, base-layer check and
                                         sign-off configuration (Clew-DMS integration,
-                                        section 9)
+                                        section 8)
 integration notes                       Clew-DMS integration
 power report                            Clew-DMS power
 ======================================  =====================================================
@@ -279,7 +443,7 @@ power report                            Clew-DMS power
 The outline, the pin order, the supply straps and the obstructions are
 those of release 1.5.
 
-8.2 Changes from release 1.5
+7.2 Changes from release 1.5
 ----------------------------
 
 =====================================  ==================================================  ==========================
@@ -302,7 +466,7 @@ The plan of the spares and of the ECO method was reviewed once before it was
 built (Clew-DMS design review, section 5), and runs/r034_spares.rst records
 where the spares enter the flow.
 
-8.3 Sign-off verdict
+7.3 Sign-off verdict
 --------------------
 
 Run r037 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
@@ -367,11 +531,11 @@ equivalent) in r037 and in r038. As the command prints, a release of over
 passed. ``make density`` beside r038 ended ``SIGNOFF PARTIAL
 clew_dms_density (not signed off): 0 passed; open: drc`` with exit status
 0, every density rule passing but TM2.c, the global TopMetal2 density,
-which the chip meets (section 9.5). The global densities were Activ
+which the chip meets (section 8.5). The global densities were Activ
 37.57%, GatPoly 21.53%, Metal1 42.21%, Metal2 38.81%, Metal3 41.80%, Metal4
 50.17%, Metal5 42.28%, TopMetal1 42.03% and TopMetal2 0.00%.
 
-8.4 Power
+7.4 Power
 ---------
 
 The standard-cell power at the typical corner, from the sign-off power check
@@ -392,7 +556,7 @@ antenna diodes more than release 1.5, whose capacitance the switched nets
 now carry (total switching power 14.129 against 14.111 mW). The clock tree
 draws 22.734 mW against 22.720 mW.
 
-8.5 Spare cells
+7.5 Spare cells
 ---------------
 
 The spare-cell check on the final layout of r037 found the figures below
@@ -420,7 +584,7 @@ ties, fixing, clocks and scan               every input on a tie cell of its clu
 spares in the final netlist                 1,736 of 1,736
 ==========================================  ==========================================
 
-8.6 Metal-only ECO rehearsal
+7.6 Metal-only ECO rehearsal
 ----------------------------
 
 Run r039 made a change of two registers and 13 gates in the direction unit
@@ -437,12 +601,12 @@ bench, which the rehearsal does not run, since the bench compares with the
 expected outputs of the released behavior. runs/r039_eco_rehearsal.rst
 gives the spares used, the wires and every figure.
 
-8.7 Weaknesses
+7.7 Weaknesses
 --------------
 
 No check of the sign-off is open. The items below are not covered in full
 by any check, and each stays listed with its figure and cause. The first
-six are those of release 1.5 (section 9.6), with the figures of r037.
+six are those of release 1.5 (section 8.6), with the figures of r037.
 
 ==============================  ===========================  ==================================================
 item                            figure                       cause
@@ -478,14 +642,14 @@ base-layer comparison           merged shapes, labels by     a base shape duplic
                                 string and place             outline is not seen
 ==============================  ===========================  ==================================================
 
-9. Release 1.5
+8. Release 1.5
 ==============
 
 Release 1.5 is the hard macro built from the same RTL by the flow of commit
 fe86abe, run r032, with its records at commit 503b259. Its own notes follow,
 as they stood.
 
-9.1 Delivered
+8.1 Delivered
 -------------
 
 The views below are built by ``make views`` from the final layout, and
@@ -513,7 +677,7 @@ of 16 input pins, whose first cells lie elsewhere in the new layout. The
 Liberty views differ in the clock's insertion delay and in the port timing
 that follows from it (Clew-DMS integration, section 4.2).
 
-9.2 Changes from release 1.4
+8.2 Changes from release 1.4
 ----------------------------
 
 The changes are in the flow's clock-tree and ECO stages, listed below with
@@ -543,7 +707,7 @@ The candidates, the routed runs that failed and their fixes are recorded in
 runs/r018_clock_power.rst, and the review of the new structure in the
 design review (Clew-DMS design review, section 4).
 
-9.3 Sign-off verdict
+8.3 Sign-off verdict
 --------------------
 
 Run r032 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
@@ -601,7 +765,7 @@ standard-cell area                                      717,550 um2         669,
 Hold at the fast corner fell from +0.046 to +0.034 ns and stays met. The ECO
 reached +0.073 ns of its 0.10 ns margin on its own extraction.
 
-9.4 Power
+8.4 Power
 ---------
 
 The standard-cell power at the typical corner, from the sign-off power check
@@ -620,7 +784,7 @@ The clock tree fell from 40.954 to 22.720 mW at full load and its trunk
 from 7.324 to 3.495 mW. The power report (Clew-DMS power) gives the
 breakdown of both releases by group, clock-tree level, trunk part and unit.
 
-9.5 Density
+8.5 Density
 -----------
 
 ``make density`` runs the drc check of signoff/clew_dms_density.toml, which
@@ -649,7 +813,7 @@ TopMetal2   0.00%        0.00%        25% to 70%, left to the chip
 The chip's TopMetal2 grid and fill over the block must meet TM2.c and TM2.d
 at the chip's level (Clew-DMS integration, section 1.3).
 
-9.6 Weaknesses
+8.6 Weaknesses
 --------------
 
 No check of the sign-off is open. The items below are not covered in full
@@ -691,8 +855,8 @@ r033 they were 30 of 30 general and 19 of 20 control mutants caught, with
 mutant 108 the one survivor; mutants 28, 99 and 108 are proved equivalent by
 the project's own proofs.
 
-10. Release 1.4
-===============
+9. Release 1.4
+==============
 
 Release 1.4 is the hard macro built from the same RTL by the flow of commit
 da396a5, run r016, with its records at commit 8e80d56. Its sign-off ended

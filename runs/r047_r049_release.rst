@@ -124,3 +124,32 @@ power, full / idle / paced         48.755 / 4.987    54.175 / 5.540
                                    / 20.818 mW       / 23.132 mW
 spares                             3.32%, 186.5 um   the same
 =================================  ================  ================
+
+r049: the release runs
+======================
+
+``signoff run signoff/clew_dms.toml --release -j 3`` and the same for
+``signoff/clew_dms_133.toml``, side by side in a fresh clone of the records
+commit a8a2c02, each with an output folder of its own, on r048's layout.
+The release bars allow nothing open, and both ended with the record check
+passing against runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels
+
+Both caught 30 of 30 general and 19 of 20 control mutants, 108 the
+survivor, as in r048. A release of over 10,000 cells leaves out the kit's
+extra DRC rules; r048's runs ran them, and they passed.
+
+``make density NUM_THREADS=2`` on r048's GDS, beside the release runs:
+
+::
+
+    OPEN  drc          3 of 4 items passed, 2558 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1092.96, 782.46) in clew_dms [open: ...]
+    SIGNOFF PARTIAL clew_dms_density (not signed off): 0 passed; open: drc; ...
+
+The global densities were Activ 37.59%, GatPoly 21.51%, Metal1 42.34%, Metal2 38.83%, Metal3 41.38%, Metal4 50.33%, Metal5 42.19%, TopMetal1 42.03% and TopMetal2 0.00%.
+

@@ -5,78 +5,87 @@ flat macro on IHP SG13G2. Raw Bayer pixels enter two per clock on a
 valid/ready stream, and two RGB pixels per clock leave on a matching stream,
 on one clock. The block holds eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs
 (four raw line buffers, two green-plane and two color-difference line
-buffers) and 40,943 standard cells as routed (run r043), 1,736 of them spare
+buffers) and 40,781 standard cells as routed (run r048), 1,736 of them spare
 cells, at one refinement pass. One layout serves two speed grades, 120 MHz
 (8.333 ns) and 133 MHz (7.5 ns), which the chip picks by its clock.
 
-![Routed layout of release 1.7 with the spare clusters marked, run r043](runs/r043_spares.png)
+![Routed layout of release 1.8 with the spare clusters marked, run r048](runs/r048_spares.png)
 
-Release 1.7 is **not signed off: one own check fails**, and it is built from commit
-25020c6. One `make signoff NUM_THREADS=8` in a fresh clone of commit
-25020c6, with its build folder begun empty, built every result and
-ended with the sign-off command's verdicts
-`SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels` and `SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels` (run r043); the hand-off views, their chip-level
-trial at both periods and the own checks followed, and every own check
-passed but the clock-tree check, whose capture-offset bound one SRAM misses
-by 0.022 ns at the slow corner (below). `signoff run ... --release` of each configuration, on the layout of run r042, which r043 rebuilt byte for byte, ended `SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels` and `SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels` (run r044). The kit's
-density rules judge a chip's layers after the chip's fill, so the block's
-sign-off leaves them to the chip: `make density` runs them on the final
-GDS, and every density rule passed but the global TopMetal2 density (TM2.c,
-0% against 25%), since TopMetal2 belongs to the chip (integration notes,
-section 1.3).
+Release 1.8 is **not signed off: one own check fails**. It is built from the
+RTL frozen at commit 342e40d by the flow of commit 7250fd2, with its
+records at commit a8a2c02. The sign-off command passed both grades on its
+layout: `SIGNOFF PASS clew_dms: 31 passed` and `SIGNOFF PASS clew_dms_133:
+31 passed` with `--record` (run r048), and
+`SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels` and
+`SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels`
+with `--release` (run r049). The own clock-tree check fails at both grades
+(register skew 0.878 ns against 0.78 ns, and the `A_CLK` leads of
+`u_green0` and `u_green1`, at the slow and typical corners), and it stands
+in signoff/pending with its figures; every other own check passed at both
+periods. The capture offsets that
+release 1.7 missed are met (0.951 to 1.038 ns at the slow corner). The
+layout of r048 is that of run r047, one `make signoff NUM_THREADS=8` from
+an empty build folder at commit 1deccb0, with the ECO stage of commit
+7250fd2 run again on r047's routed database, whose stages were up to date
+by the content of their inputs. r047 itself failed sign-off's electrical
+check on one capture register (312.5 fF against 300 fF), which that ECO
+mends. The kit's density rules judge a chip's layers after the chip's
+fill, so `make density` runs them outside the block's verdict, and
+on r048's GDS (run r049) every density rule passed but the global
+TopMetal2 density (TM2.c, 0% against 25%), since TopMetal2 belongs to the
+chip (integration notes, section 1.3).
 
-Release 1.7 keeps the RTL, outline, pins, pin order, power grid and spare
-cells of release 1.6. To meet 7.5 ns, each SRAM's 64 read-capture registers
-take their clock late by design, through a chain of buffers after their
-clock gate, so that both the functional and the memory-test read fit the
-period (Clew-DMS demosaic engine, section 12); the flow times every stage at
-7.5 ns. Release 1.6 (commit 377e58c, records at commit c43ca7c) and release
-1.5 (commit fe86abe, records at commit 503b259) stay buildable from their
-commits. The figures below come from the frozen RTL of commit 728f18d and
-the runs named beside them; runs/runs.rst lists every run, and the release
-notes (doc/release.rst) list what is delivered and what changed.
+Release 1.8 mends the in-frame stall of `in_ready` after an aborted frame
+(Clew-DMS interface, section 3.3) in pipeline control, times the assertion
+of `rst_n` through the reset synchronizer in `func` with an own check, and
+trims the SRAM capture chains on the routed wires in the ECO stage. It
+keeps the outline, pins, pin order, power grid, spare cells and speed
+grades of release 1.7. Release 1.7 (commit 25020c6, records at commit
+b85e2e4) and release 1.6
+(commit 377e58c, records at commit c43ca7c) stay buildable from their
+commits. The figures below come from the runs named beside them;
+runs/runs.rst lists every run, and the release notes (doc/release.rst) list
+what is delivered and what changed.
 
-| target | specification | release 1.6 (r037) | release 1.7 at 120 MHz (r043) | release 1.7 at 133 MHz (r043) |
+| target | specification | release 1.7 at 133 MHz (r043) | release 1.8 at 120 MHz (r048) | release 1.8 at 133 MHz (r048) |
 |---|---|---|---|---|
-| core clock | 8.333 ns or 7.5 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.494 ns worst setup slack | +0.997 ns | +0.164 ns |
-| setup with the metal fill drawn in as ground (own check `fill-timing`) | at least +0.05 ns | +0.230 ns | +0.886 ns | +0.053 ns |
-| memory-test read, with the fill (own, estimate) | at least +0.05 ns | +0.195 ns without the fill | +1.291 ns | +0.458 ns |
-| hold | met at every corner | +0.037 ns at the fast corner | +0.084 ns | +0.084 ns |
+| core clock | 8.333 ns or 7.5 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.164 ns worst setup slack | +1.267 ns | +0.434 ns |
+| setup with the metal fill drawn in as ground (own check `fill-timing`) | at least +0.05 ns | +0.053 ns | +0.898 ns | +0.065 ns |
+| memory-test read, with the fill (own, estimate) | at least +0.05 ns | +0.458 ns | +1.318 ns | +0.485 ns |
+| hold | met at every corner | +0.084 ns at the fast corner | +0.083 ns | +0.083 ns |
+| assertion of `rst_n` (own check `reset-assertion`, slow corner) | every reset pin within half a period, every output within one period | not timed in `func` | last reset pin at 3.216 ns (+0.951 ns), last output at 5.418 ns | +0.534 ns to the reset pins, last output at 5.418 ns |
 | throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | 2.0000 | 2.0000 |
 | latency | four line times plus 32 clocks | every judged frame within it | every judged frame within it | every judged frame within it |
-| full-load power, standard cells | at most 62.0 mW at both grades | 48.017 mW | 48.437 mW | 53.822 mW |
-| idle power | at most 5.5 mW (120) or 6.0 mW (133), and 15% of full load | 4.828 mW, 10.1% | 4.866 mW, 10.0% | 5.406 mW, 10.0% |
-| paced power (1080p30 at 120 MHz, about 1080p33 at 133 MHz) | at most 25.0 mW (120) or 27.5 mW (133), and 45% of full load | 20.466 mW, 42.6% | 20.637 mW, 42.6% | 22.930 mW, 42.6% |
-| cells | about 31,000 placed, at most 62,000 | 40,579 routed | 40,943 routed, 1,736 of them spare cells | the same layout |
-| standard-cell area, utilization | | 692,509 um2, 56.7% | 698,308 um2, 56.9% (the growth is hold buffers, not upsizing) | the same |
-| spare cells (own check `spares`) | at least 1.5% of the cell area, every register within 200 um of a complete cluster | 3.35%, 187.2 um | 3.32%, 184.1 um | the same |
+| full-load power, standard cells | at most 62.0 mW at both grades | 53.822 mW | 48.755 mW | 54.175 mW |
+| idle power | at most 5.5 mW (120) or 6.0 mW (133), and 15% of full load | 5.406 mW, 10.0% | 4.987 mW, 10.2% | 5.540 mW, 10.2% |
+| paced power (1080p30 at 120 MHz, about 1080p33 at 133 MHz) | at most 25.0 mW (120) or 27.5 mW (133), and 45% of full load | 22.930 mW, 42.6% | 20.818 mW, 42.7% | 23.132 mW, 42.7% |
+| cells | about 31,000 placed, at most 62,000 | 40,943 routed | 40,781 routed, 1,736 of them spare cells | the same layout |
+| standard-cell area, utilization | | 698,308 um2, 56.9% | 697,112 um2, 56.8% | the same |
+| spare cells (own check `spares`) | at least 1.5% of the cell area, every register within 200 um of a complete cluster | 3.32%, 184.1 um | 3.32%, 186.5 um | the same |
 | outline | 2,185.92 x 1,564.92 um, pin order of release 1.6 | kept | kept | kept |
 | gated flops | at least 90%, spare flops counted as ungated | 93.1% of 5,235 | 93.1% of 5,235 | 93.1% of 5,235 |
-| register skew, slow / typ / fast (own, capture registers apart in 1.7) | 0.78 / 0.51 / 0.39 ns | 0.681 / 0.404 / 0.268 ns | 0.630 / 0.364 / 0.240 ns | the same |
-| SRAM lead, slow / typ / fast (own) | 0.40-0.60 / 0.26-0.39 / 0.20-0.30 ns | 0.529-0.573 / 0.340-0.367 / 0.227-0.234 ns | 0.432-0.547 / 0.298-0.366 / 0.213-0.245 ns | the same |
-| capture offset, slow (own) | -0.30 (120) or 0.70 (133) to 1.10 ns | -0.220 to 0.136 ns | 0.866 to 1.122 ns, **missed** (`u_green0`) | the same, **missed** |
-| latest sink, slow (own) | 5.00 ns (120), 4.60 ns (133) | 3.517 ns | 4.317 ns | 4.317 ns |
-| clock-pin slew | at most 150 ps at the typical corner | 94.4 ps | 82.5 ps | 82.5 ps |
-| port-register skew | 0.5 ns | 0.371 ns | 0.329 ns | 0.329 ns |
-| static IR drop | 3% per rail | 0.13% | 0.14% (1.65 mV) | 0.15% (1.83 mV) |
-| DRC and LVS | clean, no waiver | clean; density clean but TM2.c | LVS clean; DRC clean on the main and extra rules; every density rule clean but TopMetal2, which is the chip's (TM2.c, 0%) | the same layout |
-| chip-level trial, setup / hold at the block pins | met | +3.930 / +0.075 ns | +3.807 / +0.104 ns | +2.974 / +0.104 ns |
-| metal-only ECO rehearsal | a fix in metal and vias on spares | r039 | r045: 13 gates and 2 flops on 15 spares, proved equal to the changed RTL, base layers unchanged, DRC, LVS, antenna and timing passed (setup +0.975 ns, hold +0.084 ns) | r045: timing passed at 7.5 ns (setup +0.142 ns, hold +0.084 ns) |
+| register skew, slow / typ / fast (own, capture registers apart) | 0.78 / 0.51 / 0.39 ns | 0.630 / 0.364 / 0.240 ns | 0.878 / 0.504 / 0.285 ns, **missed** at slow | the same, **missed** |
+| SRAM lead, slow / typ / fast (own) | 0.40-0.60 / 0.26-0.39 / 0.20-0.30 ns | 0.432-0.547 / 0.298-0.366 / 0.213-0.245 ns | 0.515-0.652 / 0.349-0.424 / 0.236-0.275 ns, **missed** at slow and typ (`u_green0`, `u_green1`) | the same, **missed** |
+| capture offset, slow (own) | -0.30 (120) or 0.70 (133) to 1.10 ns | 0.866 to 1.122 ns, missed | 0.951 to 1.038 ns | the same |
+| latest sink, slow (own) | 5.00 ns (120), 4.60 ns (133) | 4.317 ns | 4.351 ns | 4.351 ns |
+| clock-pin slew | at most 150 ps at the typical corner | 82.5 ps | 146.1 ps | 146.1 ps |
+| port-register skew | 0.5 ns | 0.329 ns | 0.387 ns | 0.387 ns |
+| static IR drop | 3% per rail | 0.15% | 0.17% (2.05 mV) | 0.19% (2.28 mV) |
+| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules; density clean but TM2.c | LVS clean; DRC clean on the main and extra rules (r048; the release run leaves the extra rules out) | the same layout |
+| chip-level trial, setup / hold at the block pins | met | +2.974 / +0.104 ns | +3.851 / +0.062 ns | +3.018 / +0.062 ns |
 
-The figures of release 1.7 are those of sign-off and of the own checks in
-run r043 at each grade's period, and the own checks are marked.
-runs/r043_release.rst records the release runs, runs/r040_133_report.rst
-release 1.6 against 7.5 ns, runs/r041_133_closure.rst the first layout at
-7.5 ns, runs/r043_paths.rst the worst paths at 7.5 ns by class,
-runs/r043_power.rst the power at both grades and runs/r045_eco_rehearsal.rst
-the rehearsal of the metal-only ECO on release 1.7.
+The figures of release 1.8 are those of sign-off and of the own checks in
+run r048 at each grade's period, and the own checks are marked.
+runs/r047_r049_release.rst records the release runs, and
+runs/r046_mended_rtl.rst the first layout of the mended RTL. The metal-only
+ECO stage was last rehearsed on release 1.7 at commit 25020c6
+(runs/r045_eco_rehearsal.rst).
 
-The RTL is frozen at commit 728f18d (Clew-DMS demosaic engine, section 9),
-and release 1.7 did not change it: the report of release 1.6 against 7.5 ns
-called for changes of the clock tree and the flow only. The frozen figures
-are a standard-cell area of 535,974 um2 synthesized with scan and
-584,999 um2 placed, 33,958 placed cells, and an outline of 2,185.92 by
-1,564.92 um (3,420,790 um2) from 52% starting utilization at 1.4:1.
+The RTL is frozen at commit 342e40d (Clew-DMS demosaic engine, section 9).
+The frozen figures are a standard-cell area of 535,654 um2 synthesized with
+scan and 590,466 um2 placed, 34,140 placed cells, and the outline of
+2,185.92 by 1,564.92 um (3,420,790 um2) sized at the first pass from 52%
+starting utilization at 1.4:1.
 
 ## Tools
 
@@ -104,7 +113,7 @@ The flow runs by stage, each saving a database under `build/clew_dms/`:
     make signoff          # every result rebuilt, the sign-off of both grades, the views, their chip-level trial and the own checks at both periods
     make views            # hand-off views of the final layout
     make chip-trial       # the views as a hard macro in a small routed and timed top
-    make own-checks       # scan shift, reset X, clock tree, utilization, spare cells, latency, power and its breakdown, memory-test read, timing with the fill
+    make own-checks       # scan shift, reset X, clock tree, utilization, spare cells, latency, power and its breakdown, memory-test read, timing with the fill, assertion of rst_n
     make own-checks PERIOD_NS=7.5 SIGNOFF_CONFIG=signoff/clew_dms_133.toml SIGNOFF_RUN=build/signoff/clew_dms_133 OWN_DIR=build/own_checks_133   # the same at the 133 MHz grade
     make flow-timing      # the flow's extracted slack in both modes, for comparison with sign-off
     make check-views      # port slack of the LEF and Liberty views in a wrapper against the flat layout
@@ -114,7 +123,7 @@ The flow runs by stage, each saving a database under `build/clew_dms/`:
     make mutant-proofs    # equivalence proofs of mutants 28, 99 and 108 and their controls (about 20 minutes at -j 5)
     make spare-image      # the final layout with each spare cluster marked
     make metal-eco ECO_PATCH=PATCH ECO_POINTS=POINTS   # a fix in metal and vias on the released layout, into build/eco
-    make eco-rehearsal    # the committed rehearsal change on the release layout, into build/eco_rehearsal
+    make eco-rehearsal    # the committed rehearsal change on the release layout, into build/eco_rehearsal (last run on release 1.7 at commit 25020c6, run r045)
     make eco-rehearsal-checks  # its sign-off runs, its clock-tree and spare checks, and the base-layer check's fault
 
 CI (.ci/run) runs `make test`, `make place`, `make check-flow`, `make early`
@@ -175,23 +184,25 @@ connection, clock, budgets, reset, memory test, scan and power for the chip.
 ## Status
 
 Closed: the specification with its clock-tree budgets at both grades; the
-RTL of every unit at full size; the testbench, with all twelve runs passing
-bit-exactly at both periods, full line coverage, 30 of 30 general and 19 of
-20 control mutants caught in each configuration, and every planted fault
-caught; setup and hold in both modes at every corner and at both grades;
-clock-pin slew, slew, capacitance and fanout at every corner; the power
-targets of both grades at all three loads; the capture offset of the SRAM
-reads, which the tree stage builds for the 133 MHz grade; the ECO stage,
-which repairs setup with the metal fill drawn into the slow corner's
-parasitics as ground, hold with a margin of 0.10 ns and antennas until its
-check is clean, and then places the 56 spare clusters; DRC on the main and
-extra rules, LVS, antenna, IR drop and power; the density rules of the
-block's own layers (`make density`); the power breakdown at both grades;
-the spare cells and the metal-only ECO stage, rehearsed on release 1.7 with
-its timing at both grades (run r045); the hand-off views, their chip-level
-trial at both periods and the integration notes. The report of release 1.6
-against 7.5 ns (runs/r040_133_report.rst) and the plan's two reviews
-(Clew-DMS design review, section 6) come before the build.
+RTL of every unit at full size, with the in-frame stall after an aborted
+frame mended; the testbench, with all twelve runs passing bit-exactly at
+both periods, the part `abort_restart` of run `malformed` among them, full
+line coverage, 30 of 30 general and 19 of 20 control mutants caught in
+each configuration, and every planted fault caught; setup and hold in both
+modes at every corner and at both grades; clock-pin slew, slew,
+capacitance and fanout at every corner; the assertion of `rst_n` to every
+reset pin and output in `func` (own check `reset-assertion`); the power
+targets of both grades at all three loads; the capture offsets of the SRAM
+reads, which the tree stage builds for the 133 MHz grade and the ECO stage
+trims on the routed wires; the ECO stage, which repairs setup with the
+metal fill drawn into the slow corner's parasitics as ground, routed slew
+and capacitance at the driver, hold with a margin of 0.10 ns and antennas
+until its check is clean, and then places the 56 spare clusters; DRC on the
+main and extra rules, LVS, antenna, IR drop and power; the density rules of
+the block's own layers (`make density`); the spare cells; the hand-off
+views, their chip-level trial at both periods and the integration notes;
+CI with the flow check in both modes and the chain and routing-layer
+settings (Clew-DMS verification, section 6).
 
 The flow's own timing reads a port path from its own reference register,
 which is picked at the register mean of its own extraction: on the layout
@@ -204,13 +215,11 @@ The ECO's hold margin was raised to 0.10 ns for that difference
 The mutant counts of the sign-off command can differ between runs of the
 same RTL: before it runs the bench on a mutant, the command tries to prove
 it equivalent under a limit of 15 seconds of processor time, and some of
-these proofs end close to the limit. On the layout of release 1.6, r037
-and the release run r038 each caught 30 of 30 general and 19 of 20 control
-mutants, with mutant 108 the one survivor, as r032 and r033 did on release
-1.5; on the same layout the release
-run of r030 had caught 29 of 30, since its proof of mutant 28 was stopped at
-the limit. Mutants 28, 99 and 108 have stood as survivors in some runs; each passes every bench run, and each is proved equivalent to the
-design by `make mutant-proofs` (Clew-DMS verification, section 3).
+these proofs end close to the limit. Mutants 28, 99 and 108 have stood as
+survivors in some runs; each passes every bench run, and each is proved
+equivalent to the design by `make mutant-proofs` (Clew-DMS verification,
+section 3). In r048 both configurations caught 30 of 30 general and 19 of
+20 control mutants, with mutant 108 the one survivor.
 
 Open: nothing in the sign-off of either configuration. The global
 TopMetal2 density (TM2.c) is left to the chip, whose TopMetal2 grid and
@@ -218,31 +227,39 @@ fill over the block must reach the kit's 25% (integration notes, section
 1.3); `make density` lists it as the one pending row of the density
 configuration.
 
-Missed: the capture offset of `u_green0` is 1.122 ns at the slow corner
-against the upper bound of 1.10 ns of the specification, section 12.4, at
-both grades, so the own clock-tree check fails and `make signoff` ends with
-that one own check failed. The tree stage aims the capture chains on
-placement estimates, and the routed offsets came out 0.07 to 0.32 ns above
-the aim; two attempts (runs r041 and r042, aims of 0.85 and 0.80 ns) left
-1.159 and 1.122 ns. The paths that the bound protects keep +0.164 ns of
-setup at 7.5 ns, and +0.053 ns with the fill.
+Missed (an own check, in signoff/pending), and a thin margin:
+
+- Clock tree, both grades: the register skew is 0.878 ns at the slow
+  corner against 0.78 ns (2.919 to 3.797 ns, the stage-0 registers of
+  `u_vertical_pass` latest), and the `A_CLK`
+  leads of `u_green0` and `u_green1` are 0.651 and 0.652 ns at the slow
+  corner (0.40 to 0.60 ns) and 0.424 ns at the typical one (0.26 to
+  0.39 ns). Release 1.7 met both on its placement (0.630 ns, 0.432 to
+  0.547 ns); the tree stage works on placement estimates, and no attempt
+  at these two has been made on the layout of release 1.8.
+- The setup margin with the fill at 7.5 ns is +0.065 ns against the
+  target of 0.05 ns; it passes, and on r047's layout, which differs only
+  by the ECO's last buffer and the wires it moved, the same check read
+  +0.024 ns on the path from `u_stream_input.read_pointer[0]` to
+  `u_line_buffer.sram_addr[16]`, whose weak gates drive long wires.
 
 Weaknesses that no check covers in full: the memory-test read is timed only
 by an own script that takes the memory-test access time to be the
-functional one (+0.458 ns with the fill at 7.5 ns); the metal fill is drawn
-into the parasitics as ground, an upper bound of its effect, and the margin
-with it at 7.5 ns is +0.053 ns against the target of 0.05 ns; the proofs
-of mutants 28 and 108 hold with `test_mode` at 0 only (that of mutant 99
-with it free); the chip-level trial merges no GDS, runs no DRC or IR drop
-of its top and times mode `func` only; the Liberty views carry a hold arc
-on `rst_n` that the block's constraints do not impose; the tree stage
-estimates wires from placement, so the routed skew and capture offsets are
-not predicted by the flow; and the later capture registers move the
-register mean, so the SRAM inputs take about 0.09 ns more hold from the
-flow's hold repair (1,985 hold buffers against 1,634 in release 1.6). For
-the spares and the metal-only ECO, the items of release 1.6 stand: the
-reach target holds for a release layout only, a new register made on a
-spare flop is on no scan chain, the cone of a fix is rebuilt whole, spare
-cells are spread up to 55 um in the dense regions, the ECO's own proof
-builds its RTL side with the flow's generic synthesis, and the base-layer
-comparison sees merged shapes (doc/release.rst, section 7).
+functional one; the metal fill is drawn into the parasitics as ground, an
+upper bound of its effect; the bench runs at one refinement pass only, and
+run `malformed` fails at three passes on the frozen RTL when simulated by
+hand (an abort by `in_sof` at row 3, beat 30, followed at once by a good
+frame, lets the aborted frame's row 0 continue; Clew-DMS verification,
+section 7), which no check of the block runs; the ECO's trim of a capture
+chain takes the new offset as the old one less the buffer's delay, and the
+own clock-tree check reads the result; the proofs of mutants 28 and 108
+hold with `test_mode` at 0 only (that of mutant 99 with it free); the
+chip-level trial merges no GDS, runs no DRC or IR drop of its top and
+times mode `func` only; the Liberty views carry a hold arc on `rst_n` that
+the block's constraints do not impose. For the spares and the metal-only
+ECO, the items of release 1.6 stand: the reach target holds for a release
+layout only, a new register made on a spare flop is on no scan chain, the
+cone of a fix is rebuilt whole, spare cells are spread up to 55 um in the
+dense regions, the ECO's own proof builds its RTL side with the flow's
+generic synthesis, and the base-layer comparison sees merged shapes
+(doc/release.rst, section 5).
