@@ -25,6 +25,13 @@ interface in every run. It carries a watchdog, and every run asserts the
 latency bound. The SRAM wrappers assert that no SRAM enable is high in the
 cycle before or after a change of ``A_BIST_EN``.
 
+The output of an aborted frame is a prefix of free length, which may be
+empty (Clew-DMS interface, section 4). The bench takes an output beat that
+equals the next beat of that prefix as part of it. The frame that follows an
+aborted frame must therefore start with another beat, or its beats would be
+taken for the prefix, and the bench fails the run with a bench fault on a
+sequence that breaks this rule.
+
 2. Bench runs
 =============
 
@@ -46,7 +53,8 @@ minwidth          width 128 with one beat every 20 clocks, then a frame in
 bist              memory test entered and left under traffic, patterns in all
                   eight SRAMs, a frame aborted in a prime row
 malformed         every malformed case, frames of one to three lines, each kind
-                  of abort followed in the next beat by a frame at full rate
+                  of abort followed in the next beat by a frame at full rate,
+                  also with ``out_ready`` low just before the abort
 column0           weak pixels at column 0 after lines that end in a strong
                   decision, flat pixels in row 0
 reset             minimum reset with an access in the first cycle after it,
@@ -55,18 +63,35 @@ recovery          abort with a width change from 1,920 to 1,280
 random            random frames, gaps, stray beats and back-pressure
 ================  ==============================================================
 
-The run ``malformed`` ends with the part ``abort_restart``. Each kind of
+The run ``malformed`` ends with the parts ``abort_restart`` and
+``abort_backpressure``. In ``abort_restart`` each kind of
 abort (a misplaced or missing ``in_eol``, ``in_sof`` inside a frame, and a
 legal or an illegal configuration word inside a frame) is placed in each of
 rows 0 to 4 of a frame 128 wide, and two more ``WIDTH`` words inside a frame
 change the width from 128 to 1,280 and back. Every abort is followed in the
-next beat by a good frame, offered in every cycle with ``out_ready`` at 1.
+next beat by a good frame of the same configuration and another image,
+offered in every cycle with ``out_ready`` at 1.
 The part checks that this frame's ``in_sof`` is accepted in the cycle after
 the aborting word and that a beat is accepted in every cycle up to its
 ``in_eof`` (Clew-DMS interface, sections 3.3 and 4), and it compares the
 frame's output with the model. It can also be run alone as
-``+test=abort_restart``. It is a part of the run ``malformed`` and not a run
-of its own, because the sign-off command takes at most twelve runs.
+``+test=abort_restart``.
+
+The part ``abort_backpressure`` places each kind of abort in rows 3 to 5 of
+a frame 128 wide, where output is flowing, with ``out_ready`` low for two or
+three cycles that end with the aborting word or in the cycle before it. All
+four combinations are run for every kind, so beats of the aborted frame wait
+in the input queue when the abort arrives. The next frame's ``in_sof`` is
+offered in the cycle after the aborting word, followed by a beat in every
+cycle, with ``out_ready`` at 1. This ``in_sof`` may wait while the queue is
+full. From its acceptance on, the part checks that a beat is accepted in
+every cycle up to ``in_eof`` (Clew-DMS interface, section 3.3), and it
+compares the frame's output with the model. The frame that follows an abort
+has the configuration of the aborted frame and another image. The part can
+also be run alone as ``+test=abort_backpressure``.
+
+Both parts belong to the run ``malformed`` and are not runs of their own,
+because the sign-off command takes at most twelve runs.
 
 Each sign-off configuration runs the bench at its grade's period, 8.333 ns
 for the 120 MHz grade and 7.5 ns for the 133 MHz grade (its own design
@@ -281,6 +306,7 @@ patch                          fault                                         fai
 ``s4_bist_enable_reset``       first memory-test enable stage not reset      reset
 ``s5_threshold_shadow_reset``  false-color threshold shadow not reset        reset
 ``s6_clear_holds_advance``     the clear after an abort holds the advance    malformed
+``s7_abort_room_count``        the room check counts beats an abort drops    malformed
 =============================  ============================================  ================
 
 6. Checks in CI
@@ -361,10 +387,17 @@ contents, and the power at three loads are the project's own checks on the
 final netlist, and their results stand in the run table once they exist.
 
 The sign-off command simulates the bench at the block's one refinement
-pass only. Copies of the RTL with ``REFINE_PASSES`` at 2 and 3 were
-simulated by hand with Verilator: the part ``abort_restart`` passed at
-both. At three passes the run ``malformed`` fails on the frozen RTL. A frame
-aborted by an ``in_sof`` at row 3, beat 30, and followed at once by a good
-frame keeps delivering its row 0 past the abort (output beat 5,530 carried
-columns 62 and 63 of the aborted frame). This is an open miss of the RTL at
-three passes, which no check of the block runs.
+pass only. In run r050, copies of the frozen RTL with ``REFINE_PASSES``
+at 2 and 3 were simulated by hand with Verilator, each against the expected
+beats made for its number of passes (``+refine_passes=2`` and ``3``). The
+results are listed below. This simulation is part of neither the sign-off
+nor CI.
+
+======  ===============================================================  ======
+passes  runs                                                             result
+======  ===============================================================  ======
+2       the twelve runs, and the parts ``abort_restart`` and             pass
+        ``abort_backpressure`` run alone
+3       the twelve runs, and the parts ``abort_restart`` and             pass
+        ``abort_backpressure`` run alone
+======  ===============================================================  ======

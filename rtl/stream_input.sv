@@ -267,6 +267,9 @@ module stream_input
   // The room check covers the beat that this ready admits, which reaches the
   // queue two edges later, and assumes no pop beyond the one already decided.
   // Four queue entries and the capture register sustain one beat a clock.
+  // An abort or the start of memory test empties the queue and drops the
+  // capture register's beat at this edge, so only the beat accepted in this
+  // cycle is held after it.
   logic [2:0] occupancy;
   logic       room;
   logic       eof_block;
@@ -274,7 +277,9 @@ module stream_input
   logic       input_empty;
   logic [1:0] bist_hold;
 
-  assign occupancy   = queue_count + {2'd0, capture_valid} + {2'd0, accept} - {2'd0, take};
+  assign occupancy   = (frame_abort | bist_active)
+                     ? {2'd0, accept}
+                     : queue_count + {2'd0, capture_valid} + {2'd0, accept} - {2'd0, take};
   assign room        = occupancy <= 3'd3;
   assign input_empty = ~capture_valid & queue_empty;
 

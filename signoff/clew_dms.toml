@@ -133,6 +133,10 @@ fails = "bench:run/test=reset"
 patch = "tests/faults/s6_clear_holds_advance.patch"
 fails = "bench:run/test=malformed"
 
+[[fault]]
+patch = "tests/faults/s7_abort_room_count.patch"
+fails = "bench:run/test=malformed"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

@@ -654,6 +654,15 @@ module clew_dms_tb;
       fail("expected-beat memory full");
       return;
     end
+
+    // Refuse a frame that starts like a cut run right before it. Should the
+    // aborted frame deliver nothing, check_output would take the frame's
+    // beats as that run.
+    if (beat[78])
+      for (int j = expect_count - 1; j >= 0 && expect_beat[j][79]; j--)
+        if (expect_beat[j][78] && expect_beat[j][78:0] == beat[78:0])
+          fail($sformatf("bench fault: expected beat %0d starts like the cut run from expected beat %0d",
+                         expect_count, j));
     expect_beat[expect_count]   = beat;
     expect_source[expect_count] = source;
     expect_frame[expect_count]  = run_frame;
@@ -1738,22 +1747,29 @@ module clew_dms_tb;
   task automatic run_malformed();
     int f;
     int g;
+    int h;
+    int c;
     int w;
     start_run(4, 1'b0);
     add_case(find_case("malformed"));
     f = case_frame("minwidth", 0);
     g = case_frame("short", 0);
+    h = case_frame("malformed", 0);
+    c = case_frame("column0", 0);
     w = int'(frame_config[f].width) / 2;
+    if (int'(frame_config[c].width) != 2 * w)
+      fail("bench fault: column0 frame 0 and minwidth frame 0 differ in WIDTH");
 
-    // Each flag fault followed by a good frame
+    // Each flag fault followed by a frame of another image, the second one
+    // by another aborted frame
     add_config(f, 1'b0, 1'b0);
     add_frame(f, 0, 0, 0, ABORT_EOL_EARLY, 4, 10, 6, 12'd0);
-    add_good_frame(f, 0, 0, 0);
-    add_config(f, 1'b0, 1'b0);
-    add_frame(f, 0, 0, 0, ABORT_EOL_MISSING, 4, w - 1, 6, 12'd0);
+    add_good_frame(h, 0, 0, 0);
+    add_config(c, 1'b0, 1'b0);
+    add_frame(c, 0, 0, 0, ABORT_EOL_MISSING, 4, w - 1, 6, 12'd0);
     add_config(f, 1'b0, 1'b0);
     add_frame(f, 0, 0, 0, ABORT_SOF_INSIDE, 3, 30, 6, 12'd0);
-    add_good_frame(f, 0, 0, 0);
+    add_good_frame(h, 0, 0, 0);
 
     // Frames of one, two and three lines
     for (int y = 0; y < 3; y++) begin
@@ -1798,7 +1814,7 @@ module clew_dms_tb;
       int hold_from;
       hold_from = stim_count + 4 * w + 8;
       add_frame(f, 0, 0, 0, ABORT_SOF_INSIDE, 4, 12, 6, 12'd0);
-      add_good_frame(f, 0, 0, 0);
+      add_good_frame(h, 0, 0, 0);
       fork
         play_all();
         begin
@@ -1813,6 +1829,9 @@ module clew_dms_tb;
 
     // Every abort followed at once by a frame at full rate
     abort_restart_sequence();
+
+    // The same with out_ready low just before the abort
+    abort_backpressure_sequence();
   endtask
 
   // Frames whose in_sof follows an aborting word in the next beat
@@ -1842,11 +1861,13 @@ module clew_dms_tb;
       fail({"bench fault: no in_sof right after ", label});
   endtask
 
-  // Each kind of abort in every row up to 4, then a frame offered in every
-  // cycle with out_ready at 1. The frame must take a beat in every cycle
-  // from the one after the aborting word to its in_eof.
+  // Each kind of abort in every row up to 4, then a frame of the same
+  // configuration and another image, offered in every cycle with out_ready
+  // at 1. The frame must take a beat in every cycle from the one after the
+  // aborting word to its in_eof.
   task automatic abort_restart_sequence();
     int          f;
+    int          h;
     int          narrow;
     int          wide;
     int          w;
@@ -1859,12 +1880,13 @@ module clew_dms_tb;
     string       place;
     logic [11:0] bad_address [5];
     logic [11:0] bad_value   [5];
-    f      = case_frame("minwidth", 0);
+    f      = case_frame("column0", 0);
+    h      = case_frame("malformed", 0);
     narrow = case_frame("widths", 0);
     wide   = case_frame("recovery", 0);
     w      = int'(frame_config[f].width) / 2;
     if (frame_lines[f] < 6)
-      fail("minwidth case has fewer than six lines");
+      fail("column0 frame 0 has fewer than six lines");
     if (frame_config[narrow].phase != frame_config[wide].phase
         || frame_config[narrow].dir_threshold != frame_config[wide].dir_threshold
         || frame_config[narrow].fc_threshold != frame_config[wide].fc_threshold)
@@ -1890,24 +1912,24 @@ module clew_dms_tb;
 
       add_config(f, 1'b0, 1'b0);
       add_frame(f, 0, 0, 0, ABORT_EOL_EARLY, line, beat, 0, 12'd0);
-      add_restart({"misplaced in_eol at ", place}, f);
+      add_restart({"misplaced in_eol at ", place}, h);
 
       add_config(f, 1'b0, 1'b0);
       add_frame(f, 0, 0, 0, ABORT_EOL_MISSING, line, w - 1, 0, 12'd0);
-      add_restart($sformatf("missing in_eol at row %0d, beat %0d", line, w - 1), f);
+      add_restart($sformatf("missing in_eol at row %0d, beat %0d", line, w - 1), h);
 
       add_config(f, 1'b0, 1'b0);
       add_frame(f, 0, 0, 0, ABORT_SOF_INSIDE, line, beat, 0, 12'd0);
-      add_restart({"in_sof inside a frame at ", place}, f);
+      add_restart({"in_sof inside a frame at ", place}, h);
 
       add_config(f, 1'b0, 1'b0);
       add_frame(f, 0, 0, 0, ABORT_CONFIG_INSIDE, line, beat, 0, frame_config[f].width);
-      add_restart({"legal configuration word at ", place}, f);
+      add_restart({"legal configuration word at ", place}, h);
 
       add_config(f, 1'b0, 1'b0);
       add_frame(f, 0, 0, 0, ABORT_TRUNCATE, line, beat, 0, 12'd0);
       add_bad_config(bad_address[i], bad_value[i]);
-      add_restart({"illegal configuration word at ", place}, f);
+      add_restart({"illegal configuration word at ", place}, h);
     end
 
     // A WIDTH word inside a frame, taken up by the frame right behind it
@@ -1953,6 +1975,194 @@ module clew_dms_tb;
   task automatic run_abort_restart();
     start_run(4, 1'b0);
     abort_restart_sequence();
+  endtask
+
+  // Frames offered right after an abort under back-pressure
+  localparam int MAX_HELD_ABORTS = 32;
+
+  string       held_label  [MAX_HELD_ABORTS];
+  int          held_abort  [MAX_HELD_ABORTS];
+  int          held_first  [MAX_HELD_ABORTS];
+  int          held_last   [MAX_HELD_ABORTS];
+  int          held_from   [MAX_HELD_ABORTS];
+  int          held_to     [MAX_HELD_ABORTS];
+  int          held_length [MAX_HELD_ABORTS];
+  int          held_cycles [MAX_HELD_ABORTS];
+  int          held_count  = 0;
+  bit          held_done   = 1'b0;
+
+  // Good frame f right behind the last word added, which aborts a frame.
+  // out_ready is low while the last length beats up to the aborting word are
+  // offered, or the length beats before it.
+  task automatic add_held(input string label, input int f, input int length, input bit with_abort);
+    int    r;
+    string ending;
+    if (held_count == MAX_HELD_ABORTS) begin
+      fail("bench fault: too many held aborts");
+      return;
+    end
+    r = held_count;
+    held_count++;
+    held_abort[r]  = stim_count - 1;
+    held_to[r]     = with_abort ? held_abort[r] : held_abort[r] - 1;
+    held_from[r]   = held_to[r] - length + 1;
+    held_length[r] = length;
+    held_cycles[r] = 0;
+    ending         = with_abort ? "with it" : "just before it";
+    held_label[r]  = $sformatf("%s, out_ready low for %0d cycles ending %s", label, length, ending);
+    held_first[r]  = stim_count;
+    add_good_frame(f, 0, 0, 0);
+    held_last[r]   = stim_count - 1;
+    if (stim_word[held_first[r]][31:30] != 2'b01)
+      fail({"bench fault: no in_sof right after ", held_label[r]});
+  endtask
+
+  // Each kind of abort in rows 3 to 5, with out_ready low for two or three
+  // cycles before it, then a frame offered in every cycle with out_ready at
+  // 1. Its in_sof may wait behind the held beats, but once it is accepted
+  // the beats that the abort discards must not cost the frame a cycle
+  // before its in_eof.
+  task automatic abort_backpressure_sequence();
+    int          f;
+    int          next;
+    int          w;
+    int          first;
+    int          length;
+    bit          with_abort;
+    int          line;
+    int          beat;
+    int          offered;
+    bit          low;
+    int          missed;
+    int          waited;
+    longint      start;
+    longint      due;
+    string       place;
+    int          hold_line   [4];
+    int          hold_beat   [4];
+    logic [11:0] bad_address [4];
+    logic [11:0] bad_value   [4];
+
+    // Behind each abort, another image of the same configuration
+    f    = case_frame("column0", 0);
+    next = case_frame("malformed", 0);
+    w    = int'(frame_config[f].width) / 2;
+    if (frame_lines[f] < 6)
+      fail("column0 case has fewer than six lines in frame 0");
+    if (frame_config[f] != frame_config[next])
+      fail("bench fault: column0 frame 0 and malformed frame 0 differ in configuration");
+    if (case_out[frame_out_first[f]][78:0] == case_out[frame_out_first[next]][78:0])
+      fail("bench fault: column0 frame 0 and malformed frame 0 start with the same output beat");
+
+    // Abort places, by hold length and ending
+    hold_line[0] = 4;
+    hold_beat[0] = 20;
+    hold_line[1] = 3;
+    hold_beat[1] = 33;
+    hold_line[2] = 5;
+    hold_beat[2] = 1;
+    hold_line[3] = 4;
+    hold_beat[3] = 47;
+    bad_address[0] = ADDRESS_WIDTH;
+    bad_value[0]   = 12'd130;
+    bad_address[1] = 12'h004;
+    bad_value[1]   = 12'd0;
+    bad_address[2] = ADDRESS_WIDTH;
+    bad_value[2]   = 12'd2052;
+    bad_address[3] = 12'hFFF;
+    bad_value[3]   = 12'd128;
+    ready_mode = READY_HIGH;
+    held_count = 0;
+    first = stim_count;
+
+    for (int c = 0; c < 4; c++) begin
+      length     = 2 + c / 2;
+      with_abort = c % 2 == 1;
+      line       = hold_line[c];
+      beat       = hold_beat[c];
+      place      = $sformatf("row %0d, beat %0d", line, beat);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_EOL_EARLY, line, beat, 0, 12'd0);
+      add_held({"misplaced in_eol at ", place}, next, length, with_abort);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_EOL_MISSING, line, w - 1, 0, 12'd0);
+      add_held($sformatf("missing in_eol at row %0d, beat %0d", line, w - 1), next, length, with_abort);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_SOF_INSIDE, line, beat, 0, 12'd0);
+      add_held({"in_sof inside a frame at ", place}, next, length, with_abort);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_CONFIG_INSIDE, line, beat, 0, frame_config[f].width);
+      add_held({"legal configuration word at ", place}, next, length, with_abort);
+
+      add_config(f, 1'b0, 1'b0);
+      add_frame(f, 0, 0, 0, ABORT_TRUNCATE, line, beat, 0, 12'd0);
+      add_bad_config(bad_address[c], bad_value[c]);
+      add_held({"illegal configuration word at ", place}, next, length, with_abort);
+    end
+
+    // Words are offered in order without gaps, so the beat offered at the
+    // next edge is the one after the last accepted. The choice is made a
+    // quarter period after the edge, once the monitor has counted the beat,
+    // and the out_ready generator applies it at the falling edge.
+    held_done = 1'b0;
+    fork
+      begin
+        play(first, stim_count);
+        held_done = 1'b1;
+      end
+      begin
+        while (!held_done) begin
+          @(posedge clk);
+          #(0.25 * period_ns);
+          offered = accepted_last + 1;
+          low = 1'b0;
+          for (int r = 0; r < held_count; r++)
+            if (offered >= held_from[r] && offered <= held_to[r]) begin
+              low = 1'b1;
+              held_cycles[r]++;
+            end
+          ready_mode = low ? READY_LOW : READY_HIGH;
+        end
+      end
+    join
+    ready_mode = READY_HIGH;
+    settle(200);
+
+    // Hold lengths and acceptance cycles of each restarted frame
+    missed = 0;
+    waited = 0;
+    for (int r = 0; r < held_count; r++) begin
+      start = stim_accept[held_first[r]];
+      if (held_cycles[r] != held_length[r])
+        $display("abort_backpressure: %s: out_ready was low for %0d cycles", held_label[r], held_cycles[r]);
+      if (stim_accept[held_abort[r]] < 0 || start < 0) begin
+        fail({"frame after the ", held_label[r], " was not accepted"});
+        missed++;
+        continue;
+      end
+      if (start != stim_accept[held_abort[r]] + 1)
+        waited++;
+      for (int i = held_first[r] + 1; i <= held_last[r]; i++) begin
+        due = start + longint'(i - held_first[r]);
+        if (stim_accept[i] != due) begin
+          fail($sformatf("frame after the %s: in_sof in cycle %0d, no beat accepted in cycle %0d, beat %0d waited until cycle %0d",
+                         held_label[r], start, due, i - held_first[r], stim_accept[i]));
+          missed++;
+          break;
+        end
+      end
+    end
+    $display("abort_backpressure: %0d frames offered in the cycle after an aborting word with out_ready low before it, %0d of them accepted at one beat a cycle from in_sof to in_eof, %0d with in_sof waiting",
+             held_count, held_count - missed, waited);
+  endtask
+
+  task automatic run_abort_backpressure();
+    start_run(4, 1'b0);
+    abort_backpressure_sequence();
   endtask
 
   // A case file as written
@@ -2326,21 +2536,22 @@ module clew_dms_tb;
     end
 
     case (test_name)
-      "workload":      run_workload();
-      "idle":          run_idle();
-      "paced":         run_paced();
-      "backpressure":  run_backpressure();
-      "frames":        run_frames();
-      "minwidth":      run_minwidth();
-      "bist":          run_bist();
-      "malformed":     run_malformed();
-      "abort_restart": run_abort_restart();
-      "column0":       run_case_file("column0");
-      "recovery":      run_case_file("recovery");
-      "reset":         run_reset();
-      "reset_bist":    run_reset_bist();
-      "reset_random":  run_reset_random();
-      "random":        run_random();
+      "workload":           run_workload();
+      "idle":               run_idle();
+      "paced":              run_paced();
+      "backpressure":       run_backpressure();
+      "frames":             run_frames();
+      "minwidth":           run_minwidth();
+      "bist":               run_bist();
+      "malformed":          run_malformed();
+      "abort_restart":      run_abort_restart();
+      "abort_backpressure": run_abort_backpressure();
+      "column0":            run_case_file("column0");
+      "recovery":           run_case_file("recovery");
+      "reset":              run_reset();
+      "reset_bist":         run_reset_bist();
+      "reset_random":       run_reset_random();
+      "random":             run_random();
       default: begin
         $display("BENCH ERROR: unknown run %s", test_name);
         $display("BENCH FAIL");
