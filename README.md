@@ -246,11 +246,10 @@ Missed (an own check, in signoff/pending), and a thin margin:
 Weaknesses that no check covers in full: the memory-test read is timed only
 by an own script that takes the memory-test access time to be the
 functional one; the metal fill is drawn into the parasitics as ground, an
-upper bound of its effect; the bench runs at one refinement pass only, and
-run `malformed` fails at three passes on the frozen RTL when simulated by
-hand (an abort by `in_sof` at row 3, beat 30, followed at once by a good
-frame, lets the aborted frame's row 0 continue; Clew-DMS verification,
-section 7), which no check of the block runs; the ECO's trim of a capture
+upper bound of its effect; the sign-off command runs the bench at one
+refinement pass only, and at two and three passes every run passed in a
+simulation by hand (run r050; Clew-DMS verification, section 7), which no
+check of the block runs; the ECO's trim of a capture
 chain takes the new offset as the old one less the buffer's delay, and the
 own clock-tree check reads the result; the proofs of mutants 28 and 108
 hold with `test_mode` at 0 only (that of mutant 99 with it free); the
