@@ -42,6 +42,7 @@ CTS_INPUTS       := $(BUILD_DIR)/3_scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/ch
 GRT_INPUTS       := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/global_route.tcl $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(CONSTRAINTS)
 ECO_INPUTS       := $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/eco.tcl \
+                    $(FLOW_DIR)/clock_balance.tcl \
                     $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/fill_boxes.py $(CONSTRAINTS)
 FINAL_INPUTS     := $(BUILD_DIR)/5_3_eco.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINTS)
 GDS_INPUTS       := $(BUILD_DIR)/final.def $(FLOW_DIR)/stream_gds.py

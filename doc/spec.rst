@@ -602,8 +602,9 @@ of the spine, and on the routed layout of run r024 those registers took
 their clock 0.59 ns after the register mean, against the 0.5 ns that
 sign-off allows a port register. That tree sits behind a latency-balancing
 chain. While a register takes its clock more than 0.25 ns after the
-register mean, the chain above it loses one buffer a round, for up to
-eight rounds.
+register mean, the chain above it loses one buffer a round, until no chain
+changes. Eight rounds had left the stage-0 registers of ``u_vertical_pass``
+0.45 ns after the mean (run r048).
 
 Each clock gate and each channel-mouth buffer roots a branch that the tree
 builder builds as a tree of its own, and with the smaller buffers the
@@ -683,9 +684,29 @@ is sized up one step where the larger cell fits at its origin, and any
 other driver hands its loads to a new sg13g2_buf_4 beside it (runs r046
 and r047). Its incremental global route, and that of its antenna repair,
 may end congested, since only the nets of the changed cells and diodes are
-routed again (runs r008 and r046). Sign-off's frozen check holds the result
-to the routed database after the capture chains are trimmed
-(section 12.3), with only buffers and sizes changed.
+routed again (runs r008 and r046).
+
+Ahead of every repair, the ECO stage trims the capture chains
+(section 12.3) and balances the clock on the routed wires. The tree stage
+balances on placement estimates, and on the routed layout of run r048 whole
+branches came out 0.19 ns earlier to 0.13 ns later than estimated, which
+took the register skew to 0.878 ns and the ``A_CLK`` lead of the east lower
+channel to 0.652 ns at the slow corner (section 6.2). The balance reads the
+extraction without the fill, as the own clock-tree check does, at the slow
+and typical corners. Registers that take their clock more than 0.70 ns after
+the earliest register lose the nearest chain buffer above them that leaves
+every register below it after the earliest one. The highest tree cell whose
+registers all take their clock more than 0.70 ns before the latest register
+gets an sg13g2_buf_2 ahead of its input. One change is made on any
+register's path a round, until the skew is within 0.70 ns. No tree cell
+above a capture register or an SRAM clock pin changes. A channel whose
+``A_CLK`` lead is over 0.56 ns at the slow corner or 0.37 ns at the typical
+corner gets an sg13g2_buf_2 ahead of its first repeater, and one under 0.44
+or 0.28 ns loses a head buffer. The margins of 0.08 ns on the skew and
+0.04 ns on the lead cover the rerouted nets. The new buffers are legalized
+with every other cell in place. Sign-off's frozen check holds the result to
+the routed database after the trim and the balance, with only buffers and
+sizes changed.
 
 6. Timing budgets
 =================
@@ -1102,17 +1123,17 @@ above), and 34,140 placed cells of the frozen RTL (section 9).
 9. RTL freeze
 =============
 
-The RTL is frozen at commit 342e40d. A later change needs a reason from a
+The RTL is frozen at commit 09aaac4. A later change needs a reason from a
 report, a review or a failing test. The measured figures of the frozen RTL
-at one refinement pass, synthesized and placed by the flow of release 1.8
-(run r047), are listed below.
+at one refinement pass, synthesized and placed by the flow of release 1.9
+(run r051), are listed below.
 
 ============================================  ==================
 figure                                        value
 ============================================  ==================
-standard-cell area, synthesized with scan     535,654 um2
-standard-cell area, placed                    590,466 um2
-placed cells                                  34,140
+standard-cell area, synthesized with scan     535,872 um2
+standard-cell area, placed                    590,569 um2
+placed cells                                  34,113
 SRAM area, eight macros                       1,200,819 um2
 ============================================  ==================
 

@@ -531,7 +531,9 @@ proc register_arrivals {{corner slow}} {
 # latency-balancing chains. While a register's clock arrives more than
 # late_margin after the register mean, the nearest chain above it, through
 # buffers and gates, that still has a buffer ahead of its last one loses
-# that buffer, one a round.
+# that buffer, one a round. Eight rounds left the stage-0 registers of
+# u_vertical_pass 0.45 ns after the mean with their chain still shortening
+# (run r048), so the rounds go on until no chain changes.
 set late_margin 0.25
 proc register_latencies {} {
     sta::worst_slack_cmd max
@@ -599,7 +601,7 @@ proc shorten_chain {last} {
 }
 
 set shortened 0
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 32} {incr round} {
     set times [register_latencies]
     set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
     set chains [dict create]

@@ -173,8 +173,10 @@ foreach role {raw0 raw1 raw2 raw3 green0 green1 cdiff0 cdiff1} {
 close $trim_report
 puts [exec cat $build/reports/eco_capture_trim.txt]
 
-# The routed database after the trim and under the new net names, which
-# sign-off's frozen check compares the result with
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+# The routed database after the trim and the clock balance, under the new
+# net names, which sign-off's frozen check compares the result with
 write_db $build/eco/start.odb
 
 # The specification's setup margin at the slow corner, and hold margin at the
@@ -385,6 +387,12 @@ foreach inst $changed {
 }
 foreach net $trimmed_nets {
     dict set rerouted [$net getName] $net
+}
+foreach name $balance_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set rerouted $name $net
+    }
 }
 dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
