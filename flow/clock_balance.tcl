@@ -171,7 +171,7 @@ proc delay_tree_cell {cell serial} {
     lassign [$cell getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     $input disconnect
     $input connect $branch
