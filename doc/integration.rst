@@ -13,9 +13,9 @@ mode at 25 MHz on the same pin, and takes one 1.2 V supply. Each figure
 below names the run that gave it. Run r037 built the released layout
 (release 1.6), which keeps release 1.5's (run r032) up to the hold repair
 and adds the spare cells of section 9, and the few figures that were not
-measured again come from run r032 or r003. Release 1.8 (run r048) keeps
+measured again come from run r032 or r003. Release 1.9 (run r051) keeps
 the outline, pins, views and budgets, and its figures are named where they
-apply. It is not signed off: one own check fails (section 10).
+apply. It is signed off (section 10).
 
 1. Outline and placement
 ========================
@@ -271,8 +271,8 @@ Both bounds are timed in ``func`` at every corner by the project's own check
 ``reset-assertion``, since the sign-off command leaves the clear arcs of
 registers untimed. In ``shift`` a test mux passes ``rst_n`` straight to the
 reset pins, and sign-off times it there against half the shift period
-(20 ns). On the layout of release 1.8 (run r048) the assertion reached the
-last reset pin 3.216 ns and the last output (``scan_out[13]``) 5.418 ns
+(20 ns). On the layout of release 1.9 (run r051) the assertion reached the
+last reset pin 3.325 ns and the last output (``scan_out[13]``) 5.032 ns
 after ``rst_n`` at the slow corner.
 
 The Liberty views still give ``rst_n`` a hold arc against ``clk`` (1.23 ns
@@ -340,17 +340,17 @@ ports in ``func``, 40% of the period (3.0 ns at 133 MHz), and the bounds on
 ``rst_n``, which section 4.3 gives for each grade. The 133 MHz
 grade carries 266 Mpixel/s, 1080p120 at about 94% of its rate.
 
-The margins of each grade on the layout of release 1.8 (run r048) are
+The margins of each grade on the layout of release 1.9 (run r051) are
 listed below, at the slow corner unless marked.
 
 ==========================================  ==============  ==============
 margin                                      120 MHz         133 MHz
 ==========================================  ==============  ==============
-setup, sign-off                             +1.267 ns       +0.434 ns
-setup with the metal fill drawn in          +0.898 ns       +0.065 ns
-memory-test read with the fill (estimate)   +1.318 ns       +0.485 ns
-hold, fast corner                           +0.083 ns       +0.083 ns
-assertion of ``rst_n`` to the reset pins    +0.951 ns       +0.534 ns
+setup, sign-off                             +1.248 ns       +0.415 ns
+setup with the metal fill drawn in          +0.937 ns       +0.104 ns
+memory-test read with the fill (estimate)   +1.146 ns       +0.313 ns
+hold, fast corner                           +0.053 ns       +0.053 ns
+assertion of ``rst_n`` to the reset pins    +0.842 ns       +0.425 ns
 ==========================================  ==============  ==============
 
 The memory-test read takes its access time from ``A_BIST_CLK`` as equal
@@ -536,25 +536,21 @@ Via1 to Via4 and TopVia1
 10. Open items
 ==============
 
-Release 1.8 is not signed off: one own check fails. The sign-off command
-ended SIGNOFF PASS at both grades on the layout of run r048, with
-``--record`` there and with ``--release`` in run r049, and every own check
-passed at both periods but the clock tree, whose register skew (0.878 ns
-against 0.78 ns) and ``A_CLK`` leads of ``u_green0`` and ``u_green1``
-(0.651 ns against 0.60 ns at the slow corner) are over their budgets at
-both grades. The pending list of the project holds that item with its
-figures. The global TopMetal2 density is the chip's to meet (section 1.3).
+Release 1.9 is signed off. The sign-off command ended SIGNOFF PASS at both
+grades on the layout of run r051, with ``--record`` there and with
+``--release`` in run r053, and every own check passed at both periods. The
+global TopMetal2 density is the chip's to meet (section 1.3).
 
-Setup is met by 1.267 ns at 120 MHz and by 0.434 ns at 133 MHz at the slow
-corner, and hold by 0.083 ns at the fast corner (run r048). Sign-off's
+Setup is met by 1.248 ns at 120 MHz and by 0.415 ns at 133 MHz at the slow
+corner, and hold by 0.053 ns at the fast corner (run r051). Sign-off's
 parasitics leave out the metal fill. With the fill drawn in as ground,
 which bounds its effect from above, setup at the slow corner is met by
-0.898 and 0.065 ns (own check, run r048). A memory-test read is not timed by
+0.937 and 0.104 ns (own check, run r051). A memory-test read is not timed by
 sign-off, because the SRAM's timing view has no arc from ``A_BIST_CLK`` to
 the read data. The project's own check times it with the functional access
-time and finds 1.337 and 0.504 ns at the slow corner (run r048). The LEF
+time and finds 1.210 and 0.377 ns at the slow corner (run r051). The LEF
 and Liberty views were read back in a wrapper, whose port slack agreed with
 the flat layout within 48 ps at the slow corner and 13 ps at the fast one
-on release 1.5 (run r033, not repeated on release 1.8), and tried in the
-chip-level trial of section 8 (run r048: setup +3.851 ns at 120 MHz and
-+3.018 ns at 133 MHz, hold +0.062 ns).
+on release 1.5 (run r033, not repeated since), and tried in the
+chip-level trial of section 8 (run r051: setup +3.571 ns at 120 MHz and
++2.738 ns at 133 MHz, hold +0.067 ns).

@@ -1,11 +1,168 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.8, 1.7, 1.6, 1.5 and 1.4 of the Clew-DMS macro
+.. Releases 1.9, 1.8, 1.7, 1.6, 1.5 and 1.4 of the Clew-DMS macro
 .. ============================================================================
 
 =========================
-Clew-DMS release 1.8
+Clew-DMS release 1.9
 =========================
+
+Release 1.9 is the hard macro built from the RTL of commit 09aaac4, frozen
+there, by the flow of commit af2cf1b, with its records at commit 872e26c.
+It keeps the two speed grades of release 1.8, 120 MHz (8.333 ns) and
+133 MHz (7.5 ns), and its outline, pins, pin order, power grid and spare
+cells. It is signed off: the sign-off command ended SIGNOFF PASS in both
+configurations, with and without ``--release``, and every own check passed
+at both grades. Release 1.8 (section 6) stays buildable from its commit
+7250fd2, with its records at commit a8a2c02.
+
+1. Changes from release 1.8
+===========================
+
+The RTL changes in one expression, and the rest are the testbench, the flow
+and the documents.
+
+======================================  ==================================================  ==============================
+change                                  reason                                              reference
+======================================  ==================================================  ==============================
+the room check of ``stream_input``      ``in_ready`` fell one cycle inside a frame that     interface, section 3.3
+counts only the beat accepted in a      followed an abort at once when beats of the
+cycle with an abort or the start of     aborted frame waited in the input queue
+memory test
+testbench part ``abort_backpressure``   each kind of abort with ``out_ready`` low just      verification, section 2
+in run ``malformed``; fault ``s7``      before it, then a frame at full rate; it failed
+                                        before the mend
+a frame behind an aborted frame has     the output check could take such a frame's beats    verification, section 1
+another image, and the testbench fails  for the aborted frame's cut run, which failed run
+a sequence that breaks this             ``malformed`` at three refinement passes
+late-branch loop of the tree stage      eight rounds left the stage-0 registers of          specification, section 5.4
+runs until no chain changes             ``u_vertical_pass`` 0.45 ns after the mean
+ECO stage balances the clock tree on    the register skew and two ``A_CLK`` leads of        specification, section 5.5
+the routed wires                        release 1.8 missed their budgets after routing
+======================================  ==================================================  ==============================
+
+2. Sign-off verdict
+===================
+
+Run r051 laid out the frozen RTL with the flow of commit af2cf1b, followed
+by the sign-off of both configurations with ``--record``, the views, the
+chip-level trial and the own checks at both periods. Run r052 rebuilt the
+same layout byte for byte with ``make gds NUM_THREADS=8`` from an empty
+build folder in a fresh clone of commit af2cf1b. Run r053 is ``--release`` of both
+configurations on r051's layout, at the records commit 872e26c, and
+``make density``. The command's last lines in r053 were:
+
+::
+
+    SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels
+
+Both caught 30 of 30 general and 19 of 20 control mutants, 108 the
+survivor that ``make mutant-proofs`` proves equivalent. A release of over
+10,000 cells leaves out the kit's extra DRC rules; r051's runs ran them,
+and they passed. Every own check passed, 12 of 12 at 8.333 ns and 8 of 8 at
+7.5 ns.
+
+``make density NUM_THREADS=2`` on the same GDS ended ``SIGNOFF PARTIAL
+clew_dms_density (not signed off): 0 passed; open: drc`` with exit status 0,
+every density rule passing but TM2.c, the global TopMetal2 density, which
+the chip meets (section 9.5). The global densities were Activ 37.58%,
+GatPoly 21.53%, Metal1 42.32%, Metal2 39.05%, Metal3 41.58%, Metal4 50.27%,
+Metal5 42.21%, TopMetal1 42.03% and TopMetal2 0.00%.
+
+3. Figures
+==========
+
+The main figures of release 1.9 (run r051) are listed below beside those of
+release 1.8 at 133 MHz (run r048). The own checks are marked.
+
+=================================  ===================  ==================  ==================  ==================
+figure                             limit                1.8 at 133 MHz      1.9 at 120 MHz      1.9 at 133 MHz
+=================================  ===================  ==================  ==================  ==================
+setup, slow corner                 met                  +0.434 ns           +1.248 ns           +0.415 ns
+setup, slow, fill as ground (own)  at least +0.05 ns    +0.065 ns           +0.937 ns           +0.104 ns
+memory-test read, fill (own,       at least +0.05 ns    +0.485 ns           +1.146 ns           +0.313 ns
+estimate)
+hold, fast corner                  met                  +0.083 ns           +0.053 ns           +0.053 ns
+register skew, slow / typ / fast   0.78 / 0.51 / 0.39   0.878 / 0.504 /     0.587 / 0.339 /     the same
+(own, capture registers apart)                          0.285 ns, missed    0.233 ns
+SRAM lead, slow / typ / fast       0.40 to 0.60 /       0.515 to 0.652 /    0.477 to 0.566 /    the same
+(own)                              0.26 to 0.39 /       0.349 to 0.424 /    0.315 to 0.372 /
+                                   0.20 to 0.30 ns      0.236 to 0.275 ns,  0.206 to 0.252 ns
+                                                        missed
+capture offset, slow (own)         -0.30 (120) or 0.70  0.951 to 1.038 ns   0.881 to 1.083 ns   the same
+                                   (133) to 1.10 ns
+latest sink, slow (own)            5.00 (120), 4.60     4.351 ns            4.193 ns            4.193 ns
+                                   (133) ns
+reset assertion to the reset pins  half a period        +0.534 ns           +0.842 ns           +0.425 ns
+(own, slow)
+clock-pin slew, typ                150 ps               146.1 ps            76.1 ps             76.1 ps
+port-register skew                 0.5 ns               0.387 ns            0.251 ns            0.251 ns
+IR drop, worst rail                3%                   0.19% (2.28 mV)     0.12% (1.47 mV)     0.14% (1.64 mV)
+power, full / idle / paced (own)   62.0 / 5.5 or 6.0 /  54.175 / 5.540 /    48.219 / 5.101 /    53.580 / 5.668 /
+                                   25.0 or 27.5 mW      23.132 mW           20.718 mW           23.020 mW
+placed cells                       62,000 at most       40,781              40,549              40,549
+standard-cell area, utilization                         697,112 um2, 56.8%  694,529 um2, 56.7%  the same
+chip trial, setup / hold                                +3.018 / +0.062 ns  +3.571 / +0.067 ns  +2.738 / +0.067 ns
+=================================  ===================  ==================  ==================  ==================
+
+The clock-tree budgets that release 1.8 missed are met at every corner and
+at both grades. The setup margin with the fill at 7.5 ns rose from +0.065
+to +0.104 ns. Hold at the fast corner fell from +0.083 to +0.053 ns, since
+the ECO's hold repair took 266 buffers after the balance moved the clocks
+of whole branches, against 6 in release 1.8.
+
+4. ECO scripts and rehearsal
+============================
+
+The metal-only ECO stage and its rehearsal patch are those of release 1.7.
+They stay in the tree, outside the flow and CI, and the rehearsal was last
+run on the layout of release 1.7 at commit 25020c6 (run r045), and not on
+releases 1.8 or 1.9.
+
+5. Weaknesses and missed targets
+================================
+
+The sign-off of both configurations has nothing open, and no own check
+fails. The items below are thin margins and items that no check covers in
+full.
+
+==============================  ===========================  ==================================================
+item                            figure                       cause
+==============================  ===========================  ==================================================
+fill margin at 133 MHz          +0.104 ns, target 0.05 ns    weak gates on long wires between the stream input
+                                                             and the line buffer's address
+SRAM lead at the fast corner    0.206 ns against 0.20 ns     the balance aims at the slow and typical corners
+                                                             only
+capture offset at the slow      1.083 ns against 1.10 ns     the trim leaves an offset up to 1.05 ns on the
+corner                                                       ECO's extraction, and the rerouted nets add to it
+clock balance                   the change after a balance   the timer keeps the routed parasitics of a net
+                                step is read on the routed   whose pins change; the own clock-tree check reads
+                                parasitics before rerouting  the result
+ECO electrical repair           one SRAM memory-test input   the timer kept the routed parasitics of the first
+                                got two buffers in series    buffer's net, as for the clock balance
+refinement passes               every bench run passes at    the sign-off command runs the bench at the
+                                two and three passes,        block's one pass only, and the other two were
+                                simulated by hand (run       simulated by hand (Clew-DMS verification,
+                                r050)                        section 7)
+memory-test read                +0.313 ns at 7.5 ns with     the SRAM's timing view has no read arc from
+                                the fill (own check, r051)   ``A_BIST_CLK``, so the figure is an estimate
+metal fill in the timing        grounded fill, an upper      sign-off's parasitics leave the fill out
+                                bound
+mutant proofs                   mutants 28 and 108 proved    with ``test_mode`` free a stage-gate latch of the
+                                with ``test_mode`` at 0      two copies can differ for half a cycle
+                                only
+chip-level trial                func only, no GDS merged,    the trial checks the views' pins, supply straps
+                                no top DRC or IR drop        and port timing, not the merged chip
+Liberty hold arc on ``rst_n``   at the fast corner           the model writer keeps no timing exception
+spares and metal-only ECO       as in release 1.6            reach after a fix, new registers off the scan
+                                (section 8.7); rehearsal     chains, cones rebuilt whole, spare legalization,
+                                not run on releases 1.8 and  the proof's front end and the base-layer
+                                1.9                          comparison by merged shapes
+==============================  ===========================  ==================================================
+
+6. Release 1.8
+==============
 
 Release 1.8 is the hard macro built from the RTL of commit 342e40d, frozen
 there, by the flow of commit 7250fd2, with its records at commit a8a2c02.
@@ -13,12 +170,12 @@ It keeps the two speed grades of release 1.7, 120 MHz (8.333 ns) and
 133 MHz (7.5 ns), and its outline, pins, pin order, power grid and spare
 cells. It is not signed off: one own check fails. The sign-off command ended
 SIGNOFF PASS in both configurations, with and without ``--release``, and
-the own clock-tree check failed at both grades (section 5). Release 1.7
-(section 6) stays buildable from its commit 25020c6, with its records at
+the own clock-tree check failed at both grades (section 6.5). Release 1.7
+(section 7) stays buildable from its commit 25020c6, with its records at
 commit b85e2e4.
 
-1. Changes from release 1.7
-===========================
+6.1 Changes from release 1.7
+----------------------------
 
 The RTL changes in one line, and the rest are the flow, the checks and the
 documents.
@@ -50,8 +207,8 @@ is asserted, with the chip's rule for a reset of the block alone and the
 two bounds on the assertion (Clew-DMS integration, sections 4.3 and 4.4),
 and close nine gaps of the interface and the algorithm.
 
-2. Sign-off verdict
-===================
+6.2 Sign-off verdict
+--------------------
 
 Run r047 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
 1deccb0 with an empty build folder. It failed the electrical check in both
@@ -75,11 +232,11 @@ survivor that ``make mutant-proofs`` proves equivalent. A release of over
 and they passed. ``make density NUM_THREADS=2`` on the same GDS ended
 ``SIGNOFF PARTIAL clew_dms_density (not signed off): 0 passed; open: drc``
 with exit status 0, every density rule passing but TM2.c, the global
-TopMetal2 density, which the chip meets (section 8.5). The global
+TopMetal2 density, which the chip meets (section 9.5). The global
 densities were Activ 37.59%, GatPoly 21.51%, Metal1 42.34%, Metal2 38.83%, Metal3 41.38%, Metal4 50.33%, Metal5 42.19%, TopMetal1 42.03% and TopMetal2 0.00%.
 
-3. Figures
-==========
+6.3 Figures
+-----------
 
 The main figures of release 1.8 (run r048) are listed below beside those of
 release 1.7 (run r043). The own checks are marked.
@@ -117,15 +274,15 @@ The capture offsets, the target that release 1.7 missed, are met at both
 grades. The setup margin at 7.5 ns grew from +0.164 to +0.434 ns, since
 the trimmed chains give the capture registers' loads more time.
 
-4. ECO scripts and rehearsal
-============================
+6.4 ECO scripts and rehearsal
+-----------------------------
 
 The metal-only ECO stage and its rehearsal patch are those of release 1.7.
 The rehearsal was last run on the layout of release 1.7 at commit 25020c6
 (run r045), and not on release 1.8.
 
-5. Weaknesses and missed targets
-================================
+6.5 Weaknesses and missed targets
+---------------------------------
 
 The sign-off of both configurations has nothing open. The first item below
 is an own check that fails, in signoff/pending with its figures. The others
@@ -161,13 +318,13 @@ chip-level trial                func only, no GDS merged,    the trial checks th
                                 no top DRC or IR drop        and port timing, not the merged chip
 Liberty hold arc on ``rst_n``   at the fast corner           the model writer keeps no timing exception
 spares and metal-only ECO       as in release 1.6            reach after a fix, new registers off the scan
-                                (section 7.7); rehearsal     chains, cones rebuilt whole, spare legalization,
+                                (section 8.7); rehearsal     chains, cones rebuilt whole, spare legalization,
                                 not run on release 1.8       the proof's front end and the base-layer
                                                              comparison by merged shapes
 ==============================  ===========================  ==================================================
 
 
-6. Release 1.7
+7. Release 1.7
 ==============
 
 Release 1.7 is the hard macro built from the frozen RTL of commit 728f18d by
@@ -177,12 +334,12 @@ pin order, power grid and spare cells of release 1.6 (Clew-DMS demosaic
 engine, section 12). It is not signed off: one own check fails. One clean
 ``make signoff`` (run r043) built it and ended SIGNOFF PASS in both sign-off
 configurations, and the own clock-tree check failed on the capture offset
-of ``u_green0`` (section 6.7). Release 1.6 (section 7)
+of ``u_green0`` (section 7.7). Release 1.6 (section 8)
 stays buildable from its commit 377e58c, with its records at commit
-c43ca7c, and release 1.5 (section 8) from fe86abe, with its records at
+c43ca7c, and release 1.5 (section 9) from fe86abe, with its records at
 503b259.
 
-6.1 Delivered
+7.1 Delivered
 -------------
 
 The views are those of release 1.6 in kind and are built by ``make
@@ -206,7 +363,7 @@ metal-only ECO stage                    as in release 1.6, with its timing at bo
 integration notes, power report         Clew-DMS integration, Clew-DMS power
 ======================================  =====================================================
 
-6.2 Changes from release 1.6
+7.2 Changes from release 1.6
 ----------------------------
 
 The RTL is unchanged: the report of release 1.6 against 7.5 ns (run r040)
@@ -242,7 +399,7 @@ V5) and once more against the requirements and the specification alone
 (W1 to W8), each listed with its fix and covering run
 in the Clew-DMS design review, section 6.
 
-6.3 Sign-off verdict
+7.3 Sign-off verdict
 --------------------
 
 Run r043 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
@@ -259,7 +416,7 @@ last lines were:
 
 The chip-level trial passed at both periods, and the own checks passed but
 the clock-tree check, which failed at the slow corner at both periods on
-the capture offset of ``u_green0`` (section 6.7), so ``make signoff`` ended
+the capture offset of ``u_green0`` (section 7.7), so ``make signoff`` ended
 with exit status 2. ``git status`` was empty after it. The final DEF and
 netlist equal those of run r042, on which the records were renewed, byte
 for byte, and strmcmp finds no difference between the GDS files. The
@@ -275,7 +432,7 @@ Run r044 is ``signoff run signoff/clew_dms.toml --release -j 2`` and the same fo
     SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels
 
-The mutant counts were 30 of 30 general (4 equivalent) and 19 of 20 control mutants (2 equivalent, 108 the survivor that ``make mutant-proofs`` proves equivalent) in both configurations. As the command prints, a release of over 10,000 cells leaves out the kit's extra DRC rules; r043 ran them, and they passed. ``make density NUM_THREADS=4`` on the same GDS ended ``SIGNOFF PARTIAL clew_dms_density (not signed off): 0 passed; open: drc`` with exit status 0, every density rule passing but TM2.c, the global TopMetal2 density, which the chip meets (section 8.5). The global densities were Activ 37.59%, GatPoly 21.51%, Metal1 42.07%, Metal2 38.65%, Metal3 41.63%, Metal4 50.21%, Metal5 42.17%, TopMetal1 42.03% and TopMetal2 0.00%.
+The mutant counts were 30 of 30 general (4 equivalent) and 19 of 20 control mutants (2 equivalent, 108 the survivor that ``make mutant-proofs`` proves equivalent) in both configurations. As the command prints, a release of over 10,000 cells leaves out the kit's extra DRC rules; r043 ran them, and they passed. ``make density NUM_THREADS=4`` on the same GDS ended ``SIGNOFF PARTIAL clew_dms_density (not signed off): 0 passed; open: drc`` with exit status 0, every density rule passing but TM2.c, the global TopMetal2 density, which the chip meets (section 9.5). The global densities were Activ 37.59%, GatPoly 21.51%, Metal1 42.07%, Metal2 38.65%, Metal3 41.63%, Metal4 50.21%, Metal5 42.17%, TopMetal1 42.03% and TopMetal2 0.00%.
 
 The main figures of release 1.7 at each grade are listed below beside those
 of release 1.6.
@@ -319,7 +476,7 @@ SRAM input hold that the moved register mean takes (section 12.4). The
 capture chains add 72 sg13g2_buf_2 (653 um2), the fanout split two
 sg13g2_buf_8, and the rest of the clock tree 352 um2.
 
-6.4 Power
+7.4 Power
 ---------
 
 The standard-cell power at the typical corner, from the sign-off power check
@@ -340,19 +497,19 @@ paced           at most 25.0 mW,  20.466 mW, 42.6%    20.637 mW, 42.6%    at mos
 The clock tree draws 23.083 mW at full load at 120 MHz (22.734 mW in
 release 1.6) and 25.650 mW at 133 MHz.
 
-6.5 Spare cells
+7.5 Spare cells
 ---------------
 
 The spare cells are those of release 1.6, placed by the same step: 56
 complete clusters, 3.32% of the cell area, and every register within
 184.1 um of a complete cluster (target 200 um), by the spare-cell check.
 
-6.6 Metal-only ECO rehearsal
+7.6 Metal-only ECO rehearsal
 ----------------------------
 
 Run r045 made the change of run r039, two registers and 13 gates in the direction unit and the stream output, on the layout of release 1.7 by ``make eco-rehearsal``; the RTL had not moved, so the patch applied unchanged. It used 15 spares of five clusters and one spare diode, rerouted 58 nets and changed no instance. The patched netlist was proved equal to the changed RTL on 17,875 points, its negative control failed, and the base-layer XOR against the release was empty. The ECO's sign-off configurations passed DRC, LVS, antenna, routing, grid, equivalence, rtl, structure, crossings, frozen and placement, and timing at every corner at both grades: setup +0.975 ns at 8.333 ns and +0.142 ns at 7.5 ns at the slow corner, hold +0.084 ns at the fast one. The throughput goal needs the bench, which the rehearsal does not run. The clock-tree check failed on the release's own capture offset of ``u_green0``, which the ECO did not touch. runs/r045_eco_rehearsal.rst gives the spares used and every figure.
 
-6.7 Weaknesses and missed targets
+7.7 Weaknesses and missed targets
 ---------------------------------
 
 The sign-off of both configurations has nothing open. One target of the
@@ -391,12 +548,12 @@ SRAM input hold                 about 0.09 ns of lead taken  the ``A_CLK`` chain
                                 registers, repaired by       move (design review W4); 1,985 hold buffers
                                 hold buffers                 against 1,634 in release 1.6
 spares and metal-only ECO       as in release 1.6            reach after a fix, new registers off the scan
-                                (section 7.7)                chains, cones rebuilt whole, spare
+                                (section 8.7)                chains, cones rebuilt whole, spare
                                                              legalization, the proof's front end and the
                                                              base-layer comparison by merged shapes
 ==============================  ===========================  ==================================================
 
-7. Release 1.6
+8. Release 1.6
 ==============
 
 
@@ -407,16 +564,16 @@ command ended SIGNOFF PASS on the whole run and on the run with
 repair and adds 56 clusters of spare cells in its base layers, so that a
 logic fix after the base masks can be made in metal and vias alone, with
 the flow stage that makes such a fix and its rehearsal (run r039). Release
-1.5 (section 8) stays buildable from its commit fe86abe, and its records
-stay as they are at commit 503b259. Release 1.4 (section 9) stays
+1.5 (section 9) stays buildable from its commit fe86abe, and its records
+stay as they are at commit 503b259. Release 1.4 (section 10) stays
 buildable from its commit da396a5, with its records at commit 8e80d56.
 
-7.1 Delivered
+8.1 Delivered
 -------------
 
 The views are built by ``make views`` from the final layout, and ``make
 signoff`` builds them too. Only their generators are kept in the
-repository. They are those of release 1.5 (section 8.1) in content, and
+repository. They are those of release 1.5 (section 9.1) in content, and
 the netlist holds the 1,736 spare cells, which the GDS carries in the base
 layers.
 
@@ -442,7 +599,7 @@ power report                            Clew-DMS power
 The outline, the pin order, the supply straps and the obstructions are
 those of release 1.5.
 
-7.2 Changes from release 1.5
+8.2 Changes from release 1.5
 ----------------------------
 
 =====================================  ==================================================  ==========================
@@ -465,7 +622,7 @@ The plan of the spares and of the ECO method was reviewed once before it was
 built (Clew-DMS design review, section 5), and runs/r034_spares.rst records
 where the spares enter the flow.
 
-7.3 Sign-off verdict
+8.3 Sign-off verdict
 --------------------
 
 Run r037 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
@@ -530,11 +687,11 @@ equivalent) in r037 and in r038. As the command prints, a release of over
 passed. ``make density`` beside r038 ended ``SIGNOFF PARTIAL
 clew_dms_density (not signed off): 0 passed; open: drc`` with exit status
 0, every density rule passing but TM2.c, the global TopMetal2 density,
-which the chip meets (section 8.5). The global densities were Activ
+which the chip meets (section 9.5). The global densities were Activ
 37.57%, GatPoly 21.53%, Metal1 42.21%, Metal2 38.81%, Metal3 41.80%, Metal4
 50.17%, Metal5 42.28%, TopMetal1 42.03% and TopMetal2 0.00%.
 
-7.4 Power
+8.4 Power
 ---------
 
 The standard-cell power at the typical corner, from the sign-off power check
@@ -555,7 +712,7 @@ antenna diodes more than release 1.5, whose capacitance the switched nets
 now carry (total switching power 14.129 against 14.111 mW). The clock tree
 draws 22.734 mW against 22.720 mW.
 
-7.5 Spare cells
+8.5 Spare cells
 ---------------
 
 The spare-cell check on the final layout of r037 found the figures below
@@ -583,7 +740,7 @@ ties, fixing, clocks and scan               every input on a tie cell of its clu
 spares in the final netlist                 1,736 of 1,736
 ==========================================  ==========================================
 
-7.6 Metal-only ECO rehearsal
+8.6 Metal-only ECO rehearsal
 ----------------------------
 
 Run r039 made a change of two registers and 13 gates in the direction unit
@@ -600,12 +757,12 @@ bench, which the rehearsal does not run, since the bench compares with the
 expected outputs of the released behavior. runs/r039_eco_rehearsal.rst
 gives the spares used, the wires and every figure.
 
-7.7 Weaknesses
+8.7 Weaknesses
 --------------
 
 No check of the sign-off is open. The items below are not covered in full
 by any check, and each stays listed with its figure and cause. The first
-six are those of release 1.5 (section 8.6), with the figures of r037.
+six are those of release 1.5 (section 9.6), with the figures of r037.
 
 ==============================  ===========================  ==================================================
 item                            figure                       cause
@@ -641,14 +798,14 @@ base-layer comparison           merged shapes, labels by     a base shape duplic
                                 string and place             outline is not seen
 ==============================  ===========================  ==================================================
 
-8. Release 1.5
+9. Release 1.5
 ==============
 
 Release 1.5 is the hard macro built from the same RTL by the flow of commit
 fe86abe, run r032, with its records at commit 503b259. Its own notes follow,
 as they stood.
 
-8.1 Delivered
+9.1 Delivered
 -------------
 
 The views below are built by ``make views`` from the final layout, and
@@ -676,7 +833,7 @@ of 16 input pins, whose first cells lie elsewhere in the new layout. The
 Liberty views differ in the clock's insertion delay and in the port timing
 that follows from it (Clew-DMS integration, section 4.2).
 
-8.2 Changes from release 1.4
+9.2 Changes from release 1.4
 ----------------------------
 
 The changes are in the flow's clock-tree and ECO stages, listed below with
@@ -706,7 +863,7 @@ The candidates, the routed runs that failed and their fixes are recorded in
 runs/r018_clock_power.rst, and the review of the new structure in the
 design review (Clew-DMS design review, section 4).
 
-8.3 Sign-off verdict
+9.3 Sign-off verdict
 --------------------
 
 Run r032 is one ``make signoff NUM_THREADS=8`` in a fresh clone of commit
@@ -764,7 +921,7 @@ standard-cell area                                      717,550 um2         669,
 Hold at the fast corner fell from +0.046 to +0.034 ns and stays met. The ECO
 reached +0.073 ns of its 0.10 ns margin on its own extraction.
 
-8.4 Power
+9.4 Power
 ---------
 
 The standard-cell power at the typical corner, from the sign-off power check
@@ -783,7 +940,7 @@ The clock tree fell from 40.954 to 22.720 mW at full load and its trunk
 from 7.324 to 3.495 mW. The power report (Clew-DMS power) gives the
 breakdown of both releases by group, clock-tree level, trunk part and unit.
 
-8.5 Density
+9.5 Density
 -----------
 
 ``make density`` runs the drc check of signoff/clew_dms_density.toml, which
@@ -812,7 +969,7 @@ TopMetal2   0.00%        0.00%        25% to 70%, left to the chip
 The chip's TopMetal2 grid and fill over the block must meet TM2.c and TM2.d
 at the chip's level (Clew-DMS integration, section 1.3).
 
-8.6 Weaknesses
+9.6 Weaknesses
 --------------
 
 No check of the sign-off is open. The items below are not covered in full
@@ -854,8 +1011,8 @@ r033 they were 30 of 30 general and 19 of 20 control mutants caught, with
 mutant 108 the one survivor; mutants 28, 99 and 108 are proved equivalent by
 the project's own proofs.
 
-9. Release 1.4
-==============
+10. Release 1.4
+===============
 
 Release 1.4 is the hard macro built from the same RTL by the flow of commit
 da396a5, run r016, with its records at commit 8e80d56. Its sign-off ended

@@ -1563,24 +1563,19 @@ stage therefore aims at 0.57 ns on its estimates. The project's
 clock-tree check takes the grade from the SDC's period and holds each
 figure at every corner.
 
-The routed layout of release 1.8 (run r048) gave the figures below, in ns,
-with the capture registers apart from the register skew. The capture
-offsets are within their bounds at every corner after the ECO's trim, which
-took six buffers out of five chains. The register skew at the slow corner,
-0.878 ns, is over its budget of 0.78 ns, with the stage-0 registers of
-``u_vertical_pass`` latest, and the leads of ``u_green0`` and ``u_green1``
-are over their ceilings at the slow and typical corners. Release 1.7 met
-both on its own placement (run r042: skew 0.630 ns, leads 0.432 to
-0.547 ns at the slow corner).
+The routed layout of release 1.9 (run r051) gave the figures below, in ns,
+with the capture registers apart from the register skew. The ECO's trim
+took eight buffers out of four capture chains, and its clock balance took
+one chain buffer out and put four buffers in (section 5.5). Every figure is
+within its budget at both grades.
 
 ======  =============  ==============  ==============  ==============  =============
 corner  register skew  SRAM lead       capture offset  sinks           register mean
 ======  =============  ==============  ==============  ==============  =============
-slow    0.878          0.515 to 0.652  0.951 to 1.038  2.704 to 4.351  3.356
-typ     0.504          0.349 to 0.424  0.556 to 0.637  1.682 to 2.727  2.106
-fast    0.285          0.236 to 0.275  0.322 to 0.427  1.139 to 1.843  1.415
+slow    0.587          0.477 to 0.566  0.881 to 1.083  2.743 to 4.193  3.309
+typ     0.339          0.315 to 0.372  0.547 to 0.681  1.702 to 2.604  2.074
+fast    0.233          0.206 to 0.252  0.352 to 0.476  1.141 to 1.728  1.393
 ======  =============  ==============  ==============  ==============  =============
-
 
 12.5 Targets
 ------------

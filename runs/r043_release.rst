@@ -108,7 +108,7 @@ Before and after
 ================
 
 The main figures of release 1.7 at each grade against release 1.6 (run
-r037) are listed below; the release notes, section 6.3, give the clock tree
+r037) are listed below; the release notes, section 7.3, give the clock tree
 at every corner.
 
 =================================  ==================  ==================  ==================
@@ -137,5 +137,5 @@ The area grew by 5,799 um2, all of it in hold buffers (5,717 um2), the
 capture chains (653 um2) and the clock tree (399 um2), while the repair
 buffers lost 943 um2 and the logic cells 27 um2: no cell grew from
 upsizing. The capture offset of ``u_green0`` misses its upper bound of
-1.10 ns (release notes, section 6.7).
+1.10 ns (release notes, section 7.7).
 

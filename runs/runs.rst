@@ -79,6 +79,10 @@ r046   342e40d   1       flow ECO    n/r     +0.309  0.000   +0.059  0         0
 r047   342e40d   1       sign-off    40,774  +0.434  0.000   +0.084  0         0    697,065   r047_r049_release.rst
 r048   342e40d   1       sign-off    40,781  +0.434  0.000   +0.083  0         0    697,112   r047_r049_release.rst
 r049   342e40d   1       release     40,781  +0.434  0.000   +0.083  0         0    697,112   r047_r049_release.rst
+r050   09aaac4   1 to 3  testbench   n/r     n/r     n/r     n/r     n/r       n/r  n/r       r050_r053_release.rst
+r051   09aaac4   1       sign-off    40,549  +0.415  0.000   +0.053  0         0    694,529   r050_r053_release.rst
+r052   09aaac4   1       GDS         40,549  +0.415  0.000   +0.053  0         0    694,529   r050_r053_release.rst
+r053   09aaac4   1       release     40,549  +0.415  0.000   +0.053  0         0    694,529   r050_r053_release.rst
 =====  ========  ======  ==========  ======  ======  ======  ======  ========  ===  ========  =======================
 
 ``b73630c+`` is that commit with the memory-test assertion of the SRAM
@@ -186,10 +190,11 @@ views, the chip-level trial and the own checks at both periods. r049 is
 ``--release`` of both configurations on r048's layout beside ``make
 density`` (runs/r047_r049_release.rst).
 
-runs/signoff.csv holds the main figures of run r048 in both configurations
+runs/signoff.csv holds the main figures of run r051 in both configurations
 (slack, power, placement, routing, IR drop, size and the bench figures) as
 the sign-off command wrote them with ``--record``, for its record check to
-compare later runs against. The figures of r042, for release 1.7, stay at
+compare later runs against. The figures of r048, for release 1.8, stay at
+commit a8a2c02, those of r042, for release 1.7, at
 commit b85e2e4, those of r036, for release 1.6, at
 commit c43ca7c, those of r030, for release 1.5, at commit 503b259, and
 those of r014, for release 1.4, at commit da396a5.

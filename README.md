@@ -5,85 +5,78 @@ flat macro on IHP SG13G2. Raw Bayer pixels enter two per clock on a
 valid/ready stream, and two RGB pixels per clock leave on a matching stream,
 on one clock. The block holds eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs
 (four raw line buffers, two green-plane and two color-difference line
-buffers) and 40,781 standard cells as routed (run r048), 1,736 of them spare
+buffers) and 40,549 standard cells as routed (run r051), 1,736 of them spare
 cells, at one refinement pass. One layout serves two speed grades, 120 MHz
 (8.333 ns) and 133 MHz (7.5 ns), which the chip picks by its clock.
 
-![Routed layout of release 1.8 with the spare clusters marked, run r048](runs/r048_spares.png)
+![Routed layout of release 1.9 with the spare clusters marked, run r051](runs/r051_spares.png)
 
-Release 1.8 is **not signed off: one own check fails**. It is built from the
-RTL frozen at commit 342e40d by the flow of commit 7250fd2, with its
-records at commit a8a2c02. The sign-off command passed both grades on its
-layout: `SIGNOFF PASS clew_dms: 31 passed` and `SIGNOFF PASS clew_dms_133:
-31 passed` with `--record` (run r048), and
+Release 1.9 is **signed off**. It is built from the RTL frozen at commit
+09aaac4 by the flow of commit af2cf1b, with its records at commit 872e26c.
+The sign-off command passed both grades on its layout:
+`SIGNOFF PASS clew_dms: 31 passed` and `SIGNOFF PASS clew_dms_133: 31
+passed` with `--record` (run r051), and
 `SIGNOFF PASS clew_dms: 32 passed; not applicable: rebuilt, levels` and
 `SIGNOFF PASS clew_dms_133: 32 passed; not applicable: rebuilt, levels`
-with `--release` (run r049). The own clock-tree check fails at both grades
-(register skew 0.878 ns against 0.78 ns, and the `A_CLK` leads of
-`u_green0` and `u_green1`, at the slow and typical corners), and it stands
-in signoff/pending with its figures; every other own check passed at both
-periods. The capture offsets that
-release 1.7 missed are met (0.951 to 1.038 ns at the slow corner). The
-layout of r048 is that of run r047, one `make signoff NUM_THREADS=8` from
-an empty build folder at commit 1deccb0, with the ECO stage of commit
-7250fd2 run again on r047's routed database, whose stages were up to date
-by the content of their inputs. r047 itself failed sign-off's electrical
-check on one capture register (312.5 fF against 300 fF), which that ECO
-mends. The kit's density rules judge a chip's layers after the chip's
-fill, so `make density` runs them outside the block's verdict, and
-on r048's GDS (run r049) every density rule passed but the global
-TopMetal2 density (TM2.c, 0% against 25%), since TopMetal2 belongs to the
-chip (integration notes, section 1.3).
+with `--release` (run r053).
+Every own check passed at both periods, the clock tree among them. Run
+r052, `make gds NUM_THREADS=8` in a fresh clone of commit af2cf1b from an
+empty build folder, rebuilt every stage database, the final DEF and the
+netlist of r051's layout byte for byte, and `strmcmp` found no difference
+between the two GDS files.
+The kit's density rules judge a chip's layers after the chip's fill, so
+`make density` runs them outside the block's verdict.
+On r051's GDS (run r053) every density rule passed but the global TopMetal2
+density (TM2.c, 0% against 25%), since TopMetal2 belongs to the chip
+(integration notes, section 1.3).
 
-Release 1.8 mends the in-frame stall of `in_ready` after an aborted frame
-(Clew-DMS interface, section 3.3) in pipeline control, times the assertion
-of `rst_n` through the reset synchronizer in `func` with an own check, and
-trims the SRAM capture chains on the routed wires in the ECO stage. It
-keeps the outline, pins, pin order, power grid, spare cells and speed
-grades of release 1.7. Release 1.7 (commit 25020c6, records at commit
-b85e2e4) and release 1.6
-(commit 377e58c, records at commit c43ca7c) stay buildable from their
-commits. The figures below come from the runs named beside them;
-runs/runs.rst lists every run, and the release notes (doc/release.rst) list
-what is delivered and what changed.
+Release 1.9 mends a one-cycle drop of `in_ready` inside a frame that
+follows an aborted frame at once when beats of the aborted frame wait in
+the input queue (Clew-DMS interface, section 3.3), and balances the clock
+tree on the routed wires in the ECO stage. It keeps the outline, pins, pin
+order, power grid, spare cells and speed grades of release 1.8. Release 1.8
+(commit 7250fd2, records at commit a8a2c02) and release 1.7 (commit
+25020c6, records at commit b85e2e4) stay buildable from their commits. The
+figures below come from the runs named beside them; runs/runs.rst lists
+every run, and the release notes list what is delivered and what changed.
 
-| target | specification | release 1.7 at 133 MHz (r043) | release 1.8 at 120 MHz (r048) | release 1.8 at 133 MHz (r048) |
+| target | specification | release 1.8 at 133 MHz (r048) | release 1.9 at 120 MHz (r051) | release 1.9 at 133 MHz (r051) |
 |---|---|---|---|---|
-| core clock | 8.333 ns or 7.5 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.164 ns worst setup slack | +1.267 ns | +0.434 ns |
-| setup with the metal fill drawn in as ground (own check `fill-timing`) | at least +0.05 ns | +0.053 ns | +0.898 ns | +0.065 ns |
-| memory-test read, with the fill (own, estimate) | at least +0.05 ns | +0.458 ns | +1.318 ns | +0.485 ns |
-| hold | met at every corner | +0.084 ns at the fast corner | +0.083 ns | +0.083 ns |
-| assertion of `rst_n` (own check `reset-assertion`, slow corner) | every reset pin within half a period, every output within one period | not timed in `func` | last reset pin at 3.216 ns (+0.951 ns), last output at 5.418 ns | +0.534 ns to the reset pins, last output at 5.418 ns |
+| core clock | 8.333 ns or 7.5 ns at the slow corner, OCV 5%, 0.25 ns uncertainty | +0.434 ns worst setup slack | +1.248 ns | +0.415 ns |
+| setup with the metal fill drawn in as ground (own check `fill-timing`) | at least +0.05 ns | +0.065 ns | +0.937 ns | +0.104 ns |
+| memory-test read, with the fill (own, estimate) | at least +0.05 ns | +0.485 ns | +1.146 ns | +0.313 ns |
+| hold | met at every corner | +0.083 ns at the fast corner | +0.053 ns | +0.053 ns |
+| assertion of `rst_n` (own check `reset-assertion`, slow corner) | every reset pin within half a period, every output within one period | +0.534 ns to the reset pins, last output at 5.418 ns | +0.842 ns, last output at 5.032 ns | +0.425 ns, last output at 5.032 ns |
 | throughput | 2 pixels per clock (bench figure at least 1.999) | 2.0000 | 2.0000 | 2.0000 |
 | latency | four line times plus 32 clocks | every judged frame within it | every judged frame within it | every judged frame within it |
-| full-load power, standard cells | at most 62.0 mW at both grades | 53.822 mW | 48.755 mW | 54.175 mW |
-| idle power | at most 5.5 mW (120) or 6.0 mW (133), and 15% of full load | 5.406 mW, 10.0% | 4.987 mW, 10.2% | 5.540 mW, 10.2% |
-| paced power (1080p30 at 120 MHz, about 1080p33 at 133 MHz) | at most 25.0 mW (120) or 27.5 mW (133), and 45% of full load | 22.930 mW, 42.6% | 20.818 mW, 42.7% | 23.132 mW, 42.7% |
-| cells | about 31,000 placed, at most 62,000 | 40,943 routed | 40,781 routed, 1,736 of them spare cells | the same layout |
-| standard-cell area, utilization | | 698,308 um2, 56.9% | 697,112 um2, 56.8% | the same |
-| spare cells (own check `spares`) | at least 1.5% of the cell area, every register within 200 um of a complete cluster | 3.32%, 184.1 um | 3.32%, 186.5 um | the same |
+| full-load power, standard cells | at most 62.0 mW at both grades | 54.175 mW | 48.219 mW | 53.580 mW |
+| idle power | at most 5.5 mW (120) or 6.0 mW (133), and 15% of full load | 5.540 mW, 10.2% | 5.101 mW, 10.6% | 5.668 mW, 10.6% |
+| paced power (1080p30 at 120 MHz, about 1080p33 at 133 MHz) | at most 25.0 mW (120) or 27.5 mW (133), and 45% of full load | 23.132 mW, 42.7% | 20.718 mW, 43.0% | 23.020 mW, 43.0% |
+| cells | about 31,000 placed, at most 62,000 | 40,781 routed | 40,549 routed, 1,736 of them spare cells | the same layout |
+| standard-cell area, utilization | | 697,112 um2, 56.8% | 694,529 um2, 56.7% | the same |
+| spare cells (own check `spares`) | at least 1.5% of the cell area, every register within 200 um of a complete cluster | 3.32%, 186.5 um | 3.34%, 184.6 um | the same |
 | outline | 2,185.92 x 1,564.92 um, pin order of release 1.6 | kept | kept | kept |
 | gated flops | at least 90%, spare flops counted as ungated | 93.1% of 5,235 | 93.1% of 5,235 | 93.1% of 5,235 |
-| register skew, slow / typ / fast (own, capture registers apart) | 0.78 / 0.51 / 0.39 ns | 0.630 / 0.364 / 0.240 ns | 0.878 / 0.504 / 0.285 ns, **missed** at slow | the same, **missed** |
-| SRAM lead, slow / typ / fast (own) | 0.40-0.60 / 0.26-0.39 / 0.20-0.30 ns | 0.432-0.547 / 0.298-0.366 / 0.213-0.245 ns | 0.515-0.652 / 0.349-0.424 / 0.236-0.275 ns, **missed** at slow and typ (`u_green0`, `u_green1`) | the same, **missed** |
-| capture offset, slow (own) | -0.30 (120) or 0.70 (133) to 1.10 ns | 0.866 to 1.122 ns, missed | 0.951 to 1.038 ns | the same |
-| latest sink, slow (own) | 5.00 ns (120), 4.60 ns (133) | 4.317 ns | 4.351 ns | 4.351 ns |
-| clock-pin slew | at most 150 ps at the typical corner | 82.5 ps | 146.1 ps | 146.1 ps |
-| port-register skew | 0.5 ns | 0.329 ns | 0.387 ns | 0.387 ns |
-| static IR drop | 3% per rail | 0.15% | 0.17% (2.05 mV) | 0.19% (2.28 mV) |
-| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules; density clean but TM2.c | LVS clean; DRC clean on the main and extra rules (r048; the release run leaves the extra rules out) | the same layout |
-| chip-level trial, setup / hold at the block pins | met | +2.974 / +0.104 ns | +3.851 / +0.062 ns | +3.018 / +0.062 ns |
+| register skew, slow / typ / fast (own, capture registers apart) | 0.78 / 0.51 / 0.39 ns | 0.878 / 0.504 / 0.285 ns, missed at slow | 0.587 / 0.339 / 0.233 ns | the same |
+| SRAM lead, slow / typ / fast (own) | 0.40-0.60 / 0.26-0.39 / 0.20-0.30 ns | 0.515-0.652 / 0.349-0.424 / 0.236-0.275 ns, missed at slow and typ | 0.477-0.566 / 0.315-0.372 / 0.206-0.252 ns | the same |
+| capture offset, slow (own) | -0.30 (120) or 0.70 (133) to 1.10 ns | 0.951 to 1.038 ns | 0.881 to 1.083 ns | the same |
+| latest sink, slow (own) | 5.00 ns (120), 4.60 ns (133) | 4.351 ns | 4.193 ns | 4.193 ns |
+| clock-pin slew | at most 150 ps at the typical corner | 146.1 ps | 76.1 ps | 76.1 ps |
+| port-register skew | 0.5 ns | 0.387 ns | 0.251 ns | 0.251 ns |
+| static IR drop | 3% per rail | 0.19% (2.28 mV) | 0.12% (1.47 mV) | 0.14% (1.64 mV) |
+| DRC and LVS | clean, no waiver | LVS clean; DRC clean on the main and extra rules | LVS clean; DRC clean on the main and extra rules (r051; the release run leaves the extra rules out) | the same layout |
+| chip-level trial, setup / hold at the block pins | met | +3.018 / +0.062 ns | +3.571 / +0.067 ns | +2.738 / +0.067 ns |
 
-The figures of release 1.8 are those of sign-off and of the own checks in
-run r048 at each grade's period, and the own checks are marked.
-runs/r047_r049_release.rst records the release runs, and
-runs/r046_mended_rtl.rst the first layout of the mended RTL. The metal-only
-ECO stage was last rehearsed on release 1.7 at commit 25020c6
-(runs/r045_eco_rehearsal.rst).
+The figures of release 1.9 are those of sign-off and of the own checks in
+run r051 at each grade's period, and the own checks are marked.
+runs/r050_r053_release.rst records the testbench runs, the layout and the
+release runs. The metal-only ECO stage was last rehearsed on release 1.7 at
+commit 25020c6 (runs/r045_eco_rehearsal.rst); its scripts and rehearsal
+patch stay in eco/, outside the flow and CI.
 
-The RTL is frozen at commit 342e40d (Clew-DMS demosaic engine, section 9).
-The frozen figures are a standard-cell area of 535,654 um2 synthesized with
-scan and 590,466 um2 placed, 34,140 placed cells, and the outline of
+The RTL is frozen at commit 09aaac4 (Clew-DMS demosaic engine, section 9).
+The frozen figures are a standard-cell area of 535,872 um2 synthesized with
+scan and 590,569 um2 placed, 34,113 placed cells, and the outline of
 2,185.92 by 1,564.92 um (3,420,790 um2) sized at the first pass from 52%
 starting utilization at 1.4:1.
 
@@ -186,7 +179,8 @@ connection, clock, budgets, reset, memory test, scan and power for the chip.
 Closed: the specification with its clock-tree budgets at both grades; the
 RTL of every unit at full size, with the in-frame stall after an aborted
 frame mended; the testbench, with all twelve runs passing bit-exactly at
-both periods, the part `abort_restart` of run `malformed` among them, full
+both periods, the parts `abort_restart` and `abort_backpressure` of run
+`malformed` among them, full
 line coverage, 30 of 30 general and 19 of 20 control mutants caught in
 each configuration, and every planted fault caught; setup and hold in both
 modes at every corner and at both grades; clock-pin slew, slew,
@@ -194,7 +188,9 @@ capacitance and fanout at every corner; the assertion of `rst_n` to every
 reset pin and output in `func` (own check `reset-assertion`); the power
 targets of both grades at all three loads; the capture offsets of the SRAM
 reads, which the tree stage builds for the 133 MHz grade and the ECO stage
-trims on the routed wires; the ECO stage, which repairs setup with the
+trims on the routed wires; the clock-tree budgets of both grades at every
+corner, which the ECO stage's clock balance meets on the routed wires; the
+ECO stage, which repairs setup with the
 metal fill drawn into the slow corner's parasitics as ground, routed slew
 and capacitance at the driver, hold with a margin of 0.10 ns and antennas
 until its check is clean, and then places the 56 spare clusters; DRC on the
@@ -218,7 +214,7 @@ it equivalent under a limit of 15 seconds of processor time, and some of
 these proofs end close to the limit. Mutants 28, 99 and 108 have stood as
 survivors in some runs; each passes every bench run, and each is proved
 equivalent to the design by `make mutant-proofs` (Clew-DMS verification,
-section 3). In r048 both configurations caught 30 of 30 general and 19 of
+section 3). In r051 both configurations caught 30 of 30 general and 19 of
 20 control mutants, with mutant 108 the one survivor.
 
 Open: nothing in the sign-off of either configuration. The global
@@ -227,21 +223,15 @@ fill over the block must reach the kit's 25% (integration notes, section
 1.3); `make density` lists it as the one pending row of the density
 configuration.
 
-Missed (an own check, in signoff/pending), and a thin margin:
+Missed: nothing. Thin margins, each within its target:
 
-- Clock tree, both grades: the register skew is 0.878 ns at the slow
-  corner against 0.78 ns (2.919 to 3.797 ns, the stage-0 registers of
-  `u_vertical_pass` latest), and the `A_CLK`
-  leads of `u_green0` and `u_green1` are 0.651 and 0.652 ns at the slow
-  corner (0.40 to 0.60 ns) and 0.424 ns at the typical one (0.26 to
-  0.39 ns). Release 1.7 met both on its placement (0.630 ns, 0.432 to
-  0.547 ns); the tree stage works on placement estimates, and no attempt
-  at these two has been made on the layout of release 1.8.
-- The setup margin with the fill at 7.5 ns is +0.065 ns against the
-  target of 0.05 ns; it passes, and on r047's layout, which differs only
-  by the ECO's last buffer and the wires it moved, the same check read
-  +0.024 ns on the path from `u_stream_input.read_pointer[0]` to
-  `u_line_buffer.sram_addr[16]`, whose weak gates drive long wires.
+- The setup margin with the fill at 7.5 ns is +0.104 ns against the
+  target of 0.05 ns, on the path from `u_stream_input.read_pointer[1]` to
+  `u_line_buffer.sram_addr[15]`, whose weak gates drive long wires.
+- The `A_CLK` leads at the fast corner reach down to 0.206 ns against
+  0.20 ns, since the ECO's clock balance aims at the slow and typical
+  corners, and the highest capture offset is 1.083 ns against 1.10 ns at
+  the slow corner.
 
 Weaknesses that no check covers in full: the memory-test read is timed only
 by an own script that takes the memory-test access time to be the
@@ -249,16 +239,18 @@ functional one; the metal fill is drawn into the parasitics as ground, an
 upper bound of its effect; the sign-off command runs the bench at one
 refinement pass only, and at two and three passes every run passed in a
 simulation by hand (run r050; Clew-DMS verification, section 7), which no
-check of the block runs; the ECO's trim of a capture
-chain takes the new offset as the old one less the buffer's delay, and the
-own clock-tree check reads the result; the proofs of mutants 28 and 108
-hold with `test_mode` at 0 only (that of mutant 99 with it free); the
-chip-level trial merges no GDS, runs no DRC or IR drop of its top and
-times mode `func` only; the Liberty views carry a hold arc on `rst_n` that
-the block's constraints do not impose. For the spares and the metal-only
-ECO, the items of release 1.6 stand: the reach target holds for a release
-layout only, a new register made on a spare flop is on no scan chain, the
-cone of a fix is rebuilt whole, spare cells are spread up to 55 um in the
-dense regions, the ECO's own proof builds its RTL side with the flow's
-generic synthesis, and the base-layer comparison sees merged shapes
-(doc/release.rst, section 5).
+check of the block runs; the ECO's trim of a capture chain and its clock
+balance read each change on the routed parasitics before the changed nets
+are routed again, and the own clock-tree check reads the result; the ECO's
+electrical repair put two buffers in series on one SRAM memory-test input,
+since the timer kept the routed parasitics of the first buffer's net; the
+proofs of mutants 28 and 108 hold with `test_mode` at 0 only (that of
+mutant 99 with it free); the chip-level trial merges no GDS, runs no DRC or
+IR drop of its top and times mode `func` only; the Liberty views carry a
+hold arc on `rst_n` that the block's constraints do not impose. For the
+spares and the metal-only ECO, the items of release 1.6 stand: the reach
+target holds for a release layout only, a new register made on a spare flop
+is on no scan chain, the cone of a fix is rebuilt whole, spare cells are
+spread up to 55 um in the dense regions, the ECO's own proof builds its RTL
+side with the flow's generic synthesis, and the base-layer comparison sees
+merged shapes (release notes, section 5).
