@@ -68,8 +68,9 @@ The run ``malformed`` ends with the parts ``abort_restart`` and
 abort (a misplaced or missing ``in_eol``, ``in_sof`` inside a frame, and a
 legal or an illegal configuration word inside a frame) is placed in each of
 rows 0 to 4 of a frame 128 wide, and two more ``WIDTH`` words inside a frame
-change the width from 128 to 1,280 and back. Every abort is followed in the
-next beat by a good frame of the same configuration and another image,
+change the width from 128 to 1,280 and back. Each abort in rows 0 to 4 is
+followed in the next beat by a good frame of the same configuration and
+another image, and each ``WIDTH`` word by a frame of the new width, each
 offered in every cycle with ``out_ready`` at 1.
 The part checks that this frame's ``in_sof`` is accepted in the cycle after
 the aborting word and that a beat is accepted in every cycle up to its
