@@ -1118,7 +1118,7 @@ ceiling (93,000 cells). The spread was not measured on this design, whose
 synthesis settings have not changed since run r001. The estimate stays at
 about 31,000 placed cells, and the measured counts are compared with it:
 30,205 cells from synthesis and 33,290 from placement at one pass (run r001,
-above), and 34,140 placed cells of the frozen RTL (section 9).
+above); section 9 gives the placed cells of the frozen RTL.
 
 9. RTL freeze
 =============
@@ -1182,7 +1182,7 @@ and via masks only. Section 11.5 gives the flow stage that makes such a fix.
 ---------------------
 
 The functions of a cluster are those most used in the synthesized netlist of
-the frozen RTL (run r032), which a fix of the same logic would need again.
+release 1.5 (run r032), which a fix of the same logic would need again.
 Each cluster holds two flops and two MUX2, so that a new register with an
 enable of its own fits one cluster, the strong buffer drives a repair wire
 across the spine or along a channel, the delay cell repairs the hold of a

@@ -74,11 +74,9 @@ release runs. The metal-only ECO stage was last rehearsed on release 1.7 at
 commit 25020c6 (runs/r045_eco_rehearsal.rst); its scripts and rehearsal
 patch stay in eco/, outside the flow and CI.
 
-The RTL is frozen at commit 09aaac4 (Clew-DMS demosaic engine, section 9).
-The frozen figures are a standard-cell area of 535,872 um2 synthesized with
-scan and 590,569 um2 placed, 34,113 placed cells, and the outline of
-2,185.92 by 1,564.92 um (3,420,790 um2) sized at the first pass from 52%
-starting utilization at 1.4:1.
+The RTL is frozen at commit 09aaac4. Clew-DMS demosaic engine, section 9,
+gives its measured areas and placed cells and the outline that the sign-off
+configuration holds.
 
 ## Tools
 
